@@ -1,0 +1,501 @@
+Cahaba-LKD specification
+========================
+
+Cahaba-LKD sits between a spread-spectrum receiver's downconverter and its command decoder.
+It correlates the downconverted samples against the PN code for twenty carrier hypotheses,
+steers the downconverter's NCO from the tracked hypothesis, and holds the command enable low
+whenever a sideband, a harmonic or a code slip has captured the loops.
+The chip is flat, in IHP SG13G2, with a 76-pad ring.
+The core runs on one 137 MHz clock (``clk``, 7.299 ns).
+The ADC interface and the SPI interface run on their own clocks and cross into the core through
+synchronizers.
+
+The ports, the SPI frame and the register map are given in the interface manual.
+This document gives the function, the pipeline and the physical plan.
+
+Data flow
+---------
+
+Complex samples (10-bit I and Q, two's complement) arrive at 24.56 Msps on ``adc_clk``, eight per
+PN chip, and are written into an asynchronous FIFO.
+The core takes one sample every five cycles at most and broadcasts it to every lane, together
+with the carrier NCO phase and the early, prompt and late code chips.
+Each lane derotates the sample by five carrier hypotheses in turn, one a cycle, and accumulates the
+early, prompt and late correlations of each.
+At the end of an integration period every lane dumps its thirty accumulators over five cycles.
+
+The dumps go two ways.
+The energy unit squares the prompt dumps at once, compares the strongest offset hypothesis with the
+tracked one, checks the tracked early and late powers against its prompt power, and computes the
+loop errors.
+Each lane also writes a block-scaled copy of its prompt and early-minus-late dumps into its two
+SRAMs, and the lock statistics keep windowed sums over the last W dumps from those words.
+The carrier loop filter steers the downconverter's NCO over the east edge, and the code loop filter
+adjusts the on-chip code NCO.
+The lock state machine combines the per-dump comparison with the windowed statistics and gates the
+command bits that the bit synchronizer recovers.
+
+Units
+-----
+
+=========================  ====================  =================  =========================================
+Unit                       Module                Clock              Function
+=========================  ====================  =================  =========================================
+Clocking and test control  ``cahaba_clocking``   all                reset synchronizers, domain resets, clock
+                                                                    gates, test muxes, forwarded clock
+                                                                    divider
+Input capture and FIFO     ``cahaba_capture``    ``adc_clk``,       capture registers, 8-word asynchronous
+                                                 ``clk``            FIFO, stream monitor
+PN generator               ``cahaba_pn_gen``     ``clk``            code NCO, LFSR, early, prompt and late
+                                                                    chips, period end
+Carrier NCO and fan-out    ``cahaba_nco``        ``clk``            slot schedule, sample register, carrier
+                                                                    NCO, broadcast register
+Doppler lane (``LANES``)   ``cahaba_lane``       lane gate          five hypotheses, accumulators, dump
+                                                                    register, block scaler, SRAM port
+Energy and discriminator   ``cahaba_energy``     energy gate        squares, per-dump comparison, loop
+                                                                    errors
+Loop filters               ``cahaba_loops``      loop gate          carrier and code loop filters, steering
+Lock statistics            ``cahaba_lock_stats`` statistics gate    windowed sums, fill count, window test
+Lock state machine         ``cahaba_lock_fsm``   ``clk``            lock state, bit synchronizer, forwarded
+                                                                    output registers
+SPI slave                  ``cahaba_spi``        ``spi_sclk``       frame shifter, held frame, MISO
+Register file              ``cahaba_regs``       ``clk``            registers, history read control
+=========================  ====================  =================  =========================================
+
+``LANES`` is a parameter of ``cahaba_core``, from 3 to 6, set from the first synthesis (see
+`Sizes and margins`_).
+Hypothesis g = 5k + h is slot h of lane k.
+Hypothesis 0 is the tracked carrier with zero offset, and the others take the offsets written over
+SPI.
+Every lane holds five hypotheses and two SRAMs, so the SRAM count is twice ``LANES``.
+
+Sample schedule
+---------------
+
+A slot counter in ``cahaba_nco`` runs 0 to 4.
+In slot 0 the core takes the next sample when the FIFO is not empty, and otherwise waits in slot 0.
+Slots 1 to 4 follow on the next four cycles, so one sample is taken every five cycles at most
+(27.4 Msps against the ADC's 24.56 Msps, an 11.6% margin for clock tolerance).
+
+When a sample is taken, the sample register is loaded with the sample, the carrier NCO phase and
+the three code chips, and the carrier and code NCOs advance.
+The broadcast register then carries these to one fan-out register placed at each lane.
+
+While ``datapath_reset`` is held or every lane is parked, the read side pops every word that
+arrives and discards it.
+The processed-sample count (register ``SAMPLE_COUNT``) counts taken samples only.
+
+Carrier and code NCOs
+---------------------
+
+The carrier NCO is a 32-bit phase accumulator that advances by ``CARRIER_FREQ`` for every taken
+sample.
+It is cleared by ``datapath_reset``.
+Its frequency comes only from the register.
+The carrier loop's correction is sent to the downconverter on ``steer_data`` and is never added
+here, because the downconverter already removes it from the samples.
+
+The code NCO holds the code position as a chip index c (0 to L - 1, where L is ``CODE_LENGTH``)
+and a 32-bit fraction f, in which 2^32 is one chip.
+For every taken sample the fraction advances by ``CODE_RATE`` (nominally 2^29, one eighth of a
+chip), and a carry advances c.
+The code loop adds its correction to f once at each dump (see `Loop filters`_).
+Both are cleared by ``datapath_reset``, which puts the first sample at the start of chip 0.
+
+The code is a 10-bit Fibonacci LFSR.
+Its chip is the state's bit 0, and the next state is the state shifted right by one with the parity
+of ``state & CODE_TAPS`` entering at bit 9.
+Chip 0 of every period is the chip of ``CODE_SEED``, so the code repeats every L chips.
+The early chip is half a chip ahead of the prompt chip and the late chip half a chip behind:
+
+================  ================  ================  ================
+Fraction f        Early chip        Prompt chip       Late chip
+================  ================  ================  ================
+below 2^31        c                 c                 c - 1
+2^31 and above    c + 1             c                 c
+================  ================  ================  ================
+
+Chip indices are taken modulo L.
+A sample is the last of its integration period when the advance that follows it carries the chip
+index from L - 1 to 0 (the prompt code epoch).
+L must lie between 15 and 1023.
+
+Lane pipeline
+-------------
+
+Every lane runs the same five-slot schedule, in lockstep.
+The stages of one hypothesis are one cycle each:
+
+1. The phase index p is bits 31 to 24 of the carrier phase plus bits 31 to 24 of the slot's offset
+   phase, modulo 256.
+   The slot's 32-bit offset phase then advances by the slot's offset frequency.
+2. A quarter-wave table gives c = round(127 cos(2 pi p / 256)) and s = round(127 sin(2 pi p / 256)).
+3. The four products I c, Q s, Q c and I s are formed.
+4. The rotated sample is r_I = (I c + Q s) >>> 7 and r_Q = (Q c - I s) >>> 7, arithmetic shifts
+   that round toward minus infinity, 11 bits signed.
+5. The rotated sample is added to the slot's early, prompt and late accumulators (I and Q, 24 bits
+   each), negated where that tap's chip is 1.
+
+The offset phases, offset frequencies and accumulators sit in five-deep rotating registers that
+step once per hypothesis, so no register is read and written in the same cycle.
+Slot 0's offset frequency is zero, and the frequencies of the other slots are the registers
+``OFFSET_FREQ[g]``.
+Offset phases are cleared by ``datapath_reset`` and when the lane is unparked.
+
+When the sample ends an integration period, each slot hands its six sums, including this sample,
+to the lane's dump register in its own cycle, and its accumulators restart from zero.
+The dump register therefore holds slot h one cycle after slot h's last accumulation.
+
+Every stage closes in one cycle at the slow corner.
+
+Latency from the ADC
+~~~~~~~~~~~~~~~~~~~~
+
+The cycles below count clk rising edges, from edge 1, the first edge after the ``adc_clk`` edge that
+writes a sample into the FIFO.
+
+===================================================  ===========
+Step                                                 Edge
+===================================================  ===========
+Write pointer, first synchronizer stage              1
+Write pointer, second synchronizer stage             2
+Sample register (taken in slot 0)                    3 at the earliest
+Fan-out register at the lane                         4
+Stage 1 to stage 5 of slot 0                         5 to 9
+Stage 5 of slot 4 (last slot's final accumulation)   13
+Dump register of slot 4                              14
+===================================================  ===========
+
+So the last slot's final accumulation of a sample lies at the earliest 12 cycles after edge 1.
+A slower capture (one more synchronizer cycle, or a wait in slot 1 to 4) only delays it.
+
+Dump word and block scaling
+---------------------------
+
+Each lane owns two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` single-port SRAMs behind the wrapper
+``cahaba_sram``: the prompt memory and the error memory.
+At every dump the lane writes one word into each, at address n modulo 256, where n is the core's
+dump count (register ``DUMP_COUNT``), which every lane shares.
+
+A word holds ten values v_j in block floating point.
+For the prompt memory v_{2h} and v_{2h+1} are the prompt I and Q of slot h.
+For the error memory they are (E_I - L_I) >>> 1 and (E_Q - L_Q) >>> 1 of slot h, the halved
+early-minus-late difference, which fits 24 bits.
+
+=========  =============================================
+Bits       Field
+=========  =============================================
+63:60      exponent e, a right shift of s = e + 3
+59:0       mantissa m_j of v_j at bits 6j + 5 to 6j
+=========  =============================================
+
+The shift s is the smallest value from 3 to 18 for which every v_j of the word lies in
+[-2^(s+5), 2^(s+5)).
+Each mantissa is m_j = (v_j + 2^(s-1)) >>> s, saturated to [-32, 31].
+A 24-bit value always fits at s = 18, so the word covers the whole accumulator range.
+
+Accumulator width
+~~~~~~~~~~~~~~~~~
+
+The rotated sample is at most 1,016 in magnitude (512 times 127 times 2, shifted by 7), and the
+longest period is 1,023 chips of 8 samples (8,184 samples).
+The largest sum is 8,315,000, below 2^23, so 24-bit accumulators never overflow at the nominal
+code rate.
+
+Memory schedule
+---------------
+
+The SRAM read data is registered at the macro, with no logic between ``A_DOUT`` and the capture
+flops.
+A lane's two SRAMs share address and control.
+
+========================  ======================================================================
+Access                    When
+========================  ======================================================================
+Dump write                the cycle after the block scaler's result, once per period
+Prefetch read             the first free cycle after the dump write; address (n + 1 - W) mod 256
+History read              any other free cycle, after an SPI request (see the interface manual)
+========================  ======================================================================
+
+The prefetch read fetches the word that dump n + 1 will retire from the window, so at the dump the
+port only writes, and a read and a write never meet in one cycle.
+With W = 256 the prefetched word is the one that the next write replaces.
+The dump write has priority over a pending history read.
+
+Lock statistics
+---------------
+
+The statistics keep, for every hypothesis g, the sum S_g of prompt power over the last W dumps,
+and the sum S_E of the tracked hypothesis's early-minus-late power.
+W is a power of two from 16 to 256 (register ``WINDOW``).
+
+The power of a value pair (m_I, m_Q) in a word with exponent e is P = (m_I^2 + m_Q^2) << 2e.
+This is the power of the scaled values divided by 2^6, exact because s is at least 3.
+P is at most 2^41, so a 50-bit sum holds 256 of them.
+S_E takes P from slot 0 of lane 0's error word.
+It measures the size of the early-minus-late difference whatever the data sign, so alternating
+command bits cannot cancel it.
+
+When dump n is written, each sum adds P decoded from the word exactly as it is written, and, once
+the window is full, subtracts P decoded from the prefetched word of dump n - W.
+Adding and subtracting the same decoded values keeps the sums exact, so after W dumps of zero
+signal every sum returns to zero.
+
+A fill count of added dumps restarts, with every sum cleared, on any of these:
+
+- ``rst_n`` or ``datapath_reset``;
+- a write of ``WINDOW``;
+- the unparking of a lane;
+- the loss of lock, whatever its cause;
+- a stream break, locked or not.
+
+While the loops are frozen the count is held at zero.
+Until W dumps have been added nothing is subtracted and the statistics are not valid.
+
+After each update the window test compares, for the running lanes:
+
+- S_0 >= ``MIN_POWER`` << 16 (the tracked hypothesis is present);
+- 16 max(S_g) < S_0 ``LOCK_RATIO`` over the offset hypotheses of unparked lanes (no sideband or
+  harmonic is comparable);
+- 16 S_E < S_0 ``ERROR_RATIO`` (the code is aligned).
+
+The window is good when the statistics are valid and all three hold.
+
+The false-lock path
+-------------------
+
+At each dump the energy unit takes the prompt I and Q of the four lanes' current slot, shifts them
+right by ``ENERGY_SHIFT`` (arithmetic) and saturates them to 12 bits signed, and squares them in
+parallel.
+Let P_g be the resulting power of hypothesis g.
+The unit keeps the maximum of P_g over the offset hypotheses of unparked lanes.
+It then squares the tracked hypothesis's early and late values, scaled the same way, in the free
+cycle after slot 4, giving P_E and P_L.
+
+Two comparisons follow, and their OR is the dump's false-lock flag:
+
+- sideband: 16 max(P_g) > P_0 ``SIDEBAND_RATIO``;
+- code slip: 16 max(P_E, P_L) > P_0 ``SLIP_RATIO``.
+
+A code loop a chip off leaves the prompt near zero while one of early or late holds about half
+the amplitude, so the slip comparison reveals it even where every prompt power falls together.
+
+The flag is registered before the lock state machine reads it.
+When the flag is set while locked, the state machine drops ``cmd_enable`` and ``cmd_valid`` and
+leaves lock.
+The path has no arbiter, no SRAM access and no SPI access on it.
+
+=======================================================================  ======
+Step, from the cycle of the last slot's final accumulation               Cycles
+=======================================================================  ======
+Dump register of slot 4                                                  1
+Squares of slot 4                                                        2
+Early and late squares of slot 0, in the next squarer cycle              1
+Maximum and comparisons, registered                                      2
+Lock state machine                                                       1
+Wait for the next launch phase of the forwarded clock                    up to 4
+Output register to pin (clock insertion, flop and 16 mA pad into 10 pF)  2
+Total, against 20                                                        13
+=======================================================================  ======
+
+The bit synchronizer holds the bit that dump n completes until dump n's registered flag arrives.
+A set flag suppresses it, so the bit from the dump that reveals a false lock never leaves the chip.
+
+Lock state machine
+------------------
+
+The state machine has two states, searching and locked.
+It declares lock, after a statistics update, when the window is good, the same dump's false-lock
+flag is clear, no lane is parked, the loops run and the stream is unbroken.
+It leaves lock on the first of these:
+
+- a set false-lock flag (``stat_false_lock`` is set);
+- a window that is no longer good after an update (``stat_false_lock`` is set when the sideband or
+  code test failed, and not when only the power fell);
+- a parked lane, or frozen loops;
+- a stream break;
+- ``datapath_reset``.
+
+Leaving lock restarts the statistics, so lock is declared again only after W new dumps.
+``cmd_enable`` is the AND of the SPI permission bit ``CMD_PERMIT`` and the locked flag, and only
+the state machine sets the locked flag, so no SPI write can raise the pin behind a drop.
+``stat_false_lock`` stays set until lock is declared again or the host clears it.
+
+Stream breaks
+~~~~~~~~~~~~~
+
+A stream break is any of these:
+
+- ``capture_reset``;
+- a FIFO overflow;
+- a step of the synchronized write pointer other than 0 or 1;
+- more than 8 core cycles without a step of the synchronized write pointer while
+  ``capture_reset`` is low.
+
+Samples normally arrive every 5.58 core cycles, and a synchronizer moves a step by one cycle at
+most, so a gap of one missing sample (about 11 cycles) always trips the last test.
+
+Bit synchronizer
+~~~~~~~~~~~~~~~~
+
+A command bit spans B = 2^``BIT_LOG2`` dumps (1 to 16).
+The synchronizer counts sign changes of the tracked prompt I between consecutive dumps, by the
+phase of the dump count modulo B, in 6-bit counters.
+When a counter would pass 31 all counters are halved.
+The bit boundary is the lowest phase with the largest count, and bit sync is declared, while
+locked, once that count reaches 16.
+With B = 1 every dump is a bit and bit sync follows the lock.
+
+Each bit is the sign of the sum of the tracked prompt I over the B dumps before the boundary.
+``cmd_data`` is 1 for a negative sum.
+The carrier loop has a 180-degree ambiguity, which the command decoder resolves.
+A bit leaves on ``cmd_valid`` only while ``cmd_enable`` is high and after its dump's flag is known
+to be clear.
+
+Loop filters
+------------
+
+The carrier loop is a decision-directed Costas loop.
+Its error is the scaled tracked prompt Q with the sign of the scaled prompt I.
+The 32-bit integrator adds the error shifted left by ``KI`` and saturates, and the steering word is
+((integrator + (error << ``KP``)) >>> 12) saturated to 16 bits signed.
+One word leaves on ``steer_data`` with a one-period ``steer_strobe`` after each dump.
+The downconverter lowers its NCO frequency by the word times its own step.
+
+The code loop is first order.
+At each dump it adds (P_E - P_L) << ``CODE_GAIN`` to the code NCO's fraction, since a stronger
+early tap means that the received code is ahead.
+
+While ``LOOP_FREEZE`` is set both integrators hold, no correction is applied and no strobe is sent.
+A freeze takes effect only between dumps, so no strobe is cut short.
+
+Clocks, resets and modes
+------------------------
+
+=============  =============================================  ===========================
+Clock          Source                                         Period
+=============  =============================================  ===========================
+``clk``        pad ``clk``                                    7.299 ns (``func``), 40 ns
+                                                              (``shift``)
+``adc_clk``    pad ``adc_clk``                                40.716 ns
+``spi_sclk``   pad ``spi_sclk``                               50 ns
+``fwd_clk``    port ``fwd_clk``, ``clk`` divided by 4         29.197 ns
+=============  =============================================  ===========================
+
+``adc_clk`` and ``spi_sclk`` are asynchronous to ``clk``.
+The forwarded clock is driven from a divider register on ``clk``.
+The forwarded outputs (``steer_*``, ``cmd_*`` and ``stat_*``) are registered on ``clk`` with the
+divider's launch phase as enable, one core cycle after the rising edge of ``fwd_clk``, so each
+is stable for the three core cycles before the next rising edge and for one after it.
+The constraints state this as a multicycle path, and the testbench asserts that these outputs
+change only in the launch phase.
+
+Resets
+~~~~~~
+
+=======================  =========================================================================
+Reset                    Effect
+=======================  =========================================================================
+``rst_n`` (pin)          every domain at once, asynchronously. It is released in the ``clk`` and
+                         ``adc_clk`` domains through their own two-flop synchronizers, and directly
+                         in the SPI logic. Registers take their reset values.
+``capture_reset``        capture registers and both sides of the FIFO. ``adc_valid`` is ignored
+                         while it is held. It is a stream break.
+``datapath_reset``       lanes, NCOs, PN generator, energy unit, loops, statistics and the lock
+                         state machine, which drops ``cmd_enable``. The FIFO read side drains.
+``spi_cs_n`` high        only the SPI bit counter and the MISO shifter.
+=======================  =========================================================================
+
+The host must hold ``spi_cs_n`` high while ``rst_n`` is released, because ``spi_sclk`` runs only
+inside frames and the SPI logic has no synchronizer on it.
+A finished frame (address, data and request toggle) is held in a register on ``spi_sclk`` that only
+``rst_n`` clears, so raising ``spi_cs_n`` right after the last edge cannot cut its crossing into
+``clk``, and a frame cut short writes nothing.
+``capture_reset`` reaches the ``adc_clk`` domain through a reset synchronizer, and its release
+takes effect after two ``adc_clk`` edges.
+No port accepts a transfer while the logic behind it is in reset.
+
+Clock gates
+~~~~~~~~~~~
+
+Each lane, the energy unit, the loops and the statistics sit behind a ``cahaba_clock_gate``
+(``sg13g2_slgcp_1``, test enable on ``scan_mode``).
+A gate opens and closes only between dumps, so no strobe is left high behind a closed gate.
+A lane's gate closes when it is parked or ``datapath_reset`` is held, the energy unit's when every
+lane is parked or the datapath is in reset, and the loops' when they are frozen.
+A park or unpark written while samples flow takes effect after the next period's dumps, and at
+once while no sample flows.
+Unparking a lane clears its accumulators and offset phases, and its first dump counts after a full
+integration period.
+
+Modes
+~~~~~
+
+======  ===============  ===============================================================
+Mode    Pins             Behaviour
+======  ===============  ===============================================================
+func    ``scan_mode`` 0  normal operation. ``scan_out`` is held low.
+shift   ``scan_mode`` 1  test muxes put ``adc_clk`` and ``spi_sclk`` flops on ``clk``,
+        ``scan_en`` 1    every clock gate passes its clock, the internal resets (the SPI
+                         logic's included, which then ignores ``spi_cs_n``) follow
+                         ``rst_n`` directly, and two scan chains shift at 25 MHz
+======  ===============  ===============================================================
+
+Test
+----
+
+Scan uses ``sg13g2_sdfrbp_1`` flops in two chains of equal length, stitched by location after the
+first global placement.
+No chain ends on a synchronizer's first stage.
+``scan_out`` is the chain's last flop ANDed with ``scan_mode``.
+A scan shift simulation flushes a pattern through both chains on the routed netlist.
+
+Floorplan
+---------
+
+The core is a 3:2 rectangle with its long edges west and east, sized at 52% utilization of standard
+cells and SRAMs from the first synthesis.
+The pad ring sits 140 um inside the die edge (bond pad and seal ring), and the core ring leaves
+about 50 um inside the pads.
+
+The SRAMs form a column flush with the east core edge, a south stack for lanes 0 and 1 and a north
+stack for the others.
+Within a lane's pair the lower SRAM is mirrored (MX), so that both pin edges face one 120 um
+channel, which holds the SRAM port registers and their hold cells.
+The lanes fill the western strip, lane 0 at the south, each beside its own SRAM pair.
+The capture FIFO, the PN generator and the carrier NCO sit at the middle of the western strip
+beside the ADC pads, with one fan-out register stage at each lane.
+The energy unit, the loop filters and the lock statistics fill the east gap between the stacks.
+The SPI logic, the register file, the lock state machine and the command and status registers sit
+toward the north pads.
+
+The clock pad sits on the south edge west of the SRAM column.
+The tree runs a trunk north through the western strip to a root near the centre of the sinks.
+The lane gates and the other unit gates sit at that root, and each gated branch is balanced to
+the ungated one.
+Insertion delay from the pad to any flop or SRAM clock pin must stay under 3.5 ns and skew under
+0.6 ns.
+Each SRAM's clock pin is planned up to 0.5 ns earlier than its port registers, which helps the
+read path's setup and the inputs' hold.
+
+The power grid has a core ring on TopMetal1 and TopMetal2, a mesh of TopMetal2 (horizontal) and
+TopMetal1 (vertical) straps, and Metal1 followpins.
+The SRAMs block Metal1 to Metal4, so each gets Metal5 straps across its Metal4 supply pins, tied
+up to TopMetal1.
+Signals route on Metal1 to Metal5.
+
+Sizes and margins
+-----------------
+
+=====================================  =============================================================
+Figure                                 Derivation
+=====================================  =============================================================
+Lane throughput                        137 MHz / 5 = 27.4 Msps, 11.6% above 24.56 Msps
+Samples per chip                       24.56 Msps / 3.07 Mcps = 8
+Accumulator                            24 bits, for 8,184 samples of at most 1,016
+Dump word                              s = 3 to 18 covers 24-bit values with 6-bit mantissas
+Window sums                            50 bits, for 256 powers of at most 2^41
+FIFO depth                             8 words, for a 3-cycle crossing plus a 5-cycle slot wait
+Stream gap threshold                   8 cycles, between 7 (normal step) and 10 (one lost sample)
+False-lock latency                     13 cycles of the 20 allowed
+=====================================  =============================================================
