@@ -9,8 +9,9 @@ module cahaba_clocking #(
   input  wire             datapath_reset,
   input  wire             capture_reset,
   input  wire [LANES-1:0] lane_active,
-  input  wire             any_lane_active,
-  input  wire             loops_active,
+  input  wire             energy_enable,
+  input  wire             stats_enable,
+  input  wire             loops_enable,
   output wire             core_rst_n,
   output wire             datapath_rst_n,
   output wire             capture_rst_n,
@@ -99,21 +100,21 @@ module cahaba_clocking #(
 
   cahaba_clock_gate u_energy_gate (
     .clk(clk),
-    .enable(any_lane_active),
+    .enable(energy_enable),
     .test_enable(scan_mode),
     .gated_clk(energy_clk)
   );
 
   cahaba_clock_gate u_stats_gate (
     .clk(clk),
-    .enable(any_lane_active),
+    .enable(stats_enable),
     .test_enable(scan_mode),
     .gated_clk(stats_clk)
   );
 
   cahaba_clock_gate u_loops_gate (
     .clk(clk),
-    .enable(loops_active),
+    .enable(loops_enable),
     .test_enable(scan_mode),
     .gated_clk(loops_clk)
   );

@@ -31,7 +31,7 @@ module cahaba_regs #(
   output wire [3:0]                   kp,
   output wire [3:0]                   ki,
   output wire [4:0]                   code_gain,
-  output wire [5*LANES-1:0][31:0]     offset_freq,
+  output wire [5*LANES-1:1][31:0]     offset_freq,
   input  wire                         locked,
   input  wire                         false_lock,
   input  wire                         bit_sync,
@@ -225,7 +225,6 @@ module cahaba_regs #(
   assign kp = loop_gains_reg[3:0];
   assign ki = loop_gains_reg[7:4];
   assign code_gain = loop_gains_reg[12:8];
-  assign offset_freq[0] = '0;
 
   for (genvar g = 1; g < OFFSETS; g++) begin : g_offset
     assign offset_freq[g] = offset_reg[g];
