@@ -89,10 +89,16 @@ module cahaba_clocking #(
   assign spi_rst_n = rst_n;
 
   // unit clock gates
+  // The gates pass the clock while the datapath is held in reset, so that every gated flop takes its reset in a
+  // two-state simulation too, where a reset that is low from time 0 gives no edge.
+  wire datapath_held;
+
+  assign datapath_held = !datapath_run;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_gate
     cahaba_clock_gate u_gate (
       .clk(clk),
-      .enable(lane_active[lane]),
+      .enable(lane_active[lane] || datapath_held),
       .test_enable(scan_mode),
       .gated_clk(lane_clk[lane])
     );
@@ -100,21 +106,21 @@ module cahaba_clocking #(
 
   cahaba_clock_gate u_energy_gate (
     .clk(clk),
-    .enable(energy_enable),
+    .enable(energy_enable || datapath_held),
     .test_enable(scan_mode),
     .gated_clk(energy_clk)
   );
 
   cahaba_clock_gate u_stats_gate (
     .clk(clk),
-    .enable(stats_enable),
+    .enable(stats_enable || datapath_held),
     .test_enable(scan_mode),
     .gated_clk(stats_clk)
   );
 
   cahaba_clock_gate u_loops_gate (
     .clk(clk),
-    .enable(loops_enable),
+    .enable(loops_enable || datapath_held),
     .test_enable(scan_mode),
     .gated_clk(loops_clk)
   );

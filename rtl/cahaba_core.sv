@@ -437,6 +437,7 @@ module cahaba_core #(
   cahaba_regs #(.LANES(LANES)) u_regs (
     .clk(clk),
     .core_rst_n(core_rst_n),
+    .scan_mode(scan_mode),
     .frame_toggle(frame_toggle),
     .frame_address(frame_address),
     .frame_data(frame_data),

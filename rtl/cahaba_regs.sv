@@ -3,6 +3,7 @@ module cahaba_regs #(
 ) (
   input  wire                         clk,
   input  wire                         core_rst_n,
+  input  wire                         scan_mode,
   input  wire                         frame_toggle,
   input  wire [6:0]                   frame_address,
   input  wire [31:0]                  frame_data,
@@ -120,16 +121,12 @@ module cahaba_regs #(
   logic [9:0]       code_length_reg;
   logic [9:0]       code_taps_reg;
   logic [9:0]       code_seed_reg;
-  logic [31:0]      code_rate_reg;
-  logic [31:0]      carrier_freq_reg;
   logic [3:0]       window_reg;
   logic             window_write_reg;
   logic [2:0]       bit_log2_reg;
   logic [15:0]      ratios_reg;
   logic [3:0]       energy_shift_reg;
-  logic [31:0]      min_power_reg;
   logic [12:0]      loop_gains_reg;
-  logic [31:0]      offset_reg [1:OFFSETS-1];
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -141,18 +138,12 @@ module cahaba_regs #(
       code_length_reg <= 10'h3FF;
       code_taps_reg <= 10'h009;
       code_seed_reg <= 10'h3FF;
-      code_rate_reg <= 32'h20000000;
-      carrier_freq_reg <= '0;
       window_reg <= 4'd4;
       window_write_reg <= 1'b0;
       bit_log2_reg <= '0;
       ratios_reg <= 16'h44C8;
       energy_shift_reg <= 4'd6;
-      min_power_reg <= 32'h00000100;
       loop_gains_reg <= 13'h0814;
-      for (int g = 1; g < OFFSETS; g++) begin
-        offset_reg[g] <= '0;
-      end
     end else begin
       window_write_reg <= write_window;
       if (write_control) begin
@@ -171,12 +162,6 @@ module cahaba_regs #(
       if (write_strobe && frame_address == 7'h05) begin
         code_seed_reg <= frame_data[9:0];
       end
-      if (write_strobe && frame_address == 7'h06) begin
-        code_rate_reg <= frame_data;
-      end
-      if (write_strobe && frame_address == 7'h07) begin
-        carrier_freq_reg <= frame_data;
-      end
       if (write_window) begin
         window_reg <= window_clamped;
       end
@@ -189,18 +174,42 @@ module cahaba_regs #(
       if (write_strobe && frame_address == 7'h0B) begin
         energy_shift_reg <= frame_data[3:0];
       end
-      if (write_strobe && frame_address == 7'h0C) begin
-        min_power_reg <= frame_data;
-      end
       if (write_strobe && frame_address == 7'h0D) begin
         loop_gains_reg <= frame_data[12:0];
       end
-      for (int g = 1; g < OFFSETS; g++) begin
-        if (write_strobe && frame_address == 7'(32 + g)) begin
-          offset_reg[g] <= frame_data;
-        end
+    end
+  end
+
+  // wide registers
+  // Each 32-bit register is written through its own clock gate, which replaces an enable mux on every bit.
+  // The gates also pass the clock during reset, so that a two-state simulation, which sees no reset edge at time 0, still loads the reset values.
+  localparam int WIDE = OFFSETS + 2;
+
+  wire [31:0] wide_reg [WIDE];
+
+  for (genvar w = 0; w < WIDE; w++) begin : g_wide
+    localparam logic [6:0] ADDRESS = w == 0 ? 7'h06 : w == 1 ? 7'h07 : w == 2 ? 7'h0C : 7'(32 + w - 2);
+    localparam logic [31:0] RESET = w == 0 ? 32'h20000000 : w == 2 ? 32'h00000100 : 32'h00000000;
+
+    wire         write_clk;
+    logic [31:0] value;
+
+    cahaba_clock_gate u_gate (
+      .clk(clk),
+      .enable(!core_rst_n || (write_strobe && frame_address == ADDRESS)),
+      .test_enable(scan_mode),
+      .gated_clk(write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        value <= RESET;
+      end else begin
+        value <= frame_data;
       end
     end
+
+    assign wide_reg[w] = value;
   end
 
   assign datapath_reset = datapath_reset_reg;
@@ -211,8 +220,8 @@ module cahaba_regs #(
   assign code_length = code_length_reg;
   assign code_taps = code_taps_reg;
   assign code_seed = code_seed_reg;
-  assign code_rate = code_rate_reg;
-  assign carrier_freq = carrier_freq_reg;
+  assign code_rate = wide_reg[0];
+  assign carrier_freq = wide_reg[1];
   assign window_log2 = window_reg;
   assign window_write = window_write_reg;
   assign bit_log2 = bit_log2_reg;
@@ -221,13 +230,13 @@ module cahaba_regs #(
   assign lock_ratio = ratios_reg[11:8];
   assign error_ratio = ratios_reg[15:12];
   assign energy_shift = energy_shift_reg;
-  assign min_power = min_power_reg;
+  assign min_power = wide_reg[2];
   assign kp = loop_gains_reg[3:0];
   assign ki = loop_gains_reg[7:4];
   assign code_gain = loop_gains_reg[12:8];
 
   for (genvar g = 1; g < OFFSETS; g++) begin : g_offset
-    assign offset_freq[g] = offset_reg[g];
+    assign offset_freq[g] = wide_reg[g + 2];
   end
 
   // sticky status bits, where an event in the cycle of a clearing write wins
@@ -361,13 +370,13 @@ module cahaba_regs #(
       7'h03: read_value = {22'd0, code_length_reg};
       7'h04: read_value = {22'd0, code_taps_reg};
       7'h05: read_value = {22'd0, code_seed_reg};
-      7'h06: read_value = code_rate_reg;
-      7'h07: read_value = carrier_freq_reg;
+      7'h06: read_value = wide_reg[0];
+      7'h07: read_value = wide_reg[1];
       7'h08: read_value = {28'd0, window_reg};
       7'h09: read_value = {29'd0, bit_log2_reg};
       7'h0A: read_value = {16'd0, ratios_reg};
       7'h0B: read_value = {28'd0, energy_shift_reg};
-      7'h0C: read_value = min_power_reg;
+      7'h0C: read_value = wide_reg[2];
       7'h0D: read_value = {19'd0, loop_gains_reg};
       7'h0E: read_value = {16'd0, steer_word};
       7'h10: read_value = sample_count;
@@ -381,7 +390,7 @@ module cahaba_regs #(
     endcase
     for (int g = 1; g < OFFSETS; g++) begin
       if (read_address == 7'(32 + g)) begin
-        read_value = offset_reg[g];
+        read_value = wide_reg[g + 2];
       end
     end
   end
