@@ -87,6 +87,7 @@ module cahaba_core #(
   wire [7:0]  bcast_phase;
   wire [2:0]  bcast_code;
   wire        bcast_last;
+  wire        bcast_first;
   wire [7:0]  bcast_dump_index;
   wire [LANES-1:0] lane_active;
   wire [LANES-1:0] lane_clear;
@@ -245,6 +246,7 @@ module cahaba_core #(
     .bcast_phase(bcast_phase),
     .bcast_code(bcast_code),
     .bcast_last(bcast_last),
+    .bcast_first(bcast_first),
     .bcast_dump_index(bcast_dump_index),
     .lane_active(lane_active),
     .lane_clear(lane_clear),
@@ -274,6 +276,7 @@ module cahaba_core #(
       .bcast_phase(bcast_phase),
       .bcast_code(bcast_code),
       .bcast_last(bcast_last),
+      .bcast_first(bcast_first),
       .bcast_dump_index(bcast_dump_index),
       .offset_freq(lane_offset[k]),
       .lane_clear(lane_clear[k]),
