@@ -3,6 +3,7 @@ module cahaba_capture (
   input  wire       adc_rst_n,
   input  wire       clk,
   input  wire       capture_rst_n,
+  input  wire       scan_mode,
   input  wire       adc_valid,
   input  wire [9:0] adc_i,
   input  wire [9:0] adc_q,
@@ -74,19 +75,35 @@ module cahaba_capture (
   end
 
   // fifo words
-  logic [9:0] word_i [8];
-  logic [9:0] word_q [8];
+  // Each word loads through its own clock gate instead of an enable mux per bit. The gates pass the clock during
+  // reset, so that a two-state simulation, which sees no reset edge at time 0, still clears the words.
+  wire [9:0] word_i [8];
+  wire [9:0] word_q [8];
 
-  always_ff @(posedge adc_clk_int or negedge adc_rst_n) begin
-    if (!adc_rst_n) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        word_i[slot] <= '0;
-        word_q[slot] <= '0;
+  for (genvar slot = 0; slot < 8; slot++) begin : g_word
+    wire        word_clk;
+    logic [9:0] value_i;
+    logic [9:0] value_q;
+
+    cahaba_clock_gate u_gate (
+      .clk(adc_clk_int),
+      .enable(!adc_rst_n || (write && write_bin[2:0] == 3'(slot))),
+      .test_enable(scan_mode),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge adc_rst_n) begin
+      if (!adc_rst_n) begin
+        value_i <= '0;
+        value_q <= '0;
+      end else begin
+        value_i <= in_i;
+        value_q <= in_q;
       end
-    end else if (write) begin
-      word_i[write_bin[2:0]] <= in_i;
-      word_q[write_bin[2:0]] <= in_q;
     end
+
+    assign word_i[slot] = value_i;
+    assign word_q[slot] = value_q;
   end
 
   // read side

@@ -197,6 +197,7 @@ module cahaba_core #(
     .adc_rst_n(adc_rst_n),
     .clk(clk),
     .capture_rst_n(capture_rst_n),
+    .scan_mode(scan_mode),
     .adc_valid(adc_valid),
     .adc_i(adc_i),
     .adc_q(adc_q),
