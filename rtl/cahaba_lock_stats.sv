@@ -82,8 +82,20 @@ module cahaba_lock_stats #(
         picked_used = lanes_used[k];
       end
     end
-    picked_i = picked_word[12 * pick_slot +: 6];
-    picked_q = picked_word[12 * pick_slot + 6 +: 6];
+    case (pick_slot)
+      3'd1: picked_i = picked_word[17:12];
+      3'd2: picked_i = picked_word[29:24];
+      3'd3: picked_i = picked_word[41:36];
+      3'd4: picked_i = picked_word[53:48];
+      default: picked_i = picked_word[5:0];
+    endcase
+    case (pick_slot)
+      3'd1: picked_q = picked_word[23:18];
+      3'd2: picked_q = picked_word[35:30];
+      3'd3: picked_q = picked_word[47:42];
+      3'd4: picked_q = picked_word[59:54];
+      default: picked_q = picked_word[11:6];
+    endcase
     picked_offset = !pick_last && (pick_lane != '0 || pick_slot != 3'd0);
   end
 
