@@ -294,6 +294,8 @@ module cahaba_regs #(
   logic             hist_error;
   logic [7:0]       hist_dump;
   logic [63:0]      hist_word;
+  wire              hist_clk;
+  wire              hist_load;
   logic [LANES-1:0] request_reg;
   logic [LANES-1:0] new_select;
   logic [LANES-1:0] select;
@@ -325,7 +327,6 @@ module cahaba_regs #(
       hist_ready <= 1'b0;
       hist_error <= 1'b0;
       hist_dump <= '0;
-      hist_word <= '0;
       request_reg <= '0;
     end else begin
       request_reg <= '0;
@@ -341,12 +342,29 @@ module cahaba_regs #(
         hist_busy <= 1'b0;
         hist_ready <= 1'b1;
         hist_dump <= dump_count[7:0];
-        hist_word <= selected_data;
       end else if (hist_busy && stopped) begin
         hist_busy <= 1'b0;
         hist_ready <= 1'b1;
         hist_error <= 1'b1;
       end
+    end
+  end
+
+  // the word and the read data below load through clock gates, like the wide registers
+  assign hist_load = !write_hist && hist_busy && served;
+
+  cahaba_clock_gate u_hist_gate (
+    .clk(clk),
+    .enable(!core_rst_n || hist_load),
+    .test_enable(scan_mode),
+    .gated_clk(hist_clk)
+  );
+
+  always_ff @(posedge hist_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      hist_word <= '0;
+    end else begin
+      hist_word <= selected_data;
     end
   end
 
@@ -395,10 +413,19 @@ module cahaba_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  wire read_clk;
+
+  cahaba_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(!core_rst_n || read_strobe),
+    .test_enable(scan_mode),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_data_reg <= '0;
-    end else if (read_strobe) begin
+    end else begin
       read_data_reg <= read_value;
     end
   end
