@@ -214,6 +214,7 @@ module cahaba_core #(
   cahaba_pn_gen u_pn_gen (
     .clk(clk),
     .rst_n(datapath_rst_n),
+    .core_rst_n(core_rst_n),
     .advance(take),
     .code_length(code_length),
     .code_taps(code_taps),
