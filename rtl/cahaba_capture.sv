@@ -163,6 +163,7 @@ module cahaba_capture (
   logic [3:0] write_seen;
   logic [3:0] gap;
   logic       break_reg;
+  logic       armed;
   wire  [3:0] write_bin_sync;
   wire  [3:0] step;
   wire        stepped;
@@ -178,16 +179,19 @@ module cahaba_capture (
   assign bad_step = step > 4'd1;
 
   // A gap of more than 8 cycles breaks the stream once, and the count then rests at 9 until the pointer moves again.
-  assign stall = !stepped && gap == 4'd8;
+  // The count starts at the first step after the capture reset, because the first sample needs longer than 8 cycles to cross.
+  assign stall = armed && !stepped && gap == 4'd8;
 
   always_ff @(posedge clk or negedge capture_rst_n) begin
     if (!capture_rst_n) begin
       write_seen <= '0;
       gap <= '0;
       break_reg <= 1'b0;
+      armed <= 1'b0;
     end else begin
       write_seen <= write_bin_sync;
       if (stepped) begin
+        armed <= 1'b1;
         gap <= '0;
       end else if (gap != 4'd9) begin
         gap <= gap + 4'd1;
