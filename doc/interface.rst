@@ -103,7 +103,8 @@ Addr     Name                Access  Reset        Fields
 0x0C     ``MIN_POWER``       RW      0x00000100   least windowed tracked power, in units of 2^16
 0x0D     ``LOOP_GAINS``      RW      0x00000814   [3:0] ``KP``, [7:4] ``KI``, [12:8] ``CODE_GAIN``
 0x0E     ``STEER``           R       0x00000000   [15:0] the last steering word
-0x10     ``SAMPLE_COUNT``    R       0x00000000   samples taken since ``datapath_reset``
+0x10     ``SAMPLE_COUNT``    R       0x00000000   samples taken since ``datapath_reset``, held at
+                                                  0 while it is set
 0x11     ``DUMP_COUNT``      R       0x00000000   dumps since ``datapath_reset``
 0x12     ``DROP_COUNT``      R       0x00000000   [15:0] samples dropped at a full FIFO, saturating
 0x13     ``HIST_CTRL``       RW      0x00000000   [7:0] address, [8] memory (0 prompt, 1 error),
@@ -145,7 +146,8 @@ Bit    Field                Access  Meaning
 2      ``BIT_SYNC``         R       bit sync is declared
 3      ``STATS_VALID``      R       the window is full
 4      ``OVERFLOW``         W1C     a sample was dropped at a full FIFO
-5      ``STREAM_BREAK``     W1C     a stream break was seen
+5      ``STREAM_BREAK``     W1C     a stream break was seen, or ``CAPTURE_RESET`` was
+                                   written to 1
 6      ``SIDEBAND_SEEN``    W1C     a dump's sideband comparison was set
 7      ``SLIP_SEEN``        W1C     a dump's code slip comparison was set
 =====  ===================  ======  ============================================================

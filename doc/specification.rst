@@ -283,6 +283,7 @@ the amplitude, so the slip comparison reveals it even where every prompt power f
 The flag is registered before the lock state machine reads it.
 When the flag is set while locked, the state machine drops ``cmd_enable`` and ``cmd_valid`` and
 leaves lock.
+The flag exists only for dumps in which lane 0, which holds the tracked hypothesis, takes part.
 The path has no arbiter, no SRAM access and no SPI access on it.
 
 =======================================================================  ======
@@ -329,8 +330,8 @@ A stream break is any of these:
 - ``capture_reset``;
 - a FIFO overflow;
 - a step of the synchronized write pointer other than 0 or 1;
-- more than 8 core cycles without a step of the synchronized write pointer while
-  ``capture_reset`` is low.
+- more than 8 core cycles without a step of the synchronized write pointer, once the first step
+  after ``capture_reset`` has been seen.
 
 Samples normally arrive every 5.58 core cycles, and a synchronizer moves a step by one cycle at
 most, so a gap of one missing sample (about 11 cycles) always trips the last test.
@@ -349,8 +350,8 @@ With B = 1 every dump is a bit and bit sync follows the lock.
 Each bit is the sign of the sum of the tracked prompt I over the B dumps before the boundary.
 ``cmd_data`` is 1 for a negative sum.
 The carrier loop has a 180-degree ambiguity, which the command decoder resolves.
-A bit leaves on ``cmd_valid`` only while ``cmd_enable`` is high and after its dump's flag is known
-to be clear.
+A bit leaves on ``cmd_valid`` only while ``cmd_enable`` is high and bit sync is declared, and only
+after its dump's flag is known to be clear.
 
 Loop filters
 ------------
@@ -363,8 +364,9 @@ One word leaves on ``steer_data`` with a one-period ``steer_strobe`` after each 
 The downconverter lowers its NCO frequency by the word times its own step.
 
 The code loop is first order.
-At each dump it adds (P_E - P_L) << ``CODE_GAIN`` to the code NCO's fraction, since a stronger
-early tap means that the received code is ahead.
+At each dump it forms (P_E - P_L) << ``CODE_GAIN``, saturated to plus or minus 2^28, and adds it to
+the code NCO's next advance, since a stronger early tap means that the received code is ahead.
+The limit keeps every advance positive, so the code never steps back.
 
 While ``LOOP_FREEZE`` is set both integrators hold, no correction is applied and no strobe is sent.
 A freeze takes effect only between dumps, so no strobe is cut short.
@@ -421,8 +423,12 @@ Clock gates
 Each lane, the energy unit, the loops and the statistics sit behind a ``cahaba_clock_gate``
 (``sg13g2_slgcp_1``, test enable on ``scan_mode``).
 A gate opens and closes only between dumps, so no strobe is left high behind a closed gate.
-A lane's gate closes when it is parked or ``datapath_reset`` is held, the energy unit's when every
-lane is parked or the datapath is in reset, and the loops' when they are frozen.
+A lane's gate closes when it is parked, the energy unit's and the statistics' when every lane is
+parked, and the loops' when they are frozen, each once the unit has finished the work of the last
+dump.
+While ``datapath_reset`` is held the gates pass the clock.
+The registers written over SPI, the FIFO words and the statistics' sums load through clock gates of
+their own in place of enable multiplexers.
 A park or unpark written while samples flow takes effect after the next period's dumps, and at
 once while no sample flows.
 Unparking a lane clears its accumulators and offset phases, and its first dump counts after a full
