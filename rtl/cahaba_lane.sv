@@ -67,7 +67,7 @@ module cahaba_lane #(
     end
   end
 
-  // After a clear the lane waits for the first sample of a period. Samples before it still run through
+  // after a clear the lane waits for the first sample of a period. Samples before it still run through
   // the pipeline with zero data, so that their period writes an all-zero word and raises no valid.
   logic primed;
   logic live_next;
@@ -126,7 +126,7 @@ module cahaba_lane #(
   end
 
   // stage 1: phase index and offset phase advance
-  // The 32-bit advance is split over two ring positions, with the low half's carry and the slot's
+  // the 32-bit advance is split over two ring positions, with the low half's carry and the slot's
   // upper frequency bits held for one step. While fresh is set the head is loaded with zero, which
   // clears the ring within five cycles.
   logic              fresh;
@@ -243,7 +243,7 @@ module cahaba_lane #(
   end
 
   // stage 3: products, each coefficient taken as a signed upper and an unsigned lower nibble
-  // Stage 4 adds the eight narrow products, which balances the two stages.
+  // stage 4 adds the eight narrow products, which balances the two stages.
   logic signed [13:0] product_ic_high;
   logic signed [13:0] product_ic_low;
   logic signed [13:0] product_qs_high;
@@ -295,7 +295,7 @@ module cahaba_lane #(
   end
 
   // stage 5: accumulator rings, early, prompt and late for I and Q
-  // Each ring steps every cycle, so slot h sits at the head exactly when its stage 5 runs. The sums
+  // each ring steps every cycle, so slot h sits at the head exactly when its stage 5 runs. The sums
   // are never cleared after a dump: the first sample of the next period reads the head as zero.
   localparam int EARLY_I = 0;
   localparam int EARLY_Q = 1;
