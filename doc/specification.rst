@@ -72,10 +72,12 @@ Every lane holds five hypotheses and two SRAMs, so the SRAM count is twice ``LAN
 Sample schedule
 ---------------
 
-A slot counter in ``cahaba_nco`` runs 0 to 4.
-In slot 0 the core takes the next sample when the FIFO is not empty, and otherwise waits in slot 0.
-Slots 1 to 4 follow on the next four cycles, so one sample is taken every five cycles at most
-(27.4 Msps against the ADC's 24.56 Msps, an 11.6% margin for clock tolerance).
+A slot counter in ``cahaba_nco`` runs 0 to 4 and wraps, one slot a cycle.
+In slot 0 the core takes the next sample when the FIFO is not empty.
+A sample that becomes available in slot 1 to 4 waits for the next slot 0, so one sample is taken
+every five cycles at most (27.4 Msps against the ADC's 24.56 Msps, an 11.6% margin for clock
+tolerance).
+The free-running counter lets every rotating register step every cycle without an enable.
 
 When a sample is taken, the sample register is loaded with the sample, the carrier NCO phase and
 the three code chips, and the carrier and code NCOs advance.
@@ -136,8 +138,9 @@ The stages of one hypothesis are one cycle each:
 5. The rotated sample is added to the slot's early, prompt and late accumulators (I and Q, 24 bits
    each), negated where that tap's chip is 1.
 
-The offset phases, offset frequencies and accumulators sit in five-deep rotating registers that
-step once per hypothesis, so no register is read and written in the same cycle.
+The offset phases and accumulators sit in five-deep rotating registers that step once per
+hypothesis, so no register is read and written in the same cycle.
+A cycle in which no sample was taken passes through the ring without adding.
 Slot 0's offset frequency is zero, and the frequencies of the other slots are the registers
 ``OFFSET_FREQ[g]``.
 Offset phases are cleared by ``datapath_reset`` and when the lane is unparked.
@@ -429,8 +432,9 @@ dump.
 While ``datapath_reset`` is held the gates pass the clock.
 The registers written over SPI, the FIFO words and the statistics' sums load through clock gates of
 their own in place of enable multiplexers.
-A park or unpark written while samples flow takes effect after the next period's dumps, and at
-once while no sample flows.
+A park, an unpark or a freeze takes effect at once when no sample has been taken in the last 12
+cycles, and otherwise in the window from 24 cycles after a period's last sample is taken until the
+next period's last sample, so never while a dump is in flight.
 Unparking a lane clears its accumulators and offset phases, and its first dump counts after a full
 integration period.
 
