@@ -1,5 +1,5 @@
 module cahaba_core #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  wire        clk,
   input  wire        rst_n,
