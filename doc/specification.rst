@@ -2,7 +2,8 @@ Cahaba-LKD specification
 ========================
 
 Cahaba-LKD sits between a spread-spectrum receiver's downconverter and its command decoder.
-It correlates the downconverted samples against the PN code for twenty carrier hypotheses,
+It correlates the downconverted samples against the PN code for five carrier hypotheses in each
+of ``LANES`` Doppler lanes (fifteen at ``LANES`` = 3),
 steers the downconverter's NCO from the tracked hypothesis, and holds the command enable low
 whenever a sideband, a harmonic or a code slip has captured the loops.
 The chip is flat, in IHP SG13G2, with a 76-pad ring.
@@ -62,8 +63,10 @@ SPI slave                  ``cahaba_spi``        ``spi_sclk``       frame shifte
 Register file              ``cahaba_regs``       ``clk``            registers, history read control
 =========================  ====================  =================  =========================================
 
-``LANES`` is a parameter of ``cahaba_core``, from 3 to 6, set from the first synthesis (see
-`Sizes and margins`_).
+``LANES`` is a parameter of ``cahaba_core``, from 3 to 6, set from the first synthesis to come
+nearest the 31,000 cells of the requirements.
+The first synthesis gave 43,005 cells at four lanes and 34,670 at three, so ``LANES`` is 3, with six
+SRAMs.
 Hypothesis g = 5k + h is slot h of lane k.
 Hypothesis 0 is the tracked carrier with zero offset, and the others take the offsets written over
 SPI.
@@ -267,7 +270,7 @@ The window is good when the statistics are valid and all three hold.
 The false-lock path
 -------------------
 
-At each dump the energy unit takes the prompt I and Q of the four lanes' current slot, shifts them
+At each dump the energy unit takes the prompt I and Q of every lane's current slot, shifts them
 right by ``ENERGY_SHIFT`` (arithmetic) and saturates them to 12 bits signed, and squares them in
 parallel.
 Let P_g be the resulting power of hypothesis g.
@@ -469,7 +472,7 @@ The pad ring sits 140 um inside the die edge (bond pad and seal ring), and the c
 about 50 um inside the pads.
 
 The SRAMs form a column flush with the east core edge, a south stack for lanes 0 and 1 and a north
-stack for the others.
+stack for lane 2.
 Within a lane's pair the lower SRAM is mirrored (MX), so that both pin edges face one 120 um
 channel, which holds the SRAM port registers and their hold cells.
 The lanes fill the western strip, lane 0 at the south, each beside its own SRAM pair.
