@@ -15,9 +15,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Functional mode holds the test pins low, which keeps the clock muxes on their functional clocks, the clock gates on their enables and the flops off their scan inputs.
+# Functional mode holds the test pins low, which keeps the clock muxes on their functional clocks, the clock gates
+# on their enables and the flops off their scan inputs.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
+
+# The timer carries clk through the test inputs of the clock muxes in spite of the case analysis, which would put
+# two clocks on every adc and spi flop. Those inputs are dead in this mode, so their arcs are disabled.
+set_disable_timing -from A1 -to X [get_cells {u_core.u_clocking.u_adc_clock_mux.u_cell u_core.u_clocking.u_spi_clock_mux.u_cell}]
 
 # board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -58,9 +63,6 @@ set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-
-# The fwd_clk pin carries the generated clock itself, which the forwarded outputs are timed against, so it is no data endpoint.
-set_false_path -to [get_ports fwd_clk]
 
 # adc_clk and clk are asynchronous. Fifo pointers cross in Gray code through synchronizers and the fifo words are read
 # only behind them, so each crossing is bounded to one core cycle to keep a pointer's bits within one sample of each other.

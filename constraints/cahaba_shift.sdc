@@ -20,6 +20,10 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The timer carries adc_clk and spi_sclk through the functional inputs of the clock muxes in spite of the case
+# analysis. Those inputs are dead in this mode, so their arcs are disabled and every flop has clk alone.
+set_disable_timing -from A0 -to X [get_cells {u_core.u_clocking.u_adc_clock_mux.u_cell u_core.u_clocking.u_spi_clock_mux.u_cell}]
+
 # board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
