@@ -1,0 +1,18 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# Timing weights the nets, but the netlist is left alone here, since buffers added under the regions would all
+# crowd into the free corridor.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+
+# The unit regions guide global placement only. Buffers that later steps add belong to no unit and may go anywhere.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+source [file join [file dirname [info script]] stitch.tcl]
+
+# buffer trees and electrical repair, the scan enable's tree included
+estimate_parasitics -placement
+repair_design
+
+run_hook global_place
+save_stage global_place
+save_netlist global_place

@@ -1,0 +1,101 @@
+# design
+set top cahaba
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set site_name CoreSite
+set pad_pattern sg13g2_IOPad*
+set signal_layers {Metal1 Metal5}
+set supply_layers {TopMetal1 TopMetal2}
+set lane_prefix {u_core.g_lane[%d].u_lane.}
+set sram_names {u_sram_prompt.u_macro u_sram_error.u_macro}
+
+# floorplan
+set core_utilization 0.52
+set core_aspect 1.5
+set pad_ring_inset 140.0
+set core_ring_space 50.0
+set pad_corner sg13g2_Corner
+set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set bond_pad bondpad_70x70
+set bond_pad_offset {5.0 -70.0}
+
+# The cells' own grid is 0.48 um across and 0.42 um up, and the tracks of Metal1 to Metal5 keep to it.
+set cell_track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set cell_track_pitch {0.48 0.42}
+
+# pads on each edge, west and east from south to north, north and south from west to east
+set pads(west) {
+  u_pad_iovdd_west
+  g_adc[0].u_pad_adc_i g_adc[1].u_pad_adc_i g_adc[2].u_pad_adc_i g_adc[3].u_pad_adc_i g_adc[4].u_pad_adc_i
+  g_adc[5].u_pad_adc_i g_adc[6].u_pad_adc_i g_adc[7].u_pad_adc_i g_adc[8].u_pad_adc_i g_adc[9].u_pad_adc_i
+  u_pad_vdd_west u_pad_adc_clk u_pad_adc_valid u_pad_vss_west
+  g_adc[0].u_pad_adc_q g_adc[1].u_pad_adc_q g_adc[2].u_pad_adc_q g_adc[3].u_pad_adc_q g_adc[4].u_pad_adc_q
+  g_adc[5].u_pad_adc_q g_adc[6].u_pad_adc_q g_adc[7].u_pad_adc_q g_adc[8].u_pad_adc_q g_adc[9].u_pad_adc_q
+  u_pad_iovss_west
+}
+set pads(east) {
+  u_pad_iovss_east_0 u_pad_iovdd_east_0
+  g_steer[0].u_pad_steer_data g_steer[1].u_pad_steer_data g_steer[2].u_pad_steer_data g_steer[3].u_pad_steer_data
+  g_steer[4].u_pad_steer_data g_steer[5].u_pad_steer_data g_steer[6].u_pad_steer_data g_steer[7].u_pad_steer_data
+  u_pad_vss_east u_pad_fwd_clk u_pad_steer_strobe u_pad_vdd_east
+  g_steer[8].u_pad_steer_data g_steer[9].u_pad_steer_data g_steer[10].u_pad_steer_data g_steer[11].u_pad_steer_data
+  g_steer[12].u_pad_steer_data g_steer[13].u_pad_steer_data g_steer[14].u_pad_steer_data g_steer[15].u_pad_steer_data
+  u_pad_iovdd_east_1 u_pad_iovss_east_1
+}
+set pads(north) {
+  u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso
+  u_pad_cmd_data u_pad_cmd_valid u_pad_cmd_enable u_pad_stat_lock u_pad_stat_false_lock u_pad_stat_bit_sync
+  u_pad_iovdd_north u_pad_vdd_north u_pad_vss_north u_pad_iovss_north
+}
+set pads(south) {
+  u_pad_scan_mode u_pad_scan_en g_scan[0].u_pad_scan_in u_pad_clk u_pad_rst_n g_scan[1].u_pad_scan_in
+  g_scan[0].u_pad_scan_out g_scan[1].u_pad_scan_out
+  u_pad_iovdd_south u_pad_vdd_south u_pad_vss_south u_pad_iovss_south
+}
+
+# The clock pad stays west of the sram column, because the south stack blocks buffering above the middle of that edge.
+set clock_pad u_pad_clk
+set clock_pad_max_core_x 640.0
+
+# sram column
+set sram_channel 120.0
+set sram_pair_gap 20.0
+set sram_halo 4.0
+
+# Cells of no unit, and later buffers, need rows outside every region, so a corridor along the sram column stays free.
+set free_corridor 40.0
+
+# unit regions
+set capture_strip_share 0.5
+set control_band_share 0.4
+set unit_regions {
+  capture {u_core.u_capture. u_core.u_pn_gen. u_core.u_nco.}
+  control {u_core.u_regs. u_core.u_lock_fsm.}
+  gap {u_core.u_energy. u_core.u_loops. u_core.u_lock_stats.}
+  spi {u_core.u_spi.}
+}
+
+# The spi logic takes the north-west corner of the top lane's strip, under its pads, because spi_cs_n resets it
+# within the last few ns before a clock edge.
+set spi_corner {300.0 120.0}
+
+# scan
+set scan_source_master sg13g2_dfrbp_1
+set scan_master sg13g2_sdfrbp_1
+set scan_enable_pad u_pad_scan_en
+set scan_in_pad {g_scan[%d].u_pad_scan_in}
+set scan_out_pad {g_scan[%d].u_pad_scan_out}
+set scan_chains 2
+set scan_band 40.0
+set scan_chain_end_avoid {*.stage_1*}
+
+# grid
+set core_ring_width 10.0
+set core_ring_spacing 4.0
+set core_ring_offset 8.0
+set rail_width 0.44
+set mesh_vertical {TopMetal1 6.0 90.0 20.0}
+set mesh_horizontal {TopMetal2 8.0 90.0 20.0}
+set sram_strap {Metal5 2.4 12.0 2.0}
+
+# place
+set place_density 0.60
