@@ -4,6 +4,9 @@ EQUIVALENCE := eqcheck
 LAYOUT_HOOKS := tools/hooks
 
 # synthesis
+.PHONY: synth
+synth: $(NETLIST)
+
 $(NETLIST): $(call sums,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl)
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	rm -rf $(FLOW_BUILD)/synth_stages
