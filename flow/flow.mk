@@ -59,8 +59,9 @@ $(FLOW_BUILD)/place.rpt: $(FLOW_BUILD)/place.odb $(call sums,flow/report.tcl) $(
 	$(call layout_stage,report,$<)
 
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb $(call sums,flow/image.tcl)
+	@mkdir -p $(FLOW_BUILD)/logs
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/place.def IMAGE=$@ openroad -no_splash -exit flow/image.tcl \
-	  > $(FLOW_BUILD)/logs/image.log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/image.log; exit 1)
+	  > $(FLOW_BUILD)/logs/image.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/image.log; exit 1; }
 
 # The checked flow ends at global placement: no unconstrained endpoint, no constraint that matches nothing,
 # no illegal macro and no unconnected supply.

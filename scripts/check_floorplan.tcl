@@ -2,7 +2,7 @@
 # Usage: openroad -exit scripts/check_floorplan.tcl, with LEF_FILES and DEF set; it ends with status 1 on a fault.
 source flow/settings.tcl
 
-# targets
+# targets: 52 % at the floorplan, with room for the buffers that placement adds
 set target_utilization {0.50 0.60}
 set target_aspect 1.5
 set target_signal_layers {Metal1 Metal5}
