@@ -25,7 +25,7 @@ settings = $(FLOW_SUMS)/settings.$(1).sha256
 
 $(FLOW_SUMS)/settings.%.sha256: flow/settings.tcl FORCE
 	@mkdir -p $(@D)
-	@awk -v stage='$*' '/^# (design|floorplan|scan|grid|place)$$/ { keep = ($$2 == stage) } keep' $< | sha256sum > $@.new
+	@awk -v stage='$*' '/^# (design|floorplan|scan|grid|place|cts|route|finish)$$/ { keep = ($$2 == stage) } keep' $< | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_SUMS)/%.sha256: % FORCE
@@ -83,6 +83,12 @@ check-floorplan-fault: $(FLOW_BUILD)/place.odb
 	grep -q 'fault: chain [01] ends at' $(FLOW_BUILD)/logs/check_floorplan_fault.log
 	@echo "check_floorplan: both faults found"
 
+# back end: clock tree, routing and the final database
+FLOW_BACKEND := $(call sums,flow/backend.tcl) $(FLOW_COMMON)
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(call sums,flow/cts.tcl) $(call settings,cts) $(FLOW_BACKEND)
+	$(call layout_stage,cts,$<)
+
 .PHONY: floorplan scan grid global_place place flow-report flow-image flow-ci check-floorplan check-floorplan-fault
 floorplan: $(FLOW_BUILD)/floorplan.odb
 scan: $(FLOW_BUILD)/scan.odb
@@ -92,3 +98,6 @@ place: $(FLOW_BUILD)/place.odb
 flow-report: $(FLOW_BUILD)/place.rpt
 flow-image: $(FLOW_BUILD)/place.png
 flow-ci: $(FLOW_BUILD)/ci_check.ok
+
+.PHONY: cts
+cts: $(FLOW_BUILD)/cts.odb

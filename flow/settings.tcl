@@ -99,3 +99,28 @@ set sram_strap {Metal5 2.4 12.0 2.0}
 
 # place
 set place_density 0.60
+
+# cts
+# The trunk runs north from the clock pad through the western strip and then east to the root, with a buffer
+# at every step. The lane and unit gates sit at the root, so that each gated branch starts where the free one does.
+set clock_trunk_buffer sg13g2_buf_16
+set clock_trunk_step 500.0
+set clock_root_gates {
+  {u_core.u_clocking.g_lane_gate\[*\].u_gate.u_cell}
+  u_core.u_clocking.u_energy_gate.u_cell
+  u_core.u_clocking.u_stats_gate.u_cell
+  u_core.u_clocking.u_loops_gate.u_cell
+}
+set clock_leaf_fanout 8
+set clock_max_skew 0.25
+
+# The tree builder picks its own buffer spacing. A set distance of 300 um or 600 um made the tree 0.6 or 0.2 ns later.
+
+# Each sram clock pin is hung on the register tree about 0.3 ns ahead of its port registers. That eases the read
+# path into the capture flops and hold into the macro, and stays far inside the read data's own hold margin.
+set sram_clock_lead 0.3
+set sram_clock_pin A_CLK
+set sram_output_pattern A_DOUT*
+
+set setup_margin 0.05
+set hold_margin 0.1

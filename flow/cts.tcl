@@ -1,0 +1,171 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+set reports $::env(FLOW_BUILD)/reports
+file mkdir $reports
+
+proc find_instance {pattern} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [plain_name $inst]]} { lappend found $inst }
+  }
+  return $found
+}
+
+# The srams come off the tree while it is built and are hung on it afterwards at their own arrival.
+set srams [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]} }]]
+foreach sram $srams {
+  [$sram findITerm $sram_clock_pin] disconnect
+}
+
+# root at the centre of the sinks
+set sum_x 0.0
+set sum_y 0.0
+set sinks 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set sum_x [expr {$sum_x + [$box xCenter]}]
+  set sum_y [expr {$sum_y + [$box yCenter]}]
+  incr sinks
+}
+set root_x [expr {round($sum_x / $sinks)}]
+set root_y [expr {round($sum_y / $sinks)}]
+puts [format "clock root at %.1f %.1f um, the centre of %d registers" [microns $root_x] [microns $root_y] $sinks]
+
+# gates at the root, side by side on one row
+set gates {}
+foreach pattern $clock_root_gates { lappend gates {*}[find_instance $pattern] }
+set gate_x [expr {$root_x - [dbu 10.0]}]
+foreach gate $gates {
+  $gate setLocation $gate_x $root_y
+  $gate setPlacementStatus PLACED
+  incr gate_x [[$gate getMaster] getWidth]
+}
+puts "clock root: [llength $gates] gates"
+
+# trunk from the pad north, then east to the root
+set pad NULL
+foreach inst [$block getInsts] {
+  if {[string first "$clock_pad." [plain_name $inst]] == 0 && [string match $pad_pattern [[$inst getMaster] getName]]} { set pad $inst }
+}
+set pad_term [$pad findITerm p2c]
+set net [$pad_term getNet]
+set pad_x [[$pad getBBox] xCenter]
+set start_y [[$block getCoreArea] yMin]
+set length [expr {abs($root_y - $start_y) + abs($root_x - $pad_x)}]
+set steps [expr {max(1, int(ceil($length / [dbu $clock_trunk_step])))}]
+set trunk {}
+for {set step 0} {$step <= $steps} {incr step} {
+  set along [expr {$length * $step / $steps}]
+  set vertical [expr {abs($root_y - $start_y)}]
+  if {$along <= $vertical} {
+    set x $pad_x
+    set y [expr {$start_y + ($root_y > $start_y ? $along : -$along)}]
+  } else {
+    set x [expr {$pad_x + ($root_x > $pad_x ? 1 : -1) * ($along - $vertical)}]
+    set y $root_y
+  }
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $clock_trunk_buffer -location [list [microns $x] [microns $y]] \
+    -buffer_name clock_trunk_$step -net_name clock_trunk_$step]
+  set inst [$block findInst [get_full_name $buffer]]
+  lappend trunk $inst
+  set net [[$inst findITerm X] getNet]
+}
+set root_net $net
+puts "clock trunk: [llength $trunk] buffers over [format %.0f [microns $length]] um, root net [$root_net getName]"
+detailed_placement
+set_dont_touch [lmap inst $trunk { get_cells [$inst getName] }]
+
+# The tree is built below the root, and the trunk stays as it was laid.
+set trunk_nets [list [[[lindex $trunk 0] findITerm A] getNet] getName]]
+foreach inst [lrange $trunk 0 end-1] { lappend trunk_nets [[[$inst findITerm X] getNet] getName] }
+set_cts_config -skip_nets $trunk_nets
+clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -clock clk -scenes func > $reports/cts_latency.txt
+with_output_to_variable latest { report_clock_latency -clock clk -scenes func }
+if {[regexp {([^ ]+/CLK)\s*\n-+\n} $latest -> latest_pin]} {
+  report_checks -scenes func -path_delay max -from [get_pins $latest_pin] -format full_clock_expanded -digits 3 >> $reports/cts_latency.txt
+}
+
+# Each sram goes onto the net of its port registers' tree whose arrival comes closest to the planned lead,
+# walking up from the leaf of the first capture register.
+proc clock_arrival {term} {
+  get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] arrival_max_rise
+}
+proc driver_term {net} {
+  foreach term [$net getITerms] {
+    if {[$term getIoType] eq "OUTPUT"} { return $term }
+  }
+  return NULL
+}
+set out [open $reports/cts_sram_clocks.txt w]
+puts $out [format "%-48s %9s %9s %9s %6s" sram registers target sram levels]
+foreach sram $srams {
+  set captures {}
+  foreach term [$sram getITerms] {
+    if {![string match $sram_output_pattern [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} continue
+    foreach load [[$term getNet] getITerms] {
+      set master [[$load getInst] getMaster]
+      if {[$load getIoType] eq "INPUT" && [$master isSequential] && ![$master isBlock]} { lappend captures [$load getInst] }
+    }
+  }
+  if {![llength $captures]} { error "[plain_name $sram]: no capture registers" }
+  set total 0.0
+  foreach flop $captures { set total [expr {$total + [clock_arrival [$flop findITerm CLK]]}] }
+  set registers [expr {$total / [llength $captures]}]
+  set target [expr {$registers - $sram_clock_lead}]
+
+  set term [[lindex $captures 0] findITerm CLK]
+  set net [$term getNet]
+  set levels 0
+  set sram_term [$sram findITerm $sram_clock_pin]
+  set best NULL
+  while {$net ne $root_net} {
+    set driver [driver_term $net]
+    if {$driver eq "NULL"} break
+    set input NULL
+    foreach pin [[$driver getInst] getITerms] {
+      if {[$pin getIoType] eq "INPUT" && [$pin getNet] ne "NULL" && [[$pin getMTerm] getName] in {A CLK}} { set input $pin }
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+    incr levels
+    $sram_term connect $net
+    estimate_parasitics -placement
+    set arrival [clock_arrival $sram_term]
+    if {$best eq "NULL" || abs($arrival - $target) < abs([lindex $best 1] - $target)} { set best [list $net $arrival $levels] }
+    $sram_term disconnect
+    if {$arrival < $target} break
+  }
+  lassign $best net arrival levels
+  $sram_term connect $net
+  puts $out [format "%-48s %9.3f %9.3f %9.3f %6d" [plain_name $sram] $registers $target $arrival $levels]
+}
+close $out
+estimate_parasitics -placement
+report_clock_latency -clock clk -scenes func >> $reports/cts_latency.txt
+
+# timing behind the tree
+propagate_clocks
+estimate_parasitics -placement
+timing_summary $reports/cts_before_repair.txt
+repair_timing -setup -setup_margin $setup_margin
+set before_hold [cell_area]
+repair_timing -hold -hold_margin $hold_margin
+set hold_area [expr {[cell_area] - $before_hold}]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+timing_summary $reports/cts_timing.txt
+set out [open $reports/cts_area.txt w]
+puts $out [format "cells %.0f um2, hold repair %.0f um2 (%.2f %%)" [cell_area] $hold_area [expr {100.0 * $hold_area / [cell_area]}]]
+close $out
+report_clock_latency -clock clk -scenes func >> $reports/cts_latency.txt
+
+run_hook cts
+save_stage cts
+save_netlist cts
