@@ -1,0 +1,25 @@
+interface cahaba_pins;
+  logic clk;
+  logic rst_n;
+  logic adc_clk;
+  logic adc_valid;
+  logic [9:0] adc_i;
+  logic [9:0] adc_q;
+  logic spi_sclk;
+  logic spi_cs_n;
+  logic spi_mosi;
+  logic spi_miso;
+  logic fwd_clk;
+  logic [15:0] steer_data;
+  logic steer_strobe;
+  logic cmd_data;
+  logic cmd_valid;
+  logic cmd_enable;
+  logic stat_lock;
+  logic stat_false_lock;
+  logic stat_bit_sync;
+  logic scan_mode;
+  logic scan_en;
+  logic [1:0] scan_in;
+  logic [1:0] scan_out;
+endinterface
