@@ -153,6 +153,12 @@ propagate_clocks
 estimate_parasitics -placement
 timing_summary $reports/cts_before_repair.txt
 repair_timing -setup -setup_margin $setup_margin
+set sram_clocks [get_pins [lmap sram $srams { string cat [$sram getName] / $sram_clock_pin }]]
+foreach mode {func shift} {
+  set_mode $mode
+  set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clocks
+}
+set_mode func
 set before_hold [cell_area]
 repair_timing -hold -hold_margin $hold_margin
 set hold_area [expr {[cell_area] - $before_hold}]

@@ -89,6 +89,17 @@ FLOW_BACKEND := $(call sums,flow/backend.tcl) $(FLOW_COMMON)
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(call sums,flow/cts.tcl) $(call settings,cts) $(FLOW_BACKEND)
 	$(call layout_stage,cts,$<)
 
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb $(call sums,flow/global_route.tcl) $(call settings,cts) \
+    $(call settings,route) $(FLOW_BACKEND)
+	$(call layout_stage,global_route,$<)
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/global_route.odb $(call sums,flow/route.tcl) $(call settings,cts) \
+    $(call settings,route) $(FLOW_BACKEND)
+	$(call layout_stage,route,$<)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(call sums,flow/final.tcl) $(call settings,route) $(FLOW_BACKEND)
+	$(call layout_stage,final,$<)
+
 .PHONY: floorplan scan grid global_place place flow-report flow-image flow-ci check-floorplan check-floorplan-fault
 floorplan: $(FLOW_BUILD)/floorplan.odb
 scan: $(FLOW_BUILD)/scan.odb
@@ -99,5 +110,77 @@ flow-report: $(FLOW_BUILD)/place.rpt
 flow-image: $(FLOW_BUILD)/place.png
 flow-ci: $(FLOW_BUILD)/ci_check.ok
 
-.PHONY: cts
+# pictures: the sram channels at global route, with the placement's congestion estimate, and routed
+$(FLOW_BUILD)/channels_global_route.png: $(FLOW_BUILD)/global_route.odb $(call sums,flow/image_channels.tcl)
+	@mkdir -p $(FLOW_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/global_route.def IMAGE=$@ HEATMAP=1 openroad -no_splash -exit \
+	  flow/image_channels.tcl > $(FLOW_BUILD)/logs/image_channels.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/image_channels.log; exit 1; }
+
+$(FLOW_BUILD)/channels_final.png: $(FLOW_BUILD)/final.odb $(call sums,flow/image_channels.tcl)
+	@mkdir -p $(FLOW_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/final.def IMAGE=$@ openroad -no_splash -exit \
+	  flow/image_channels.tcl > $(FLOW_BUILD)/logs/image_channels.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/image_channels.log; exit 1; }
+
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb $(call sums,flow/image.tcl)
+	@mkdir -p $(FLOW_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/final.def IMAGE=$@ openroad -no_splash -exit flow/image.tcl \
+	  > $(FLOW_BUILD)/logs/image_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/image_final.log; exit 1; }
+
+# GDS: the cells' layouts merged into the final DEF, then the kit's seal ring and its fill of the metals
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM).gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
+
+$(FLOW_BUILD)/merged.gds: $(FLOW_BUILD)/final.odb $(call sums,flow/gds.py)
+	@mkdir -p $(FLOW_BUILD)/logs
+	TOP=$(TOP) DEF=$(FLOW_BUILD)/final.def GDS=$@ GDS_FILES="$(KIT_GDS)" LAYER_MAP=$(KLAYOUT_TECH)/tech/sg13g2.map \
+	  $(PYTHON_EXE) flow/gds.py > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+
+# The seal ring takes the whole die, whose size the DEF gives in nanometres.
+$(FLOW_BUILD)/sealed.gds: $(FLOW_BUILD)/merged.gds
+	size=$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000; exit }' $(FLOW_BUILD)/final.def); \
+	$(KIT_KLAYOUT) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$${size% *} -rd height=$${size#* } \
+	  -rd input=$< -rd output=$@ > $(FLOW_BUILD)/logs/sealring.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/sealring.log; exit 1; }
+
+# The kit's fill of Activ and poly runs for far too long on a die of this size, so it is left out here.
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/sealed.gds
+	$(KIT_KLAYOUT) -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ $< \
+	  > $(FLOW_BUILD)/logs/metal_fill.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/metal_fill.log; exit 1; }
+
+# everything that sign-off reads: the synthesized netlist, the final layout and its GDS
+.PHONY: signoff-build gds
+gds: $(FLOW_BUILD)/final.gds
+signoff-build: $(NETLIST) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
+
+# the specification's clock, hold-cell and area targets on the final layout, and the same checks on copies with faults
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export RCX_RULES
+CHECK := openroad -no_splash -exit
+.PHONY: check-layout check-layout-faults
+check-layout: $(FLOW_BUILD)/final.odb
+	DEF=$(FLOW_BUILD)/final.def $(CHECK) scripts/check_clock.tcl
+	DEF=$(FLOW_BUILD)/final.def $(CHECK) scripts/check_hold_area.tcl
+	DEF=$(FLOW_BUILD)/final.def $(CHECK) scripts/check_utilization.tcl
+
+check-layout-faults: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FLOW_BUILD)/faults
+	for case in clock hold_area utilization; do \
+	  DEF=$(FLOW_BUILD)/final.def FAULT_DEF=$(FLOW_BUILD)/faults/$$case.def $(CHECK) tests/cases/$${case}_fault.tcl \
+	    > $(FLOW_BUILD)/faults/$$case.log 2>&1 || exit 1; \
+	  DEF=$(FLOW_BUILD)/faults/$$case.def $(CHECK) scripts/check_$$case.tcl > $(FLOW_BUILD)/faults/check_$$case.log 2>&1; \
+	  test $$? = 1 || { echo "check_$$case passed a layout with a fault"; exit 1; }; \
+	done
+	grep -q 'fault: insertion delay' $(FLOW_BUILD)/faults/check_clock.log
+	grep -q 'fault: skew' $(FLOW_BUILD)/faults/check_clock.log
+	grep -q 'fault: hold cells take' $(FLOW_BUILD)/faults/check_hold_area.log
+	grep -q 'fault: .* of the rows hold no cell' $(FLOW_BUILD)/faults/check_utilization.log
+	@echo "layout checks: every fault found"
+
+.PHONY: cts global_route route final flow-images
+flow-images: $(FLOW_BUILD)/channels_global_route.png $(FLOW_BUILD)/channels_final.png $(FLOW_BUILD)/final.png
 cts: $(FLOW_BUILD)/cts.odb
+global_route: $(FLOW_BUILD)/global_route.odb
+route: $(FLOW_BUILD)/route.odb
+final: $(FLOW_BUILD)/final.odb

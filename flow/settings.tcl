@@ -124,3 +124,20 @@ set sram_output_pattern A_DOUT*
 
 set setup_margin 0.05
 set hold_margin 0.1
+
+# The layout's own extraction counts the metal of the srams' input pins, which the sign-off extraction leaves out,
+# and so reads hold into the srams about 0.25 ns better. Hold repair takes an uncertainty of 0.3 ns at the sram
+# clock pins, in place of the clock's 0.05 ns, to cover that.
+set sram_hold_uncertainty 0.3
+
+# route
+# Metal1 holds the cells' pins and rails, so it keeps little for through routes. Metal2 and Metal3 are cut back so
+# that the detailed router meets less crowding there.
+set route_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Detailed routing goes ahead only while setup misses by less than this at global route, since extracted wires
+# usually read better than the global routes.
+set route_setup_floor -0.2
+set route_time_limit 5400
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
