@@ -1,0 +1,19 @@
+THREADS ?= 8
+
+.PHONY: all ci lint bench signoff-bench signoff-early signoff clean-signoff
+all: flow-ci
+
+include flow/flow.mk
+include tools/tools.mk
+
+SIGNOFF_CONFIG := signoff/cahaba.toml
+
+# the sign-off's function checks on the sources: lock, design.json and every bench run
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# constraints and taps on the placed layout of the checked flow
+signoff-early: $(FLOW_BUILD)/global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.def --out build/signoff/early
+
+ci: signoff-bench flow-ci flow-equivalence signoff-early check-floorplan check-floorplan-fault
