@@ -72,18 +72,18 @@ class cahaba_bench;
   int lanes;
   int unsigned control;
 
-  task fail(string kind, string message);
+  function void fail(string kind, string message);
     errors++;
     if (!error_counts.exists(kind))
       error_counts[kind] = 0;
     error_counts[kind]++;
     if (error_counts[kind] <= error_limit_per_kind)
       $error("%0t ns %s: %s", $realtime, kind, message);
-  endtask
+  endfunction
 
-  task note(string message);
+  function void note(string message);
     $display("%12.1f ns  %s", $realtime, message);
-  endtask
+  endfunction
 
   // core clock
   longint clk_cycles;
@@ -91,26 +91,102 @@ class cahaba_bench;
 
   function new(virtual cahaba_pins pins);
     this.pins = pins;
-  endfunction
-
-  task clock_process();
-    pins.clk = 0;
     clk_period = 7.299;
     void'($value$plusargs("period_ns=%f", clk_period));
     clk_step = $rtoi(clk_period * 500.0 + 0.5) / 1000.0;
-    forever begin
-      #(clk_step) pins.clk = 1;
-      #(clk_step) pins.clk = 0;
-    end
-  endtask
+    adc_ppm = 0.0;
+    void'($value$plusargs("adc_ppm=%f", adc_ppm));
+    adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
+    adc_running = 1;
+  endfunction
 
-  task clock_counter();
-    forever begin
-      @(posedge pins.clk);
-      clk_cycles++;
-      clk_edge_time = $realtime;
+  // per-cycle work, called from the top module's processes
+  function void clk_rising();
+    clk_cycles++;
+    clk_edge_time = $realtime;
+  endfunction
+
+  function void adc_rising();
+    adc_edge_count++;
+    adc_edge_time = $realtime;
+  endfunction
+
+  function void clk_falling();
+    if (monitors_on && pins.rst_n) begin
+      if (forwarded() !== outputs_previous && !(fwd_previous_1 === 1'b1 && fwd_previous_2 === 1'b0))
+        fail("launch phase", $sformatf("forwarded outputs changed from %h to %h outside the launch phase", outputs_previous, forwarded()));
+      if (pins.stat_lock === 1'b1 && !stat_lock_previous)
+        pin_lock_rises++;
+      if (pins.cmd_enable === 1'b1 && !cmd_enable_previous)
+        pin_enable_rises++;
+      if (pins.scan_out !== 2'b00)
+        fail("scan_out", "scan_out not low in functional mode");
     end
-  endtask
+    outputs_previous = forwarded();
+    fwd_previous_2 = fwd_previous_1;
+    fwd_previous_1 = pins.fwd_clk;
+    stat_lock_previous = pins.stat_lock === 1'b1;
+    cmd_enable_previous = pins.cmd_enable === 1'b1;
+    drop_meter();
+  endfunction
+
+  function void fwd_rising();
+    if (monitors_on && pins.rst_n) begin
+      if (fwd_rise_cycle > 0 && clk_cycles - fwd_rise_cycle != 4)
+        fail("fwd_clk", $sformatf("fwd_clk period of %0d core cycles", clk_cycles - fwd_rise_cycle));
+      if (pins.steer_strobe === 1'b1) begin
+        if (steer_strobe_previous)
+          fail("steer_strobe", "steer_strobe high for more than one forwarded period");
+        else
+          steering_seen($signed(pins.steer_data));
+      end
+      if (pins.cmd_valid === 1'b1) begin
+        if (cmd_valid_previous)
+          fail("cmd_valid", "cmd_valid high for more than one forwarded period");
+        else begin
+          if (pins.cmd_enable !== 1'b1)
+            fail("cmd_valid", "cmd_valid while cmd_enable is low");
+          seen_bits.push_back('{value: pins.cmd_data, seen: $realtime});
+        end
+      end
+      fwd_edges++;
+      check_strobes();
+      check_bits();
+      if (fwd_edges % 4 == 0)
+        check_pins();
+    end
+    fwd_rise_cycle = clk_cycles;
+    steer_strobe_previous = pins.steer_strobe === 1'b1;
+    cmd_valid_previous = pins.cmd_valid === 1'b1;
+  endfunction
+
+  // false-lock latency at the pin, from the earliest last accumulation of the dump's last sample
+  function void drop_meter();
+    int cycles;
+    if (!measuring) begin
+      if (drop_requests.size() == 0 || clk_edge_time <= drop_requests[0])
+        return;
+      void'(drop_requests.pop_front());
+      drop_label_now = drop_labels.pop_front();
+      edge_first = clk_cycles;
+      measuring = 1;
+      if (pins.cmd_enable !== 1'b1) begin
+        fail("false lock", $sformatf("cmd_enable already low when the false-lock dump's last sample was written (%s)", drop_label_now));
+        measuring = 0;
+        return;
+      end
+    end
+    if (pins.cmd_enable === 1'b1 && clk_cycles < edge_first + 400)
+      return;
+    measuring = 0;
+    cycles = int'(clk_cycles - edge_first - FIRST_EDGE_CYCLES);
+    drop_figures.push_back(cycles);
+    note($sformatf("false lock %s: cmd_enable low %0d core cycles after the earliest last accumulation", drop_label_now, cycles));
+    if (pins.cmd_enable === 1'b1 || cycles > 20)
+      fail("false lock", $sformatf("cmd_enable dropped %0d core cycles after the earliest last accumulation (%s), against 20", cycles, drop_label_now));
+  endfunction
+
+
 
   function realtime clk_edge_at(longint cycle);
     return clk_edge_time + (cycle - clk_cycles) * 2.0 * clk_step;
@@ -130,23 +206,6 @@ class cahaba_bench;
   longint adc_edge_count;
   realtime adc_edge_time;
 
-  task adc_clock_process();
-    pins.adc_clk = 0;
-    adc_ppm = 0.0;
-    void'($value$plusargs("adc_ppm=%f", adc_ppm));
-    adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
-    adc_running = 1;
-    #1.2345;
-    forever begin
-      if (!adc_running)
-        while (!adc_running)
-          #1.0;
-      pins.adc_clk = 1;
-      #(adc_period / 2.0);
-      pins.adc_clk = 0;
-      #(adc_period / 2.0);
-    end
-  endtask
 
   function realtime adc_edge_at(longint index);
     return adc_edge_time + (index - adc_edge_count) * adc_period;
@@ -359,19 +418,12 @@ class cahaba_bench;
   } held_sample_t;
   held_sample_t held[$];
   bit fast_marker;
+  bit stop_after_dump;
+  longint dumps_before;
   bit junk_when_idle = 1;
 
-  task adc_driver();
-    forever begin
-      @(posedge pins.adc_clk);
-      adc_edge_count++;
-      adc_edge_time = $realtime;
-      #5.0;
-      drive_sample();
-    end
-  endtask
 
-  task drive_sample();
+  function void drive_sample();
     int i_value;
     int q_value;
     realtime write_time;
@@ -410,8 +462,15 @@ class cahaba_bench;
       held.push_back('{i_value: i_value, q_value: q_value, write_time: write_time, fast: fast_marker});
       return;
     end
+    dumps_before = model_dumps;
     offer(i_value, q_value, write_time);
-  endtask
+    if (stop_after_dump && model_dumps != dumps_before) begin
+      stream_on = 0;
+      stop_after_dump = 0;
+      predictor.stream_break();
+      push_state($realtime);
+    end
+  endfunction
 
   // model bookkeeping
   typedef struct {
@@ -466,11 +525,18 @@ class cahaba_bench;
   bit last_locked;
   bit last_enable;
   longint released_bits;
+  longint strobes_checked;
+  longint bits_checked;
+  longint history_checked;
+  longint pin_checks;
   longint released_mismatch;
   realtime drop_requests[$];
   string drop_labels[$];
   string drop_label = "";
   int drop_figures[$];
+  bit measuring;
+  longint edge_first;
+  string drop_label_now;
   bit switch_applied;
   longint switch_dump = -1;
 
@@ -587,58 +653,6 @@ class cahaba_bench;
     return {pins.steer_data, pins.steer_strobe, pins.cmd_data, pins.cmd_valid, pins.cmd_enable, pins.stat_lock, pins.stat_false_lock, pins.stat_bit_sync};
   endfunction
 
-  task launch_monitor();
-    forever begin
-      @(negedge pins.clk);
-      if (monitors_on && pins.rst_n) begin
-        if (forwarded() !== outputs_previous && !(fwd_previous_1 === 1'b1 && fwd_previous_2 === 1'b0))
-          fail("launch phase", $sformatf("forwarded outputs changed from %h to %h outside the launch phase", outputs_previous, forwarded()));
-        if (pins.stat_lock === 1'b1 && !stat_lock_previous)
-          pin_lock_rises++;
-        if (pins.cmd_enable === 1'b1 && !cmd_enable_previous)
-          pin_enable_rises++;
-        if (pins.scan_out !== 2'b00)
-          fail("scan_out", "scan_out not low in functional mode");
-      end
-      outputs_previous = forwarded();
-      fwd_previous_2 = fwd_previous_1;
-      fwd_previous_1 = pins.fwd_clk;
-      stat_lock_previous = pins.stat_lock === 1'b1;
-      cmd_enable_previous = pins.cmd_enable === 1'b1;
-    end
-  endtask
-  task board_monitor();
-    forever begin
-      @(posedge pins.fwd_clk);
-      if (monitors_on && pins.rst_n) begin
-        if (fwd_rise_cycle > 0 && clk_cycles - fwd_rise_cycle != 4)
-          fail("fwd_clk", $sformatf("fwd_clk period of %0d core cycles", clk_cycles - fwd_rise_cycle));
-        if (pins.steer_strobe === 1'b1) begin
-          if (steer_strobe_previous)
-            fail("steer_strobe", "steer_strobe high for more than one forwarded period");
-          else
-            steering_seen($signed(pins.steer_data));
-        end
-        if (pins.cmd_valid === 1'b1) begin
-          if (cmd_valid_previous)
-            fail("cmd_valid", "cmd_valid high for more than one forwarded period");
-          else begin
-            if (pins.cmd_enable !== 1'b1)
-              fail("cmd_valid", "cmd_valid while cmd_enable is low");
-            seen_bits.push_back('{value: pins.cmd_data, seen: $realtime});
-          end
-        end
-        fwd_edges++;
-        check_strobes();
-        check_bits();
-        if (fwd_edges % 4 == 0)
-          check_pins();
-      end
-      fwd_rise_cycle = clk_cycles;
-      steer_strobe_previous = pins.steer_strobe === 1'b1;
-      cmd_valid_previous = pins.cmd_valid === 1'b1;
-    end
-  endtask
 
   function void steering_seen(int word);
     seen_strobes.push_back('{word: word, seen: $realtime});
@@ -649,7 +663,7 @@ class cahaba_bench;
     return cycles * 2.0 * clk_step;
   endfunction
 
-  task check_strobes();
+  function void check_strobes();
     strobe_seen_t seen;
     strobe_expect_t expected;
     int expected_word;
@@ -673,6 +687,7 @@ class cahaba_bench;
       void'(seen_strobes.pop_front());
       if (seen.seen < expected.write_time + cycles_ns(FIRST_EDGE_CYCLES) || seen.seen > expected.write_time + cycles_ns(EVENT_WINDOW_CYCLES))
         fail("steer timing", $sformatf("strobe %0d seen %0.1f ns after its last sample's write", dut_strobes, seen.seen - expected.write_time));
+      strobes_checked++;
       if (!predictor.observe_steer(dut_strobes, seen.word, expected_word))
         fail("steer_data", $sformatf("steering word %0d is %0d, the model gives %0d", dut_strobes, seen.word, expected_word));
       dut_strobes++;
@@ -683,9 +698,9 @@ class cahaba_bench;
       void'(expected_strobes.pop_front());
       dut_strobes++;
     end
-  endtask
+  endfunction
 
-  task check_bits();
+  function void check_bits();
     bit_seen_t seen;
     bit_expect_t expected;
     bit matched;
@@ -710,6 +725,8 @@ class cahaba_bench;
       expected = expected_bits.pop_front();
       void'(seen_bits.pop_front());
       released_bits++;
+      if (expected.value_known)
+        bits_checked++;
       if (!expected.allowed)
         fail("cmd_valid", $sformatf("command bit of dump %0d left the chip, and the model suppresses it", expected.dump));
       else if (expected.value_known && expected.value != seen.value) begin
@@ -724,10 +741,10 @@ class cahaba_bench;
           fail("cmd_valid", $sformatf("no command bit for dump %0d", expected.dump));
       end
     end
-  endtask
+  endfunction
 
   // pins must match the model once its state has been steady for the settling time
-  task check_pins();
+  function void check_pins();
     pin_state_t state;
     realtime now;
     if (!checking || !pins_checking || hold_model)
@@ -742,6 +759,7 @@ class cahaba_bench;
     state = timeline[0];
     if (!state.agree)
       return;
+    pin_checks++;
     if (pins.stat_lock !== state.locked)
       fail("stat_lock", $sformatf("stat_lock is %b, the model gives %b (dump %0d)", pins.stat_lock, state.locked, model_dumps));
     if (pins.cmd_enable !== state.enable)
@@ -754,38 +772,9 @@ class cahaba_bench;
       fail("stat_lock", $sformatf("stat_lock rose %0d times, the model %0d", pin_lock_rises, state.lock_rises));
     if (pin_enable_rises != state.enable_rises)
       fail("cmd_enable", $sformatf("cmd_enable rose %0d times, the model %0d", pin_enable_rises, state.enable_rises));
-  endtask
+  endfunction
 
   // false-lock latency at the pin, from the earliest last accumulation of the dump's last sample
-  task drop_meter();
-    realtime write_time;
-    string label;
-    longint edge_first;
-    longint edge_accumulation;
-    int cycles;
-    forever begin
-      @(negedge pins.clk);
-      if (drop_requests.size() == 0)
-        continue;
-      write_time = drop_requests.pop_front();
-      label = drop_labels.pop_front();
-      while (clk_edge_time <= write_time)
-        @(negedge pins.clk);
-      edge_first = clk_cycles;
-      edge_accumulation = edge_first + FIRST_EDGE_CYCLES;
-      if (pins.cmd_enable !== 1'b1) begin
-        fail("false lock", $sformatf("cmd_enable already low when the false-lock dump's last sample was written (%s)", label));
-        continue;
-      end
-      while (pins.cmd_enable === 1'b1 && clk_cycles < edge_first + 400)
-        @(negedge pins.clk);
-      cycles = int'(clk_cycles - edge_accumulation);
-      drop_figures.push_back(cycles);
-      note($sformatf("false lock %s: cmd_enable low %0d core cycles after the earliest last accumulation", label, cycles));
-      if (pins.cmd_enable === 1'b1 || cycles > 20)
-        fail("false lock", $sformatf("cmd_enable dropped %0d core cycles after the earliest last accumulation (%s), against 20", cycles, label));
-    end
-  endtask
 
   // spi host, mode 0
   realtime spi_last_rise;
@@ -871,6 +860,11 @@ class cahaba_bench;
 
   // control writes reach the model after the frame's last edge
   function void apply_control(int unsigned previous, int unsigned value);
+    // a bit still in flight may leave before a drop of cmd_enable or be held back by it
+    if ((!value[3] && previous[3]) || (value[2] && !previous[2]) || (value[13:8] & ~previous[13:8]) != 0 || (value[0] && !previous[0]))
+      foreach (expected_bits[k])
+        if (expected_bits[k].write_time > $realtime - cycles_ns(EVENT_WINDOW_CYCLES))
+          expected_bits[k].mandatory = 0;
     if (value[0] && !previous[0]) begin
       predictor.set_datapath_reset(1);
       clear_expectations();
@@ -880,7 +874,7 @@ class cahaba_bench;
     if (value[3] != previous[3])
       predictor.set_permit(value[3]);
     if (value[2] != previous[2])
-      predictor.set_freeze(value[2]);
+      predictor.set_freeze(value[2], stream_on && !value[0] && predictor.model().samples_since_dump() > 8);
     if (!value[0] && previous[0]) begin
       predictor.set_datapath_reset(0);
       model_samples = 0;
@@ -1080,12 +1074,20 @@ class cahaba_bench;
 
   // stops the stream in the middle of a period; the gap is a stream break
   task stop_stream();
-    while (!(predictor.model().samples_since_dump() >= 10 && predictor.model().samples_to_period_end() >= 20))
+    while (!(predictor.model().samples_since_dump() >= 30 && predictor.model().samples_to_period_end() >= 20))
       @(negedge pins.adc_clk);
     @(posedge pins.adc_clk);
     stream_on = 0;
     predictor.stream_break();
     push_state($realtime);
+    #(3.0 * adc_period);
+  endtask
+
+  // stops the stream right after a period's last sample, so that the next period starts afresh
+  task stop_at_boundary();
+    stop_after_dump = 1;
+    while (stream_on)
+      @(negedge pins.adc_clk);
     #(3.0 * adc_period);
   endtask
 
@@ -1145,6 +1147,7 @@ class cahaba_bench;
       fail("history", $sformatf("%s: HIST_STATUS dump count %0d, the model is at %0d", what, status[15:8], model_dumps));
       return;
     end
+    history_checked++;
     if (!predictor.observe_history(lane, memory, address, count, word, expected))
       fail("history", $sformatf("%s: lane %0d memory %0d address %0d reads %016h, the model gives %016h", what, lane, memory, address, word, expected.word));
   endtask
@@ -1609,7 +1612,7 @@ class cahaba_bench;
     clear_status(STATUS_STREAM_BREAK | STATUS_OVERFLOW);
     spi_read(ADDRESS_DROP_COUNT, drops);
     wait_dumps(1);
-    while (!(predictor.model().samples_since_dump() >= 2))
+    while (!(predictor.model().samples_since_dump() >= 12))
       @(negedge pins.adc_clk);
     @(posedge pins.adc_clk);
     hold_model = 1;
@@ -1620,12 +1623,20 @@ class cahaba_bench;
     adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
     repeat (5) @(posedge pins.adc_clk);
     #6.0;
+    stream_on = 0;
     fast_marker = 0;
     source_zero = 0;
+    #(3.0 * adc_period);
     spi_read(ADDRESS_DROP_COUNT, count);
     if (count - drops == 0 || count - drops > 24)
       fail("overflow", $sformatf("%0d samples dropped by 24 samples at 71 Msps", count - drops));
-    release_hold(-1, int'(count - drops), 1);
+
+    // the dropped zeros never reached the lanes, so the signal takes them back
+    source_rewind(int'(count - drops));
+    release_hold(-1, int'(count - drops));
+    predictor.stream_break();
+    push_state($realtime);
+    start_stream();
     read_status(status);
     if ((status & (STATUS_OVERFLOW | STATUS_STREAM_BREAK)) != (STATUS_OVERFLOW | STATUS_STREAM_BREAK))
       fail("STATUS", $sformatf("STATUS 0x%02h after an overflow", status));
@@ -1773,11 +1784,13 @@ class cahaba_bench;
     write_config_mid(ADDRESS_WINDOW, 4);
     expect_relock(80, "window of 16 again");
 
-    // unparking a lane restarts them
+    // unparking a lane restarts them; the unpark lands between periods, with the stream stopped
     write_control_mid(32'h4 << 8);
     wait_dumps(4);
     expect_model_status("a lane parked");
-    write_control_mid(0);
+    stop_at_boundary();
+    write_control(0);
+    start_stream();
     expect_relock(80, "after unparking");
     wait_dumps(2);
     history_recent(1, "after unparking");
@@ -1852,6 +1865,7 @@ class cahaba_bench;
   // bit sync, command gating, and the early-minus-late power against alternating bits
   task test_bitsync();
     component_t next[4];
+    int clear_dumps;
     int agree;
     int disagree;
     setup_defaults();
@@ -1887,27 +1901,51 @@ class cahaba_bench;
     if (released_bits < 2)
       fail("cmd_valid", $sformatf("%0d bits released in 24 dumps", released_bits));
 
-    // alternating bits every dump and a code a chip off: the early-minus-late power must hold lock off
+    // alternating bits every dump and the code a chip off
     stop_stream();
     write_control(CONTROL_DATAPATH_RESET);
     write_config(ADDRESS_BIT_LOG2, 0);
-    write_config(ADDRESS_ENERGY_SHIFT, 15);
-    write_config(ADDRESS_MIN_POWER, 0);
+    write_config(ADDRESS_LOOP_GAINS, (0 << 8) | (7 << 4) | 10);
     source_bit_dumps = 1;
     data_mode = 1;
-    components[0].amplitude = 60.0;
-    components[1] = tone(200.0, 0.0, longint'(1) <<< 32);
-    noise_sigma = 10.0;
+    components[0].delay = longint'(1) <<< 32;
+    write_control(CONTROL_CMD_PERMIT);
+    start_stream();
+    wait_dumps(24);
+    if (predictor.model().locked)
+      fail("bench", "the model locks with the code a chip off");
+    expect_model_status("code a chip off with alternating bits");
+    components[0].delay = 0;
+
+    // Alternating bits every dump, with echoes half a chip early and half a chip late in opposite
+    // signs: early minus late alternates in sign from dump to dump while every per-dump test passes,
+    // so only the windowed early-minus-late power can hold lock off.
+    stop_stream();
+    write_control(CONTROL_DATAPATH_RESET);
+    write_config(ADDRESS_RATIOS, 32'h24F8);
+    components[0].amplitude = 150.0;
+    components[1] = tone(66.0, 0.0, -(longint'(1) <<< 31));
+    components[2] = tone(-66.0, 0.0, longint'(1) <<< 31);
+    components[1].phase = components[0].phase;
+    components[2].phase = components[0].phase;
+    noise_sigma = 20.0;
     write_control(CONTROL_CMD_PERMIT);
     start_stream();
     wait_dumps(48);
     if (predictor.model().locked)
-      fail("bench", "the model locks with the code a chip off");
-    expect_model_status("code a chip off with alternating bits");
+      fail("bench", "the model locks with the early and late echoes");
+    clear_dumps = 0;
+    foreach (recent[k])
+      if (recent[k].stats_valid && !recent[k].flag)
+        clear_dumps++;
+    if (clear_dumps < 16)
+      fail("bench", $sformatf("only %0d dumps of the echo test had valid statistics and a clear flag", clear_dumps));
+    expect_model_status("early and late echoes with alternating bits");
     next = components;
     next[1].on = 0;
+    next[2].on = 0;
     switch_at_period(next, noise_sigma);
-    wait_lock(40, "aligned code with alternating bits");
+    wait_lock(40, "echoes removed");
   endtask
 
   // parked lanes, refused history reads, and loop freezes
@@ -1948,8 +1986,10 @@ class cahaba_bench;
     switch_at_period(saved, noise_sigma);
     wait_dumps(2);
 
-    // unparking while samples flow: the lane's first dump is a full period
-    write_control_mid(CONTROL_CMD_PERMIT);
+    // unparked between periods: the lane's first dump is a full period
+    stop_at_boundary();
+    write_control(CONTROL_CMD_PERMIT);
+    start_stream();
     wait_dumps(2);
     history_recent(1, "first dumps after unparking");
     expect_relock(80, "after unparking");
@@ -2053,18 +2093,13 @@ class cahaba_bench;
       test_name = "workload";
     note($sformatf("test %s", test_name));
     fork
-      clock_process();
-      clock_counter();
-      adc_clock_process();
       watchdog_process();
-      adc_driver();
-      launch_monitor();
-      board_monitor();
-      drop_meter();
     join_none
     #10.0;
     run_test(test_name);
     settle();
+    note($sformatf("checked %0d steering words, %0d command bits, %0d history words and the status pins %0d times",
+                   strobes_checked, bits_checked, history_checked, pin_checks));
     foreach (error_counts[kind])
       if (error_counts[kind] > error_limit_per_kind)
         $display("%s: %0d errors in all", kind, error_counts[kind]);

@@ -141,6 +141,9 @@ package cahaba_model_pkg;
     int unsigned offset_freq[HYPOTHESES_MAX];
     bit permit;
     bit freeze;
+    bit loops_frozen;
+    bit gate_pending;
+    bit gate_value;
     bit [5:0] park;
     bit [5:0] park_request;
     bit in_reset = 1;
@@ -284,6 +287,8 @@ package cahaba_model_pkg;
       restart_statistics();
       integrator = 0;
       steer_word = 0;
+      loops_frozen = freeze;
+      gate_pending = 0;
       locked = 0;
       false_lock_known = 0;
       bit_sync = 0;
@@ -518,7 +523,7 @@ package cahaba_model_pkg;
       result.flag = flag;
 
       // loop filters
-      if (!freeze) begin
+      if (!loops_frozen) begin
         if (scale12(accumulator[0][TAP_PROMPT][0], energy_shift) >= 0)
           error_value = scale12(accumulator[0][TAP_PROMPT][1], energy_shift);
         else
@@ -631,6 +636,12 @@ package cahaba_model_pkg;
         result.bit_mandatory = result.bit_allowed && locked_before && locked && sync_before && bit_sync;
       end
 
+      // the loops' clock gate follows LOOP_FREEZE once this dump's work is done
+      if (gate_pending) begin
+        loops_frozen = gate_value;
+        gate_pending = 0;
+      end
+
       for (int k = 0; k < lanes; k++)
         if (!park[k])
           clear_accumulators(k);
@@ -671,8 +682,17 @@ package cahaba_model_pkg;
       apply_park(mask);
     endfunction
 
-    function void set_freeze(bit value);
+    // the register acts on lock and statistics at once, and the loops' gate after the next dump when
+    // the write lands in the middle of a period
+    function void set_freeze(bit value, bit gate_after_dump);
       freeze = value;
+      if (gate_after_dump) begin
+        gate_pending = 1;
+        gate_value = value;
+      end else begin
+        loops_frozen = value;
+        gate_pending = 0;
+      end
       if (value) begin
         locked = 0;
         bit_sync = 0;
@@ -933,9 +953,9 @@ package cahaba_model_pkg;
         candidates[i].permit = value;
     endfunction
 
-    function void set_freeze(bit value);
+    function void set_freeze(bit value, bit gate_after_dump);
       foreach (candidates[i])
-        candidates[i].set_freeze(value);
+        candidates[i].set_freeze(value, gate_after_dump);
     endfunction
 
     function void request_park(bit [5:0] mask);

@@ -5,8 +5,6 @@ module cahaba_tb;
 
   cahaba_pins pins ();
 
-  // The inputs reach the chip 1 ps after the bench sets them. Set straight from a class process,
-  // a pin change was seen to miss asynchronous resets derived inside the chip in the two-state simulator.
   logic clk;
   logic rst_n;
   logic adc_clk;
@@ -20,14 +18,10 @@ module cahaba_tb;
   logic scan_en;
   logic [1:0] scan_in;
 
-  always @(pins.clk)
-    clk <= #0.001 pins.clk;
-
+  // The inputs that the bench sets reach the chip 1 ps later. Set straight from a class process,
+  // a pin change was seen to miss asynchronous resets derived inside the chip in the two-state simulator.
   always @(pins.rst_n)
     rst_n <= #0.001 pins.rst_n;
-
-  always @(pins.adc_clk)
-    adc_clk <= #0.001 pins.adc_clk;
 
   always @(pins.adc_valid)
     adc_valid <= #0.001 pins.adc_valid;
@@ -87,6 +81,55 @@ module cahaba_tb;
   initial begin
     bench = new(pins);
     bench.run();
+  end
+
+  // clocks, at an odd phase to each other
+  initial begin
+    clk = 0;
+    while (bench == null)
+      #0.001;
+    #(bench.clk_step);
+    forever begin
+      clk = 1;
+      #(bench.clk_step);
+      clk = 0;
+      #(bench.clk_step);
+    end
+  end
+
+  initial begin
+    adc_clk = 0;
+    #1.2345;
+    forever begin
+      while (!bench.adc_running)
+        #1.0;
+      adc_clk = 1;
+      #(bench.adc_period / 2.0);
+      adc_clk = 0;
+      #(bench.adc_period / 2.0);
+    end
+  end
+
+  always @(clk)
+    pins.clk = clk;
+
+  always @(adc_clk)
+    pins.adc_clk = adc_clk;
+
+  // the bench's work on every edge
+  always @(posedge clk)
+    bench.clk_rising();
+
+  always @(negedge clk)
+    bench.clk_falling();
+
+  always @(posedge pins.fwd_clk)
+    bench.fwd_rising();
+
+  always @(posedge adc_clk) begin
+    bench.adc_rising();
+    #5.0;
+    bench.drive_sample();
   end
 
 endmodule
