@@ -138,9 +138,10 @@ $(FLOW_BUILD)/merged.gds: $(FLOW_BUILD)/final.odb $(call sums,flow/gds.py)
 	TOP=$(TOP) DEF=$(FLOW_BUILD)/final.def GDS=$@ GDS_FILES="$(KIT_GDS)" LAYER_MAP=$(KLAYOUT_TECH)/tech/sg13g2.map \
 	  $(PYTHON_EXE) flow/gds.py > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
 
-# The seal ring takes the whole die, whose size the DEF gives in nanometres.
+# The seal ring takes the whole die, whose size the DEF gives in nanometres. The kit's script takes the die's
+# height as its width and the die's width as its height.
 $(FLOW_BUILD)/sealed.gds: $(FLOW_BUILD)/merged.gds
-	size=$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000; exit }' $(FLOW_BUILD)/final.def); \
+	size=$$(awk '/^DIEAREA/ { print $$8 / 1000, $$7 / 1000; exit }' $(FLOW_BUILD)/final.def); \
 	$(KIT_KLAYOUT) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$${size% *} -rd height=$${size#* } \
 	  -rd input=$< -rd output=$@ > $(FLOW_BUILD)/logs/sealring.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/sealring.log; exit 1; }
 

@@ -15,7 +15,7 @@ timing_summary $reports/global_route_before_repair.txt
 
 # repair on the global routes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin -max_wire_length $design_max_wire
 repair_timing -setup -setup_margin $setup_margin
 set before_hold [cell_area]
 repair_timing -hold -hold_margin $hold_margin

@@ -4,12 +4,7 @@ source [file join [file dirname [info script]] backend.tcl]
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 
-# The global routes are read again, and the layout is routed only if they came through without overflow and
-# close to timing.
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $reports/route_congestion.rpt
+# The layout is routed along the saved global routes, and only if these are close to timing.
 estimate_parasitics -global_routing
 set worst [worst_slack -max -scene func]
 if {$worst < $route_setup_floor} {

@@ -134,6 +134,12 @@ set sram_hold_uncertainty 0.3
 # Metal1 holds the cells' pins and rails, so it keeps little for through routes. Metal2 and Metal3 are cut back so
 # that the detailed router meets less crowding there.
 set route_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Slew and load are repaired with a margin on the global routes. Nets that cross the sram column from a channel
+# to the gap came out of detailed routing over 300 fF where the global routes had them well below, so long
+# wires are cut as well.
+set design_margin 25
+set design_max_wire 500
 # Detailed routing goes ahead only while setup misses by less than this at global route, since extracted wires
 # usually read better than the global routes.
 set route_setup_floor -0.2
