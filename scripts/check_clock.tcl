@@ -46,6 +46,22 @@ foreach pin $pins {
   if {[string match *A_CLK [get_full_name $pin]]} { incr srams }
 }
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+
+# each sram's arrival against the mean of the flops, for the hand-off note
+set flop_total 0.0
+set flop_count 0
+foreach pin $pins {
+  if {[string match *A_CLK [get_full_name $pin]]} continue
+  set flop_total [expr {$flop_total + [get_property $pin arrival_max_rise]}]
+  incr flop_count
+}
+set mean [expr {$flop_total / $flop_count}]
+puts [format "flops: mean arrival %.3f ns" $mean]
+foreach pin $pins {
+  if {![string match *A_CLK [get_full_name $pin]]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  puts [format "sram %s: %.3f ns, %.3f ns from the flops' mean" [get_full_name $pin] $arrival [expr {$arrival - $mean}]]
+}
 puts [format "clock pins: %d, %d of them on srams" [llength $pins] $srams]
 puts [format "insertion %.3f ns at %s" {*}$latest]
 puts [format "earliest %.3f ns at %s" {*}$earliest]
