@@ -1,0 +1,47 @@
+include tools/checks.mk
+
+CHECKS_BUILD ?= build/checks
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_BUILD ?= build/flow
+
+# kit cell models from the typical Liberty, with the clock gate's own model, which read_liberty leaves out
+CHECK_STDCELL := $(CHECKS_BUILD)/cells/sg13g2_stdcell.v
+CHECK_IO := $(CHECKS_BUILD)/cells/sg13g2_io.v
+CHECK_CELLS := $(CHECK_STDCELL) $(CHECK_IO) tb/sg13g2_slgcp_1.v
+CHECK_SRAM := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+$(CHECK_STDCELL):
+	@mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -ignore_miss_func $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $@"
+
+$(CHECK_IO):
+	@mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -ignore_miss_func $(CHECK_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib; write_verilog -noattr $@"
+
+.PHONY: checks checks-faults check-reset check-reset-fault
+
+checks: check-reset
+checks-faults: check-reset-fault
+
+# four-state reset: no control output unknown once reset has acted, with the srams starting from X
+reset_run = $(call check_sim,tests/reset_tb.sv $(1) $(CHECK_CELLS) $(CHECK_SRAM),reset_tb,) > $(2) 2>&1
+
+check-reset: $(CHECK_CELLS)
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call reset_run,$(CHECK_RTL),$(CHECKS_BUILD)/reset.log); status=$$?; \
+	  if [ $$status = 0 ] && grep -qx 'RESET PASS' $(CHECKS_BUILD)/reset.log; then grep 'dumps taken' $(CHECKS_BUILD)/reset.log; \
+	  echo "check-reset: passed"; else tail -30 $(CHECKS_BUILD)/reset.log; echo "check-reset: FAILED"; exit 1; fi
+
+# the same on a copy of the rtl in which one control flop has no reset
+check-reset-fault: $(CHECK_CELLS)
+	rm -rf $(CHECKS_BUILD)/reset_fault
+	mkdir -p $(CHECKS_BUILD)/reset_fault
+	cp -r rtl $(CHECKS_BUILD)/reset_fault/
+	patch -s -p1 -d $(CHECKS_BUILD)/reset_fault < tests/cases/reset_fault.patch
+	@$(call reset_run,$(CHECKS_BUILD)/reset_fault/rtl/*.sv,$(CHECKS_BUILD)/reset_fault.log); \
+	  test $$? = 1 || { echo "check-reset passed rtl with a flop left without reset"; exit 1; }
+	! grep -qx 'RESET PASS' $(CHECKS_BUILD)/reset_fault.log
+	grep -m 1 'stat_false_lock is x' $(CHECKS_BUILD)/reset_fault.log
+	@echo "check-reset: the flop without reset was found"
