@@ -20,10 +20,10 @@ $(CHECK_IO):
 	@mkdir -p $(dir $@)
 	yosys -q -p "read_liberty -ignore_miss_func $(CHECK_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib; write_verilog -noattr $@"
 
-.PHONY: checks checks-faults check-reset check-reset-fault
+.PHONY: checks checks-faults check-reset check-reset-fault check-scan check-scan-fault
 
-checks: check-reset
-checks-faults: check-reset-fault
+checks: check-reset check-scan
+checks-faults: check-reset-fault check-scan-fault
 
 # four-state reset: no control output unknown once reset has acted, with the srams starting from X
 reset_run = $(call check_sim,tests/reset_tb.sv $(1) $(CHECK_CELLS) $(CHECK_SRAM),reset_tb,) > $(2) 2>&1
@@ -45,3 +45,30 @@ check-reset-fault: $(CHECK_CELLS)
 	! grep -qx 'RESET PASS' $(CHECKS_BUILD)/reset_fault.log
 	grep -m 1 'stat_false_lock is x' $(CHECKS_BUILD)/reset_fault.log
 	@echo "check-reset: the flop without reset was found"
+
+# scan shift through both chains of the routed netlist, with the lengths traced in the reference netlist
+SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
+SCAN_REFERENCE ?= $(SCAN_NETLIST)
+scan_run = chains=$$(python3 scripts/scan_chains.py $(2) $(CHECK_CELLS)) || { echo "$$chains"; exit 1; }; \
+  echo "$$chains"; \
+  plusargs=$$(echo "$$chains" | awk '{ printf "+chain%s=%s ", $$2, $$3; if ($$6 == "inverted") printf "+chain%s_inverted ", $$2 }'); \
+  $(call check_gate_sim,tests/scan_tb.sv $(1) $(CHECK_CELLS) $(CHECK_SRAM),scan_tb,$$plusargs) > $(3) 2>&1
+
+check-scan: $(CHECK_CELLS) $(SCAN_NETLIST)
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call scan_run,$(SCAN_NETLIST),$(SCAN_REFERENCE),$(CHECKS_BUILD)/scan.log); status=$$?; \
+	  if [ $$status = 0 ] && grep -q '^SCAN PASS' $(CHECKS_BUILD)/scan.log; then grep '^SCAN PASS' $(CHECKS_BUILD)/scan.log; \
+	  echo "check-scan: passed"; else tail -20 $(CHECKS_BUILD)/scan.log; echo "check-scan: FAILED"; exit 1; fi
+
+# a copy of the netlist with one link of chain 0 cut: the trace and the shift must both fail
+check-scan-fault: $(CHECK_CELLS) $(SCAN_NETLIST)
+	@mkdir -p $(CHECKS_BUILD)
+	python3 tests/cases/scan_fault.py $(SCAN_NETLIST) $(CHECKS_BUILD)/scan_fault.v $(CHECK_CELLS)
+	python3 scripts/scan_chains.py $(CHECKS_BUILD)/scan_fault.v $(CHECK_CELLS) > $(CHECKS_BUILD)/scan_fault_trace.log; \
+	  test $$? = 1 || { echo "the chain trace passed a cut chain"; exit 1; }
+	grep 'scan_chains: chain 0 leads from' $(CHECKS_BUILD)/scan_fault_trace.log
+	@$(call scan_run,$(CHECKS_BUILD)/scan_fault.v,$(SCAN_NETLIST),$(CHECKS_BUILD)/scan_fault.log); \
+	  test $$? = 1 || { echo "check-scan passed a cut chain"; exit 1; }
+	! grep -q '^SCAN PASS' $(CHECKS_BUILD)/scan_fault.log
+	grep -m 1 '^fault: chain 0 gives' $(CHECKS_BUILD)/scan_fault.log
+	@echo "check-scan: the cut chain was found"
