@@ -67,6 +67,7 @@ class cahaba_bench;
   bit checking;
   bit pins_checking;
   longint watchdog_ns;
+  int seed;
 
   cahaba_predictor predictor;
   int lanes;
@@ -98,6 +99,57 @@ class cahaba_bench;
     void'($value$plusargs("adc_ppm=%f", adc_ppm));
     adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
     adc_running = 1;
+
+    // every counter and flag from a known value, since a netlist run may fill the rest at random
+    errors = 0;
+    monitors_on = 0;
+    checking = 0;
+    pins_checking = 0;
+    stream_on = 0;
+    hold_model = 0;
+    capture_ignoring = 0;
+    fast_marker = 0;
+    stop_after_dump = 0;
+    measuring = 0;
+    samples_sent = 0;
+    model_dumps = 0;
+    model_samples = 0;
+    dut_strobes = 0;
+    model_lock_rises = 0;
+    model_enable_rises = 0;
+    pin_lock_rises = 0;
+    pin_enable_rises = 0;
+    last_locked = 0;
+    last_enable = 0;
+    released_bits = 0;
+    released_mismatch = 0;
+    strobes_checked = 0;
+    bits_checked = 0;
+    history_checked = 0;
+    pin_checks = 0;
+    clk_cycles = 0;
+    clk_edge_time = 0;
+    adc_edge_count = 0;
+    adc_edge_time = 0;
+    fwd_rise_cycle = 0;
+    fwd_edges = 0;
+    fwd_previous_1 = 0;
+    fwd_previous_2 = 0;
+    steer_strobe_previous = 0;
+    cmd_valid_previous = 0;
+    stat_lock_previous = 0;
+    cmd_enable_previous = 0;
+    spi_last_rise = 0;
+    spi_last_edge = 0;
+    control = 32'h3;
+    lanes = 3;
+    source_position = 0;
+    source_rate = 32'h2000_0000;
+    source_carrier = 0;
+    switch_applied = 0;
+    switch_dump = -1;
+    source_defaults();
+    source_code(15, 'h240, 'h135);
   endfunction
 
   // per-cycle work, called from the top module's processes
@@ -1040,9 +1092,16 @@ class cahaba_bench;
   endtask
 
   // the tracked signal: amplitude, noise, carrier offset in bin_count, data
+  // The received code lags by half a sample, so the code loop settles in the middle between two
+  // sample positions and seldom moves the chips across one, which keeps the model's candidates few.
+  function longint code_lag();
+    return longint'(source_rate) / 2;
+  endfunction
+
   function void source_tracked(real amplitude, real noise, real offset, int bit_dumps);
     source_defaults();
     components[0].on = 1;
+    components[0].delay = code_lag();
     components[0].amplitude = amplitude;
     noise_sigma = noise;
     source_offset = bin_step(offset);
@@ -1251,7 +1310,7 @@ class cahaba_bench;
     c.amplitude = amplitude;
     c.step = bin_step(bin_count);
     c.phase = 0;
-    c.delay = delay;
+    c.delay = delay + code_lag();
     c.modulated = 1;
     return c;
   endfunction
@@ -1901,7 +1960,8 @@ class cahaba_bench;
     if (released_bits < 2)
       fail("cmd_valid", $sformatf("%0d bits released in 24 dumps", released_bits));
 
-    // alternating bits every dump and the code a chip off
+    // Alternating bits every dump and the code a chip off. The code loop's gain is 0 from here on, so
+    // the replica stays where the datapath release put it, aligned to the sample.
     stop_stream();
     write_control(CONTROL_DATAPATH_RESET);
     write_config(ADDRESS_BIT_LOG2, 0);
@@ -1924,8 +1984,8 @@ class cahaba_bench;
     write_control(CONTROL_DATAPATH_RESET);
     write_config(ADDRESS_RATIOS, 32'h24F8);
     components[0].amplitude = 150.0;
-    components[1] = tone(66.0, 0.0, -(longint'(1) <<< 31));
-    components[2] = tone(-66.0, 0.0, longint'(1) <<< 31);
+    components[1] = tone(66.0, 0.0, -(longint'(1) <<< 31) - code_lag());
+    components[2] = tone(-66.0, 0.0, (longint'(1) <<< 31) - code_lag());
     components[1].phase = components[0].phase;
     components[2].phase = components[0].phase;
     noise_sigma = 20.0;
@@ -2023,7 +2083,9 @@ class cahaba_bench;
     setup.carrier = 32'h2000_0000;
     setup.energy_shift = 11;
     setup.gains = 32'h814;
+    // the code aligned to the sample, so that early and late balance exactly and no correction moves it
     source_tracked(725.0, 0.0, 0.0, 1);
+    components[0].delay = 0;
     data_mode = 2;
     bring_up();
     wait_dumps(2);
@@ -2044,6 +2106,7 @@ class cahaba_bench;
     source_code(500, 'h9, 'h3FF);
     source_carrier = 32'h0A3D_70A4;
     components[0].amplitude = 340.0;
+    components[0].delay = code_lag();
     components[1] = tone(340.0 * 0.398, 3.0);
     noise_sigma = 10.0;
     write_control(0);
@@ -2086,7 +2149,9 @@ class cahaba_bench;
     checking = 0;
     pins_checking = 0;
     stream_on = 0;
-    void'($urandom(20240611));
+    seed = 20240611;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
     source_defaults();
     setup_defaults();
     if (!$value$plusargs("test=%s", test_name))

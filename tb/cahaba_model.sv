@@ -199,6 +199,18 @@ package cahaba_model_pkg;
       if (!tables_built)
         build_tables();
       lanes = lane_count;
+      for (int g = 0; g < HYPOTHESES_MAX; g++)
+        offset_freq[g] = 0;
+      permit = 0;
+      freeze = 0;
+      park_request = 0;
+      park = 0;
+      in_reset = 1;
+      locked = 0;
+      false_lock = 0;
+      sideband_seen = 0;
+      slip_seen = 0;
+      lock_declarations = 0;
       for (int k = 0; k < LANES_MAX; k++)
         for (int m = 0; m < 2; m++)
           for (int a = 0; a < 256; a++) begin
@@ -823,7 +835,7 @@ package cahaba_model_pkg;
   class cahaba_predictor;
 
     cahaba_model candidates[$];
-    int branch_limit = 16;
+    int branch_limit = 32;
 
     function new(int lane_count = 4);
       cahaba_model first;

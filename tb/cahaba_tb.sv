@@ -18,6 +18,21 @@ module cahaba_tb;
   logic scan_en;
   logic [1:0] scan_in;
 
+  // a start value for each input, which the bench may set to what it already holds
+  initial begin
+    #0.0005;
+    rst_n = pins.rst_n;
+    adc_valid = pins.adc_valid;
+    adc_i = pins.adc_i;
+    adc_q = pins.adc_q;
+    spi_sclk = pins.spi_sclk;
+    spi_cs_n = pins.spi_cs_n;
+    spi_mosi = pins.spi_mosi;
+    scan_mode = pins.scan_mode;
+    scan_en = pins.scan_en;
+    scan_in = pins.scan_in;
+  end
+
   // The inputs that the bench sets reach the chip 1 ps later. Set straight from a class process,
   // a pin change was seen to miss asynchronous resets derived inside the chip in the two-state simulator.
   always @(pins.rst_n)
