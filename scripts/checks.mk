@@ -20,10 +20,10 @@ $(CHECK_IO):
 	@mkdir -p $(dir $@)
 	yosys -q -p "read_liberty -ignore_miss_func $(CHECK_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib; write_verilog -noattr $@"
 
-.PHONY: checks checks-faults check-reset check-reset-fault check-scan check-scan-fault
+.PHONY: checks checks-faults check-reset check-reset-fault check-scan check-scan-fault check-current check-current-fault
 
-checks: check-reset check-scan
-checks-faults: check-reset-fault check-scan-fault
+checks: check-reset check-scan check-current
+checks-faults: check-reset-fault check-scan-fault check-current-fault
 
 # four-state reset: no control output unknown once reset has acted, with the srams starting from X
 reset_run = $(call check_sim,tests/reset_tb.sv $(1) $(CHECK_CELLS) $(CHECK_SRAM),reset_tb,) > $(2) 2>&1
@@ -72,3 +72,35 @@ check-scan-fault: $(CHECK_CELLS) $(SCAN_NETLIST)
 	! grep -q '^SCAN PASS' $(CHECKS_BUILD)/scan_fault.log
 	grep -m 1 '^fault: chain 0 gives' $(CHECKS_BUILD)/scan_fault.log
 	@echo "check-scan: the cut chain was found"
+
+# strap and via current against the technology LEF's DC limits, from the segment currents of a whole sign-off
+# run's static drop analysis, on the layout that it judged
+SIGNOFF_IR ?= build/signoff/cahaba/ir
+CURRENT_DEF ?= $(FLOW_BUILD)/final.def
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+current_run = LEF_FILES="$(3)" DEF=$(1) GEOMETRY_DIR=$(2) openroad -no_splash -threads 4 -exit scripts/supply_geometry.tcl \
+  > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+check-current:
+	@mkdir -p $(CHECKS_BUILD)/current
+	@currents=$$(ls $(SIGNOFF_IR)/*.current.csv 2>/dev/null | head -1); \
+	  if [ -z "$$currents" ]; then \
+	    echo "check-current: no NET.current.csv in $(SIGNOFF_IR), which only the ir check of a whole sign-off run writes"; \
+	    exit 1; \
+	  fi; \
+	  if [ $(CURRENT_DEF) -nt $$currents ]; then \
+	    echo "check-current: $(CURRENT_DEF) is newer than the currents in $(SIGNOFF_IR)"; \
+	    exit 1; \
+	  fi
+	@$(call current_run,$(CURRENT_DEF),$(CHECKS_BUILD)/current/geometry,$(LEF_FILES))
+	python3 scripts/check_current.py $(TECH_LEF) $(CHECKS_BUILD)/current/geometry $(SIGNOFF_IR)
+
+# a small strap and via with one segment over its limit
+check-current-fault:
+	@mkdir -p $(CHECKS_BUILD)/current_fault
+	@$(call current_run,tests/cases/current_fault.def,$(CHECKS_BUILD)/current_fault/geometry,$(TECH_LEF))
+	python3 scripts/check_current.py $(TECH_LEF) $(CHECKS_BUILD)/current_fault/geometry tests/cases/current_fault \
+	  > $(CHECKS_BUILD)/current_fault.log; test $$? = 1 || { echo "check-current passed a segment over its limit"; exit 1; }
+	test $$(grep -c '^fault:' $(CHECKS_BUILD)/current_fault.log) = 1
+	grep '^fault: VDD TopMetal2 (50.0, 50.0) to (80.0, 50.0) carries 20.000 mA/um' $(CHECKS_BUILD)/current_fault.log
+	@echo "check-current: the segment over its limit was found"
