@@ -34,8 +34,8 @@ $(BENCH_BUILD)/verilator/bench: $(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS)
 .PHONY: bench bench-four-state
 bench: $(BENCH_BUILD)/verilator/bench
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  args="+test=$$run $(BENCH_ARGS_$$run) +period_ns=$(BENCH_PERIOD_NS)"; \
-	  case $$run in workload) args="+test=$$run $(BENCH_ARGS_workload) +period_ns=$(BENCH_PERIOD_NS)";; esac; \
+	  args="+test=$$run +period_ns=$(BENCH_PERIOD_NS)"; \
+	  case $$run in workload) args="$$args $(BENCH_ARGS_workload)";; esac; \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BUILD)/verilator/bench $$args > $(BENCH_BUILD)/$$run.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \

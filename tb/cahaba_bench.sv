@@ -26,10 +26,12 @@ package cahaba_bench_pkg;
   localparam int ADDRESS_HIST_DATA_LO = 'h15;
   localparam int ADDRESS_HIST_DATA_HI = 'h16;
   localparam int ADDRESS_OFFSET_FREQ = 'h20;
+
   localparam int unsigned CONTROL_DATAPATH_RESET = 32'h1;
   localparam int unsigned CONTROL_CAPTURE_RESET = 32'h2;
   localparam int unsigned CONTROL_LOOP_FREEZE = 32'h4;
   localparam int unsigned CONTROL_CMD_PERMIT = 32'h8;
+
   localparam int unsigned STATUS_LOCKED = 32'h01;
   localparam int unsigned STATUS_FALSE_LOCK = 32'h02;
   localparam int unsigned STATUS_BIT_SYNC = 32'h04;
@@ -38,2143 +40,2116 @@ package cahaba_bench_pkg;
   localparam int unsigned STATUS_STREAM_BREAK = 32'h20;
   localparam int unsigned STATUS_SIDEBAND_SEEN = 32'h40;
   localparam int unsigned STATUS_SLIP_SEEN = 32'h80;
+
+  // bounds the bench allows for the pipeline, in core cycles
   localparam int SETTLE_CYCLES = 200;
   localparam int EVENT_WINDOW_CYCLES = 300;
   localparam int FIRST_EDGE_CYCLES = 12;
 
-class cahaba_bench;
+  class cahaba_bench;
 
+    virtual cahaba_pins pins;
 
+    // run state
+    string test_name;
+    int errors;
+    int error_limit_per_kind = 5;
+    int error_counts[string];
+    real clk_period;
+    real clk_step;
+    real adc_period;
+    real adc_ppm;
+    real spi_half;
+    bit adc_running;
+    bit monitors_on;
+    bit checking;
+    bit pins_checking;
+    longint watchdog_ns;
+    int seed;
 
+    cahaba_predictor predictor;
+    int lanes;
+    int unsigned control;
 
+    function void fail(string kind, string message);
+      errors++;
+      if (!error_counts.exists(kind))
+        error_counts[kind] = 0;
+      error_counts[kind]++;
+      if (error_counts[kind] <= error_limit_per_kind)
+        $error("%0t ns %s: %s", $realtime, kind, message);
+    endfunction
 
-  // bounds the bench allows for the pipeline, in core cycles
+    function void note(string message);
+      $display("%12.1f ns  %s", $realtime, message);
+    endfunction
 
-  virtual cahaba_pins pins;
+    // core clock edges
+    longint clk_cycles;
+    realtime clk_edge_time;
 
-  // run state
-  string test_name;
-  int errors;
-  int error_limit_per_kind = 5;
-  int error_counts[string];
-  real clk_period;
-  real clk_step;
-  real adc_period;
-  real adc_ppm;
-  real spi_half;
-  bit adc_running;
-  bit monitors_on;
-  bit checking;
-  bit pins_checking;
-  longint watchdog_ns;
-  int seed;
+    function new(virtual cahaba_pins pins);
+      this.pins = pins;
+      clk_period = 7.299;
+      void'($value$plusargs("period_ns=%f", clk_period));
+      clk_step = $rtoi(clk_period * 500.0 + 0.5) / 1000.0;
+      adc_ppm = 0.0;
+      void'($value$plusargs("adc_ppm=%f", adc_ppm));
+      adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
+      adc_running = 1;
 
-  cahaba_predictor predictor;
-  int lanes;
-  int unsigned control;
+      // every counter and flag from a known value, since a netlist run may fill the rest at random
+      errors = 0;
+      monitors_on = 0;
+      checking = 0;
+      pins_checking = 0;
+      stream_on = 0;
+      hold_model = 0;
+      capture_ignoring = 0;
+      fast_marker = 0;
+      stop_after_dump = 0;
+      measuring = 0;
+      samples_sent = 0;
+      model_dumps = 0;
+      model_samples = 0;
+      dut_strobes = 0;
+      model_lock_rises = 0;
+      model_enable_rises = 0;
+      pin_lock_rises = 0;
+      pin_enable_rises = 0;
+      last_locked = 0;
+      last_enable = 0;
+      released_bits = 0;
+      strobes_checked = 0;
+      bits_checked = 0;
+      history_checked = 0;
+      pin_checks = 0;
+      clk_cycles = 0;
+      clk_edge_time = 0;
+      adc_edge_count = 0;
+      adc_edge_time = 0;
+      fwd_rise_cycle = 0;
+      fwd_edges = 0;
+      fwd_previous_1 = 0;
+      fwd_previous_2 = 0;
+      steer_strobe_previous = 0;
+      cmd_valid_previous = 0;
+      stat_lock_previous = 0;
+      cmd_enable_previous = 0;
+      spi_last_rise = 0;
+      spi_last_edge = 0;
+      control = 32'h3;
+      lanes = 3;
+      source_position = 0;
+      source_rate = 32'h2000_0000;
+      source_carrier = 0;
+      source_defaults();
+      source_code(15, 'h240, 'h135);
+    endfunction
 
-  function void fail(string kind, string message);
-    errors++;
-    if (!error_counts.exists(kind))
-      error_counts[kind] = 0;
-    error_counts[kind]++;
-    if (error_counts[kind] <= error_limit_per_kind)
-      $error("%0t ns %s: %s", $realtime, kind, message);
-  endfunction
+    // per-cycle work, called from the top module's processes
+    function void clk_rising();
+      clk_cycles++;
+      clk_edge_time = $realtime;
+    endfunction
 
-  function void note(string message);
-    $display("%12.1f ns  %s", $realtime, message);
-  endfunction
+    function void adc_rising();
+      adc_edge_count++;
+      adc_edge_time = $realtime;
+    endfunction
 
-  // core clock
-  longint clk_cycles;
-  realtime clk_edge_time;
-
-  function new(virtual cahaba_pins pins);
-    this.pins = pins;
-    clk_period = 7.299;
-    void'($value$plusargs("period_ns=%f", clk_period));
-    clk_step = $rtoi(clk_period * 500.0 + 0.5) / 1000.0;
-    adc_ppm = 0.0;
-    void'($value$plusargs("adc_ppm=%f", adc_ppm));
-    adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
-    adc_running = 1;
-
-    // every counter and flag from a known value, since a netlist run may fill the rest at random
-    errors = 0;
-    monitors_on = 0;
-    checking = 0;
-    pins_checking = 0;
-    stream_on = 0;
-    hold_model = 0;
-    capture_ignoring = 0;
-    fast_marker = 0;
-    stop_after_dump = 0;
-    measuring = 0;
-    samples_sent = 0;
-    model_dumps = 0;
-    model_samples = 0;
-    dut_strobes = 0;
-    model_lock_rises = 0;
-    model_enable_rises = 0;
-    pin_lock_rises = 0;
-    pin_enable_rises = 0;
-    last_locked = 0;
-    last_enable = 0;
-    released_bits = 0;
-    released_mismatch = 0;
-    strobes_checked = 0;
-    bits_checked = 0;
-    history_checked = 0;
-    pin_checks = 0;
-    clk_cycles = 0;
-    clk_edge_time = 0;
-    adc_edge_count = 0;
-    adc_edge_time = 0;
-    fwd_rise_cycle = 0;
-    fwd_edges = 0;
-    fwd_previous_1 = 0;
-    fwd_previous_2 = 0;
-    steer_strobe_previous = 0;
-    cmd_valid_previous = 0;
-    stat_lock_previous = 0;
-    cmd_enable_previous = 0;
-    spi_last_rise = 0;
-    spi_last_edge = 0;
-    control = 32'h3;
-    lanes = 3;
-    source_position = 0;
-    source_rate = 32'h2000_0000;
-    source_carrier = 0;
-    switch_applied = 0;
-    switch_dump = -1;
-    source_defaults();
-    source_code(15, 'h240, 'h135);
-  endfunction
-
-  // per-cycle work, called from the top module's processes
-  function void clk_rising();
-    clk_cycles++;
-    clk_edge_time = $realtime;
-  endfunction
-
-  function void adc_rising();
-    adc_edge_count++;
-    adc_edge_time = $realtime;
-  endfunction
-
-  function void clk_falling();
-    if (monitors_on && pins.rst_n) begin
-      if (forwarded() !== outputs_previous && !(fwd_previous_1 === 1'b1 && fwd_previous_2 === 1'b0))
-        fail("launch phase", $sformatf("forwarded outputs changed from %h to %h outside the launch phase", outputs_previous, forwarded()));
-      if (pins.stat_lock === 1'b1 && !stat_lock_previous)
-        pin_lock_rises++;
-      if (pins.cmd_enable === 1'b1 && !cmd_enable_previous)
-        pin_enable_rises++;
-      if (pins.scan_out !== 2'b00)
-        fail("scan_out", "scan_out not low in functional mode");
-    end
-    outputs_previous = forwarded();
-    fwd_previous_2 = fwd_previous_1;
-    fwd_previous_1 = pins.fwd_clk;
-    stat_lock_previous = pins.stat_lock === 1'b1;
-    cmd_enable_previous = pins.cmd_enable === 1'b1;
-    drop_meter();
-  endfunction
-
-  function void fwd_rising();
-    if (monitors_on && pins.rst_n) begin
-      if (fwd_rise_cycle > 0 && clk_cycles - fwd_rise_cycle != 4)
-        fail("fwd_clk", $sformatf("fwd_clk period of %0d core cycles", clk_cycles - fwd_rise_cycle));
-      if (pins.steer_strobe === 1'b1) begin
-        if (steer_strobe_previous)
-          fail("steer_strobe", "steer_strobe high for more than one forwarded period");
-        else
-          steering_seen($signed(pins.steer_data));
+    function void clk_falling();
+      if (monitors_on && pins.rst_n) begin
+        if (forwarded() !== outputs_previous && !(fwd_previous_1 === 1'b1 && fwd_previous_2 === 1'b0))
+          fail("launch phase", $sformatf("forwarded outputs changed from %h to %h outside the launch phase", outputs_previous, forwarded()));
+        if (pins.stat_lock === 1'b1 && !stat_lock_previous)
+          pin_lock_rises++;
+        if (pins.cmd_enable === 1'b1 && !cmd_enable_previous)
+          pin_enable_rises++;
+        if (pins.scan_out !== 2'b00)
+          fail("scan_out", "scan_out not low in functional mode");
       end
-      if (pins.cmd_valid === 1'b1) begin
-        if (cmd_valid_previous)
-          fail("cmd_valid", "cmd_valid high for more than one forwarded period");
-        else begin
-          if (pins.cmd_enable !== 1'b1)
-            fail("cmd_valid", "cmd_valid while cmd_enable is low");
-          seen_bits.push_back('{value: pins.cmd_data, seen: $realtime});
+      outputs_previous = forwarded();
+      fwd_previous_2 = fwd_previous_1;
+      fwd_previous_1 = pins.fwd_clk;
+      stat_lock_previous = pins.stat_lock === 1'b1;
+      cmd_enable_previous = pins.cmd_enable === 1'b1;
+      drop_meter();
+    endfunction
+
+    function void fwd_rising();
+      if (monitors_on && pins.rst_n) begin
+        if (fwd_rise_cycle > 0 && clk_cycles - fwd_rise_cycle != 4)
+          fail("fwd_clk", $sformatf("fwd_clk period of %0d core cycles", clk_cycles - fwd_rise_cycle));
+        if (pins.steer_strobe === 1'b1) begin
+          if (steer_strobe_previous)
+            fail("steer_strobe", "steer_strobe high for more than one forwarded period");
+          else
+            steering_seen($signed(pins.steer_data));
+        end
+        if (pins.cmd_valid === 1'b1) begin
+          if (cmd_valid_previous)
+            fail("cmd_valid", "cmd_valid high for more than one forwarded period");
+          else begin
+            if (pins.cmd_enable !== 1'b1)
+              fail("cmd_valid", "cmd_valid while cmd_enable is low");
+            seen_bits.push_back('{value: pins.cmd_data, seen: $realtime});
+          end
+        end
+        fwd_edges++;
+        check_strobes();
+        check_bits();
+        if (fwd_edges % 4 == 0)
+          check_pins();
+      end
+      fwd_rise_cycle = clk_cycles;
+      steer_strobe_previous = pins.steer_strobe === 1'b1;
+      cmd_valid_previous = pins.cmd_valid === 1'b1;
+    endfunction
+
+    // false-lock latency at the pin, from the earliest last accumulation of the dump's last sample
+    function void drop_meter();
+      int cycles;
+      if (!measuring) begin
+        if (drop_requests.size() == 0 || clk_edge_time <= drop_requests[0])
+          return;
+        void'(drop_requests.pop_front());
+        drop_label_now = drop_labels.pop_front();
+        edge_first = clk_cycles;
+        measuring = 1;
+        if (pins.cmd_enable !== 1'b1) begin
+          fail("false lock", $sformatf("cmd_enable already low when the false-lock dump's last sample was written (%s)", drop_label_now));
+          measuring = 0;
+          return;
         end
       end
-      fwd_edges++;
-      check_strobes();
-      check_bits();
-      if (fwd_edges % 4 == 0)
-        check_pins();
-    end
-    fwd_rise_cycle = clk_cycles;
-    steer_strobe_previous = pins.steer_strobe === 1'b1;
-    cmd_valid_previous = pins.cmd_valid === 1'b1;
-  endfunction
-
-  // false-lock latency at the pin, from the earliest last accumulation of the dump's last sample
-  function void drop_meter();
-    int cycles;
-    if (!measuring) begin
-      if (drop_requests.size() == 0 || clk_edge_time <= drop_requests[0])
+      if (pins.cmd_enable === 1'b1 && clk_cycles < edge_first + 400)
         return;
-      void'(drop_requests.pop_front());
-      drop_label_now = drop_labels.pop_front();
-      edge_first = clk_cycles;
-      measuring = 1;
-      if (pins.cmd_enable !== 1'b1) begin
-        fail("false lock", $sformatf("cmd_enable already low when the false-lock dump's last sample was written (%s)", drop_label_now));
-        measuring = 0;
-        return;
+      measuring = 0;
+      cycles = int'(clk_cycles - edge_first - FIRST_EDGE_CYCLES);
+      drop_figures.push_back(cycles);
+      note($sformatf("false lock %s: cmd_enable low %0d core cycles after the earliest last accumulation", drop_label_now, cycles));
+      if (pins.cmd_enable === 1'b1 || cycles > 20)
+        fail("false lock", $sformatf("cmd_enable dropped %0d core cycles after the earliest last accumulation (%s), against 20", cycles, drop_label_now));
+    endfunction
+
+    function realtime clk_edge_at(longint cycle);
+      return clk_edge_time + (cycle - clk_cycles) * 2.0 * clk_step;
+    endfunction
+
+    function longint first_clk_edge_after(realtime t);
+      longint cycle;
+      cycle = clk_cycles + longint'($floor((t - clk_edge_time) / (2.0 * clk_step)));
+      while (clk_edge_at(cycle) <= t)
+        cycle++;
+      while (clk_edge_at(cycle - 1) > t)
+        cycle--;
+      return cycle;
+    endfunction
+
+    // adc edges
+    longint adc_edge_count;
+    realtime adc_edge_time;
+
+    function realtime adc_edge_at(longint index);
+      return adc_edge_time + (index - adc_edge_count) * adc_period;
+    endfunction
+
+    // watchdog
+    task watchdog_process();
+      watchdog_ns = 10_000_000;
+      void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+      #(watchdog_ns * 1.0);
+      fail("watchdog", $sformatf("test %s still running at %0d ns", test_name, watchdog_ns));
+      $display("BENCH FAIL");
+      $finish;
+    endtask
+
+    // signal source
+    typedef struct {
+      bit on;
+      real amplitude;
+      int unsigned step;
+      int unsigned phase;
+      longint delay;
+      bit modulated;
+    } component_t;
+
+    typedef struct {
+      longint apply_at;
+      int word;
+    } steer_update_t;
+
+    component_t components[4];
+    real noise_sigma;
+    int unsigned source_carrier;
+    int unsigned source_offset;
+    longint source_position;
+    int unsigned source_rate;
+    int source_length;
+    bit source_chips[1024];
+    int source_bit_dumps;
+    int data_mode;
+    int unsigned data_seed;
+    int dc_word;
+    int dc_step;
+    int dc_delay;
+    steer_update_t dc_queue[$];
+    bit source_zero;
+    component_t pending_components[4];
+    real pending_noise;
+    bit pending_zero;
+    bit pending_switch;
+
+    function void source_code(int length, int unsigned taps, int unsigned seed);
+      int unsigned state;
+      int unsigned feedback;
+      source_length = length;
+      state = seed & 10'h3FF;
+      for (int c = 0; c < 1024; c++) begin
+        source_chips[c] = state[0];
+        feedback = $countones(state & taps & 10'h3FF) & 1;
+        state = (state >> 1) | (feedback << 9);
       end
-    end
-    if (pins.cmd_enable === 1'b1 && clk_cycles < edge_first + 400)
-      return;
-    measuring = 0;
-    cycles = int'(clk_cycles - edge_first - FIRST_EDGE_CYCLES);
-    drop_figures.push_back(cycles);
-    note($sformatf("false lock %s: cmd_enable low %0d core cycles after the earliest last accumulation", drop_label_now, cycles));
-    if (pins.cmd_enable === 1'b1 || cycles > 20)
-      fail("false lock", $sformatf("cmd_enable dropped %0d core cycles after the earliest last accumulation (%s), against 20", cycles, drop_label_now));
-  endfunction
+    endfunction
 
+    function bit data_bit(longint index);
+      int unsigned mixed;
+      if (index < 0)
+        return 0;
+      case (data_mode)
+        1: return index[0];
+        2: return 0;
+        3: begin
+          mixed = int'(index >> 2) * 32'h9E37_79B1 + data_seed;
+          mixed ^= mixed >> 15;
+          mixed *= 32'h85EB_CA6B;
+          mixed ^= mixed >> 13;
+          return index[0] ^ mixed[7];
+        end
+        default: begin
+          mixed = int'(index) * 32'h9E37_79B1 + data_seed;
+          mixed ^= mixed >> 15;
+          mixed *= 32'h85EB_CA6B;
+          mixed ^= mixed >> 13;
+          return mixed[7];
+        end
+      endcase
+    endfunction
 
+    function longint floor_divide(longint value, longint divisor);
+      longint quotient;
+      quotient = value / divisor;
+      if (value < 0 && quotient * divisor != value)
+        quotient--;
+      return quotient;
+    endfunction
 
-  function realtime clk_edge_at(longint cycle);
-    return clk_edge_time + (cycle - clk_cycles) * 2.0 * clk_step;
-  endfunction
+    function real gaussian();
+      real total;
+      total = 0.0;
+      for (int k = 0; k < 4; k++)
+        total += $urandom / 4294967296.0;
+      return (total - 2.0) * 1.7320508;
+    endfunction
 
-  function longint first_clk_edge_after(realtime t);
-    longint cycle;
-    cycle = clk_cycles + longint'($floor((t - clk_edge_time) / (2.0 * clk_step)));
-    while (clk_edge_at(cycle) <= t)
-      cycle++;
-    while (clk_edge_at(cycle - 1) > t)
-      cycle--;
-    return cycle;
-  endfunction
+    function real samples_per_period();
+      return real'(source_length) * 4294967296.0 / real'(source_rate);
+    endfunction
 
-  // adc clock, started at an odd phase against pins.clk
-  longint adc_edge_count;
-  realtime adc_edge_time;
+    // offset step of a number of frequency bins of one integration period
+    function int unsigned bin_step(real bin_count);
+      real step;
+      step = bin_count * 4294967296.0 / samples_per_period();
+      if (step < 0)
+        step += 4294967296.0;
+      return int'(longint'($floor(step + 0.5)));
+    endfunction
 
-
-  function realtime adc_edge_at(longint index);
-    return adc_edge_time + (index - adc_edge_count) * adc_period;
-  endfunction
-
-  // watchdog
-  task watchdog_process();
-    watchdog_ns = 30_000_000;
-    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
-    #(watchdog_ns * 1.0);
-    fail("watchdog", $sformatf("test %s still running at %0d ns", test_name, watchdog_ns));
-    $display("BENCH FAIL");
-    $finish;
-  endtask
-
-  // signal source
-  typedef struct {
-    bit on;
-    real amplitude;
-    int unsigned step;
-    int unsigned phase;
-    longint delay;
-    bit modulated;
-  } component_t;
-
-  typedef struct {
-    longint apply_at;
-    int word;
-  } steer_update_t;
-
-  component_t components[4];
-  real noise_sigma;
-  int unsigned source_carrier;
-  int unsigned source_offset;
-  longint source_position;
-  int unsigned source_rate;
-  int source_length;
-  bit source_chips[1024];
-  int source_bit_dumps;
-  int data_mode;
-  int unsigned data_seed;
-  int dc_word;
-  int dc_step;
-  int dc_delay;
-  steer_update_t dc_queue[$];
-  bit source_zero;
-  component_t pending_components[4];
-  real pending_noise;
-  bit pending_zero;
-  bit pending_switch;
-
-  function void source_code(int length, int unsigned taps, int unsigned seed);
-    int unsigned state;
-    int unsigned feedback;
-    source_length = length;
-    state = seed & 10'h3FF;
-    for (int c = 0; c < 1024; c++) begin
-      source_chips[c] = state[0];
-      feedback = $countones(state & taps & 10'h3FF) & 1;
-      state = (state >> 1) | (feedback << 9);
-    end
-  endfunction
-
-  function bit data_bit(longint index);
-    int unsigned mixed;
-    if (index < 0)
-      return 0;
-    case (data_mode)
-      1: return index[0];
-      2: return 0;
-      3: begin
-        mixed = int'(index >> 2) * 32'h9E37_79B1 + data_seed;
-        mixed ^= mixed >> 15;
-        mixed *= 32'h85EB_CA6B;
-        mixed ^= mixed >> 13;
-        return index[0] ^ mixed[7];
+    function void source_sample(output int i_value, output int q_value);
+      real i_sum;
+      real q_sum;
+      real angle;
+      real sign;
+      longint span;
+      longint position;
+      longint epoch;
+      longint chip_index;
+      int unsigned carrier_step;
+      while (dc_queue.size() > 0 && dc_queue[0].apply_at <= samples_sent) begin
+        dc_word = dc_queue[0].word;
+        void'(dc_queue.pop_front());
       end
-      default: begin
-        mixed = int'(index) * 32'h9E37_79B1 + data_seed;
-        mixed ^= mixed >> 15;
-        mixed *= 32'h85EB_CA6B;
-        mixed ^= mixed >> 13;
-        return mixed[7];
-      end
-    endcase
-  endfunction
-
-  function longint floor_divide(longint value, longint divisor);
-    longint quotient;
-    quotient = value / divisor;
-    if (value < 0 && quotient * divisor != value)
-      quotient--;
-    return quotient;
-  endfunction
-
-  function real gaussian();
-    real total;
-    total = 0.0;
-    for (int k = 0; k < 4; k++)
-      total += $urandom / 4294967296.0;
-    return (total - 2.0) * 1.7320508;
-  endfunction
-
-  function real samples_per_period();
-    return real'(source_length) * 4294967296.0 / real'(source_rate);
-  endfunction
-
-  // offset step of k frequency bin_count of one integration period
-  function int unsigned bin_step(real bin_count);
-    real step;
-    step = bin_count * 4294967296.0 / samples_per_period();
-    if (step < 0)
-      step += 4294967296.0;
-    return int'(longint'($floor(step + 0.5)));
-  endfunction
-
-  function void source_sample(output int i_value, output int q_value);
-    real i_sum;
-    real q_sum;
-    real angle;
-    real sign;
-    longint span;
-    longint position;
-    longint epoch;
-    longint chip_index;
-    int unsigned carrier_step;
-    while (dc_queue.size() > 0 && dc_queue[0].apply_at <= samples_sent) begin
-      dc_word = dc_queue[0].word;
-      void'(dc_queue.pop_front());
-    end
-    carrier_step = source_carrier + source_offset - int'(longint'(dc_word) * longint'(dc_step));
-    span = longint'(source_length) <<< 32;
-    i_sum = 0.0;
-    q_sum = 0.0;
-    for (int c = 0; c < 4; c++) begin
-      if (components[c].on) begin
-        position = source_position - components[c].delay;
-        epoch = floor_divide(position, span);
-        chip_index = (position - epoch * span) >>> 32;
-        sign = source_chips[chip_index] ? -1.0 : 1.0;
-        if (components[c].modulated && data_bit(floor_divide(epoch, source_bit_dumps)))
-          sign = -sign;
-        angle = 2.0 * 3.14159265358979 * real'(components[c].phase) / 4294967296.0;
-        i_sum += components[c].amplitude * sign * $cos(angle);
-        q_sum += components[c].amplitude * sign * $sin(angle);
-      end
-      components[c].phase += carrier_step + components[c].step;
-    end
-    if (!source_zero) begin
-      i_sum += noise_sigma * gaussian();
-      q_sum += noise_sigma * gaussian();
-    end
-    i_value = int'(saturate(longint'($floor(i_sum + 0.5)), -512, 511));
-    q_value = int'(saturate(longint'($floor(q_sum + 0.5)), -512, 511));
-    if (source_zero) begin
-      i_value = 0;
-      q_value = 0;
-    end
-    source_position += longint'(source_rate);
-  endfunction
-
-  // takes back samples that were generated but never reached the lanes
-  function void source_rewind(int count);
-    int unsigned carrier_step;
-    carrier_step = source_carrier + source_offset - int'(longint'(dc_word) * longint'(dc_step));
-    source_position -= longint'(count) * longint'(source_rate);
-    for (int c = 0; c < 4; c++)
-      components[c].phase -= int'(count) * (carrier_step + components[c].step);
-  endfunction
-
-  function void source_defaults();
-    for (int c = 0; c < 4; c++)
-      components[c] = '{on: 0, amplitude: 0.0, step: 0, phase: 0, delay: 0, modulated: 1};
-    noise_sigma = 0.0;
-    source_offset = 0;
-    source_zero = 0;
-    dc_word = 0;
-    dc_step = 0;
-    dc_delay = 40;
-    dc_queue.delete();
-    data_mode = 0;
-    data_seed = 32'h1234_5678;
-    source_bit_dumps = 1;
-    pending_switch = 0;
-  endfunction
-
-  // changes the source at the start of the next integration period
-  function void switch_at_period(component_t next[4], real noise, bit zero = 0);
-    pending_components = next;
-    pending_noise = noise;
-    pending_zero = zero;
-    pending_switch = 1;
-  endfunction
-
-  // adc driver
-  bit stream_on;
-  longint samples_sent;
-  longint skip_edge = -1;
-  longint release_edge = -1;
-  int unsigned release_value;
-  int unsigned release_previous;
-  longint accept_edge = -1;
-  bit capture_ignoring;
-  bit hold_model;
-  typedef struct {
-    int i_value;
-    int q_value;
-    realtime write_time;
-    bit fast;
-  } held_sample_t;
-  held_sample_t held[$];
-  bit fast_marker;
-  bit stop_after_dump;
-  longint dumps_before;
-  bit junk_when_idle = 1;
-
-
-  function void drive_sample();
-    int i_value;
-    int q_value;
-    realtime write_time;
-    if (adc_edge_count == release_edge) begin
-      apply_control(release_previous, release_value);
-      release_edge = -1;
-    end
-    if (stream_on && adc_edge_count == skip_edge) begin
-      predictor.stream_break();
-      push_state($realtime);
-    end
-    if (!stream_on || adc_edge_count == skip_edge) begin
-      pins.adc_valid = 0;
-      pins.adc_i = junk_when_idle ? 10'($urandom) : 10'h0;
-      pins.adc_q = junk_when_idle ? 10'($urandom) : 10'h0;
-      return;
-    end
-    if (capture_ignoring && (accept_edge < 0 || adc_edge_count < accept_edge)) begin
-      pins.adc_valid = 1;
-      pins.adc_i = 10'($urandom);
-      pins.adc_q = 10'($urandom);
-      samples_sent++;
-      return;
-    end
-    source_sample(i_value, q_value);
-    pins.adc_valid = 1;
-    pins.adc_i = i_value[9:0];
-    pins.adc_q = q_value[9:0];
-    samples_sent++;
-    write_time = adc_edge_time + 2.0 * adc_period;
-    if (accept_edge >= 0 && adc_edge_count >= accept_edge) begin
-      capture_ignoring = 0;
-      accept_edge = -1;
-    end
-    if (hold_model) begin
-      held.push_back('{i_value: i_value, q_value: q_value, write_time: write_time, fast: fast_marker});
-      return;
-    end
-    dumps_before = model_dumps;
-    offer(i_value, q_value, write_time);
-    if (stop_after_dump && model_dumps != dumps_before) begin
-      stream_on = 0;
-      stop_after_dump = 0;
-      predictor.stream_break();
-      push_state($realtime);
-    end
-  endfunction
-
-  // model bookkeeping
-  typedef struct {
-    longint index;
-    realtime write_time;
-  } strobe_expect_t;
-
-  typedef struct {
-    longint dump;
-    realtime write_time;
-    bit value;
-    bit allowed;
-    bit mandatory;
-    bit value_known;
-  } bit_expect_t;
-
-  typedef struct {
-    int word;
-    realtime seen;
-  } strobe_seen_t;
-
-  typedef struct {
-    bit value;
-    realtime seen;
-  } bit_seen_t;
-
-  typedef struct {
-    realtime at;
-    bit locked;
-    bit enable;
-    bit bit_sync;
-    bit false_lock;
-    bit false_known;
-    int lock_rises;
-    int enable_rises;
-    bit agree;
-  } pin_state_t;
-
-  strobe_expect_t expected_strobes[$];
-  bit_expect_t expected_bits[$];
-  strobe_seen_t seen_strobes[$];
-  bit_seen_t seen_bits[$];
-  pin_state_t timeline[$];
-  dump_result_t recent[$];
-  longint model_dumps;
-  longint model_samples;
-  longint dut_strobes;
-  int model_lock_rises;
-  int model_enable_rises;
-  int pin_lock_rises;
-  int pin_enable_rises;
-  bit last_locked;
-  bit last_enable;
-  longint released_bits;
-  longint strobes_checked;
-  longint bits_checked;
-  longint history_checked;
-  longint pin_checks;
-  longint released_mismatch;
-  realtime drop_requests[$];
-  string drop_labels[$];
-  string drop_label = "";
-  int drop_figures[$];
-  bit measuring;
-  longint edge_first;
-  string drop_label_now;
-  bit switch_applied;
-  longint switch_dump = -1;
-
-  function void offer(int i_value, int q_value, realtime write_time);
-    bit taken;
-    bit dumped;
-    dump_result_t result;
-    predictor.offer_sample(i_value, q_value, write_time, taken, dumped, result);
-    if (taken)
-      model_samples++;
-    if (dumped)
-      handle_dump(result);
-  endfunction
-
-  function void handle_dump(dump_result_t result);
-    recent.push_back(result);
-    if (recent.size() > 64)
-      void'(recent.pop_front());
-    model_dumps = predictor.model().dumps;
-    if (result.strobe)
-      expected_strobes.push_back('{index: result.strobe_index, write_time: result.write_time});
-    if (result.bit_done)
-      expected_bits.push_back('{dump: result.dump, write_time: result.write_time, value: result.bit_value,
-                                allowed: result.bit_allowed, mandatory: result.bit_mandatory,
-                                value_known: result.bit_mandatory});
-    if (result.lost && result.flag && predictor.model().permit) begin
-      drop_requests.push_back(result.write_time);
-      drop_labels.push_back(drop_label);
-    end
-    push_state(result.write_time);
-    if (pending_switch) begin
+      carrier_step = source_carrier + source_offset - int'(longint'(dc_word) * longint'(dc_step));
+      span = longint'(source_length) <<< 32;
+      i_sum = 0.0;
+      q_sum = 0.0;
       for (int c = 0; c < 4; c++) begin
-        pending_components[c].phase = components[c].phase;
-        components[c] = pending_components[c];
+        if (components[c].on) begin
+          position = source_position - components[c].delay;
+          epoch = floor_divide(position, span);
+          chip_index = (position - epoch * span) >>> 32;
+          sign = source_chips[chip_index] ? -1.0 : 1.0;
+          if (components[c].modulated && data_bit(floor_divide(epoch, source_bit_dumps)))
+            sign = -sign;
+          angle = 2.0 * 3.14159265358979 * real'(components[c].phase) / 4294967296.0;
+          i_sum += components[c].amplitude * sign * $cos(angle);
+          q_sum += components[c].amplitude * sign * $sin(angle);
+        end
+        components[c].phase += carrier_step + components[c].step;
       end
-      noise_sigma = pending_noise;
-      source_zero = pending_zero;
+      if (!source_zero) begin
+        i_sum += noise_sigma * gaussian();
+        q_sum += noise_sigma * gaussian();
+      end
+      i_value = int'(saturate(longint'($floor(i_sum + 0.5)), -512, 511));
+      q_value = int'(saturate(longint'($floor(q_sum + 0.5)), -512, 511));
+      if (source_zero) begin
+        i_value = 0;
+        q_value = 0;
+      end
+      source_position += longint'(source_rate);
+    endfunction
+
+    // takes back samples that were generated but never reached the lanes
+    function void source_rewind(int count);
+      int unsigned carrier_step;
+      carrier_step = source_carrier + source_offset - int'(longint'(dc_word) * longint'(dc_step));
+      source_position -= longint'(count) * longint'(source_rate);
+      for (int c = 0; c < 4; c++)
+        components[c].phase -= int'(count) * (carrier_step + components[c].step);
+    endfunction
+
+    function void source_defaults();
+      for (int c = 0; c < 4; c++)
+        components[c] = '{on: 0, amplitude: 0.0, step: 0, phase: 0, delay: 0, modulated: 1};
+      noise_sigma = 0.0;
+      source_offset = 0;
+      source_zero = 0;
+      dc_word = 0;
+      dc_step = 0;
+      dc_delay = 40;
+      dc_queue.delete();
+      data_mode = 0;
+      data_seed = 32'h1234_5678;
+      source_bit_dumps = 1;
       pending_switch = 0;
-      switch_applied = 1;
-      switch_dump = result.dump + 1;
-    end
-  endfunction
+    endfunction
 
-  function void push_state(realtime at);
-    pin_state_t state;
-    cahaba_model m;
-    m = predictor.model();
-    state.at = at;
-    if (timeline.size() > 0 && timeline[$].at > at)
-      state.at = timeline[$].at;
-    state.locked = m.locked;
-    state.enable = m.cmd_enable();
-    state.bit_sync = m.bit_sync;
-    state.false_lock = m.false_lock;
-    state.false_known = m.false_lock_known;
-    state.agree = predictor.agree_locked();
-    if (state.locked && !last_locked)
-      model_lock_rises++;
-    if (state.enable && !last_enable)
-      model_enable_rises++;
-    last_locked = state.locked;
-    last_enable = state.enable;
-    state.lock_rises = model_lock_rises;
-    state.enable_rises = model_enable_rises;
-    if (timeline.size() > 0) begin
-      if (timeline[$].locked == state.locked && timeline[$].enable == state.enable && timeline[$].bit_sync == state.bit_sync
-          && timeline[$].false_lock == state.false_lock && timeline[$].false_known == state.false_known
-          && timeline[$].agree == state.agree)
-        return;
-    end
-    timeline.push_back(state);
-  endfunction
+    // changes the source at the start of the next integration period
+    function void switch_at_period(component_t next[4], real noise, bit zero = 0);
+      pending_components = next;
+      pending_noise = noise;
+      pending_zero = zero;
+      pending_switch = 1;
+    endfunction
 
-  // offers held samples, leaving out `drop_fast` of the fast ones, which were all zero
-  task release_hold(int count, int drop_fast, bit break_after_fast = 0);
-    held_sample_t sample;
-    int offered;
-    bit in_fast;
-    hold_model = 0;
-    offered = 0;
-    in_fast = 0;
-    while (held.size() > 0) begin
-      sample = held.pop_front();
-      if (in_fast && !sample.fast && break_after_fast) begin
+    // adc driver
+    bit stream_on;
+    longint samples_sent;
+    longint skip_edge = -1;
+    longint release_edge = -1;
+    int unsigned release_value;
+    int unsigned release_previous;
+    longint accept_edge = -1;
+    bit capture_ignoring;
+    bit hold_model;
+    typedef struct {
+      int i_value;
+      int q_value;
+      realtime write_time;
+      bit fast;
+    } held_sample_t;
+    held_sample_t held[$];
+    bit fast_marker;
+    bit stop_after_dump;
+    longint dumps_before;
+
+    function void drive_sample();
+      int i_value;
+      int q_value;
+      realtime write_time;
+      if (adc_edge_count == release_edge) begin
+        apply_control(release_previous, release_value);
+        release_edge = -1;
+      end
+      if (stream_on && adc_edge_count == skip_edge) begin
         predictor.stream_break();
         push_state($realtime);
       end
-      in_fast = sample.fast;
-      if (sample.fast && drop_fast > 0) begin
-        drop_fast--;
-        continue;
+      if (!stream_on || adc_edge_count == skip_edge) begin
+        pins.adc_valid = 0;
+        pins.adc_i = 10'($urandom);
+        pins.adc_q = 10'($urandom);
+        return;
       end
-      if (count >= 0 && offered >= count)
-        continue;
-      offer(sample.i_value, sample.q_value, sample.write_time);
-      offered++;
-    end
-    if (drop_fast > 0)
-      fail("bench", "more drops than zero samples in the fast stretch");
-  endtask
-
-  // forwarded outputs: launch phase, pulse widths and what the board sees
-  logic [22:0] outputs_previous;
-  logic fwd_previous_1;
-  logic fwd_previous_2;
-  longint fwd_rise_cycle;
-  bit steer_strobe_previous;
-  bit cmd_valid_previous;
-  bit stat_lock_previous;
-  bit cmd_enable_previous;
-  int fwd_edges;
-
-  function logic [22:0] forwarded();
-    return {pins.steer_data, pins.steer_strobe, pins.cmd_data, pins.cmd_valid, pins.cmd_enable, pins.stat_lock, pins.stat_false_lock, pins.stat_bit_sync};
-  endfunction
-
-
-  function void steering_seen(int word);
-    seen_strobes.push_back('{word: word, seen: $realtime});
-    dc_queue.push_back('{apply_at: samples_sent + dc_delay, word: word});
-  endfunction
-
-  function realtime cycles_ns(int cycles);
-    return cycles * 2.0 * clk_step;
-  endfunction
-
-  function void check_strobes();
-    strobe_seen_t seen;
-    strobe_expect_t expected;
-    int expected_word;
-    while (seen_strobes.size() > 0) begin
-      seen = seen_strobes[0];
-      if (!checking) begin
-        void'(seen_strobes.pop_front());
-        dut_strobes++;
-        continue;
+      if (capture_ignoring && (accept_edge < 0 || adc_edge_count < accept_edge)) begin
+        pins.adc_valid = 1;
+        pins.adc_i = 10'($urandom);
+        pins.adc_q = 10'($urandom);
+        samples_sent++;
+        return;
       end
-      if (expected_strobes.size() == 0 || expected_strobes[0].index != dut_strobes) begin
-        if (!hold_model && $realtime > seen.seen + cycles_ns(EVENT_WINDOW_CYCLES)) begin
-          fail("steer_strobe", $sformatf("strobe %0d with word %0d that the model did not send", dut_strobes, seen.word));
+      source_sample(i_value, q_value);
+      pins.adc_valid = 1;
+      pins.adc_i = i_value[9:0];
+      pins.adc_q = q_value[9:0];
+      samples_sent++;
+      write_time = adc_edge_time + 2.0 * adc_period;
+      if (accept_edge >= 0 && adc_edge_count >= accept_edge) begin
+        capture_ignoring = 0;
+        accept_edge = -1;
+      end
+      if (hold_model) begin
+        held.push_back('{i_value: i_value, q_value: q_value, write_time: write_time, fast: fast_marker});
+        return;
+      end
+      dumps_before = model_dumps;
+      offer(i_value, q_value, write_time);
+      if (stop_after_dump && model_dumps != dumps_before) begin
+        stream_on = 0;
+        stop_after_dump = 0;
+        predictor.stream_break();
+        push_state($realtime);
+      end
+    endfunction
+
+    // model bookkeeping
+    typedef struct {
+      longint index;
+      realtime write_time;
+    } strobe_expect_t;
+
+    typedef struct {
+      longint dump;
+      realtime write_time;
+      bit value;
+      bit allowed;
+      bit mandatory;
+      bit value_known;
+    } bit_expect_t;
+
+    typedef struct {
+      int word;
+      realtime seen;
+    } strobe_seen_t;
+
+    typedef struct {
+      bit value;
+      realtime seen;
+    } bit_seen_t;
+
+    typedef struct {
+      realtime at;
+      bit locked;
+      bit enable;
+      bit bit_sync;
+      bit false_lock;
+      bit false_known;
+      int lock_rises;
+      int enable_rises;
+      bit agree;
+    } pin_state_t;
+
+    strobe_expect_t expected_strobes[$];
+    bit_expect_t expected_bits[$];
+    strobe_seen_t seen_strobes[$];
+    bit_seen_t seen_bits[$];
+    pin_state_t timeline[$];
+    dump_result_t recent[$];
+    longint model_dumps;
+    longint model_samples;
+    longint dut_strobes;
+    int model_lock_rises;
+    int model_enable_rises;
+    int pin_lock_rises;
+    int pin_enable_rises;
+    bit last_locked;
+    bit last_enable;
+    longint released_bits;
+    longint strobes_checked;
+    longint bits_checked;
+    longint history_checked;
+    longint pin_checks;
+    realtime drop_requests[$];
+    string drop_labels[$];
+    string drop_label = "";
+    int drop_figures[$];
+    bit measuring;
+    longint edge_first;
+    string drop_label_now;
+
+    function void offer(int i_value, int q_value, realtime write_time);
+      bit taken;
+      bit dumped;
+      dump_result_t result;
+      predictor.offer_sample(i_value, q_value, write_time, taken, dumped, result);
+      if (taken)
+        model_samples++;
+      if (dumped)
+        handle_dump(result);
+    endfunction
+
+    function void handle_dump(dump_result_t result);
+      recent.push_back(result);
+      if (recent.size() > 64)
+        void'(recent.pop_front());
+      model_dumps = predictor.model().dumps;
+      if (result.strobe)
+        expected_strobes.push_back('{index: result.strobe_index, write_time: result.write_time});
+      if (result.bit_done)
+        expected_bits.push_back('{dump: result.dump, write_time: result.write_time, value: result.bit_value,
+                                  allowed: result.bit_allowed, mandatory: result.bit_mandatory,
+                                  value_known: result.bit_mandatory});
+      if (result.lost && result.flag && predictor.model().permit) begin
+        drop_requests.push_back(result.write_time);
+        drop_labels.push_back(drop_label);
+      end
+      push_state(result.write_time);
+      if (pending_switch) begin
+        for (int c = 0; c < 4; c++) begin
+          pending_components[c].phase = components[c].phase;
+          components[c] = pending_components[c];
+        end
+        noise_sigma = pending_noise;
+        source_zero = pending_zero;
+        pending_switch = 0;
+      end
+    endfunction
+
+    function void push_state(realtime at);
+      pin_state_t state;
+      cahaba_model m;
+      m = predictor.model();
+      state.at = at;
+      if (timeline.size() > 0 && timeline[$].at > at)
+        state.at = timeline[$].at;
+      state.locked = m.locked;
+      state.enable = m.cmd_enable();
+      state.bit_sync = m.bit_sync;
+      state.false_lock = m.false_lock;
+      state.false_known = m.false_lock_known;
+      state.agree = predictor.agree_locked();
+      if (state.locked && !last_locked)
+        model_lock_rises++;
+      if (state.enable && !last_enable)
+        model_enable_rises++;
+      last_locked = state.locked;
+      last_enable = state.enable;
+      state.lock_rises = model_lock_rises;
+      state.enable_rises = model_enable_rises;
+      if (timeline.size() > 0) begin
+        if (timeline[$].locked == state.locked && timeline[$].enable == state.enable && timeline[$].bit_sync == state.bit_sync
+            && timeline[$].false_lock == state.false_lock && timeline[$].false_known == state.false_known
+            && timeline[$].agree == state.agree)
+          return;
+      end
+      timeline.push_back(state);
+    endfunction
+
+    // offers held samples, leaving out `drop_fast` of the fast ones, which were all zero
+    task release_hold(int count, int drop_fast);
+      held_sample_t sample;
+      int offered;
+      hold_model = 0;
+      offered = 0;
+      while (held.size() > 0) begin
+        sample = held.pop_front();
+        if (sample.fast && drop_fast > 0) begin
+          drop_fast--;
+          continue;
+        end
+        if (count >= 0 && offered >= count)
+          continue;
+        offer(sample.i_value, sample.q_value, sample.write_time);
+        offered++;
+      end
+      if (drop_fast > 0)
+        fail("bench", "more drops than zero samples in the fast stretch");
+    endtask
+
+    // forwarded outputs: launch phase, pulse widths and what the board sees
+    logic [22:0] outputs_previous;
+    logic fwd_previous_1;
+    logic fwd_previous_2;
+    longint fwd_rise_cycle;
+    bit steer_strobe_previous;
+    bit cmd_valid_previous;
+    bit stat_lock_previous;
+    bit cmd_enable_previous;
+    int fwd_edges;
+
+    function logic [22:0] forwarded();
+      return {pins.steer_data, pins.steer_strobe, pins.cmd_data, pins.cmd_valid, pins.cmd_enable, pins.stat_lock, pins.stat_false_lock, pins.stat_bit_sync};
+    endfunction
+
+    function void steering_seen(int word);
+      seen_strobes.push_back('{word: word, seen: $realtime});
+      dc_queue.push_back('{apply_at: samples_sent + dc_delay, word: word});
+    endfunction
+
+    function realtime cycles_ns(int cycles);
+      return cycles * 2.0 * clk_step;
+    endfunction
+
+    function void check_strobes();
+      strobe_seen_t seen;
+      strobe_expect_t expected;
+      int expected_word;
+      while (seen_strobes.size() > 0) begin
+        seen = seen_strobes[0];
+        if (!checking) begin
           void'(seen_strobes.pop_front());
           dut_strobes++;
           continue;
         end
-        break;
-      end
-      expected = expected_strobes.pop_front();
-      void'(seen_strobes.pop_front());
-      if (seen.seen < expected.write_time + cycles_ns(FIRST_EDGE_CYCLES) || seen.seen > expected.write_time + cycles_ns(EVENT_WINDOW_CYCLES))
-        fail("steer timing", $sformatf("strobe %0d seen %0.1f ns after its last sample's write", dut_strobes, seen.seen - expected.write_time));
-      strobes_checked++;
-      if (!predictor.observe_steer(dut_strobes, seen.word, expected_word))
-        fail("steer_data", $sformatf("steering word %0d is %0d, the model gives %0d", dut_strobes, seen.word, expected_word));
-      dut_strobes++;
-    end
-    if (checking && !hold_model && expected_strobes.size() > 0
-        && $realtime > expected_strobes[0].write_time + cycles_ns(EVENT_WINDOW_CYCLES) && seen_strobes.size() == 0) begin
-      fail("steer_strobe", $sformatf("no strobe for steering word %0d", expected_strobes[0].index));
-      void'(expected_strobes.pop_front());
-      dut_strobes++;
-    end
-  endfunction
-
-  function void check_bits();
-    bit_seen_t seen;
-    bit_expect_t expected;
-    bit matched;
-    while (seen_bits.size() > 0) begin
-      seen = seen_bits[0];
-      if (!checking) begin
-        void'(seen_bits.pop_front());
-        continue;
-      end
-      while (expected_bits.size() > 0 && expected_bits[0].write_time + cycles_ns(EVENT_WINDOW_CYCLES) < seen.seen) begin
-        expected = expected_bits.pop_front();
-        if (expected.mandatory)
-          fail("cmd_valid", $sformatf("no command bit for dump %0d", expected.dump));
-      end
-      if (expected_bits.size() == 0 || expected_bits[0].write_time + cycles_ns(FIRST_EDGE_CYCLES) > seen.seen) begin
-        if (hold_model || (expected_bits.size() == 0 && $realtime < seen.seen + cycles_ns(EVENT_WINDOW_CYCLES)))
+        if (expected_strobes.size() == 0 || expected_strobes[0].index != dut_strobes) begin
+          if (!hold_model && $realtime > seen.seen + cycles_ns(EVENT_WINDOW_CYCLES)) begin
+            fail("steer_strobe", $sformatf("strobe %0d with word %0d that the model did not send", dut_strobes, seen.word));
+            void'(seen_strobes.pop_front());
+            dut_strobes++;
+            continue;
+          end
           break;
-        fail("cmd_valid", $sformatf("command bit %0d released where the model releases none", seen.value));
-        void'(seen_bits.pop_front());
-        continue;
+        end
+        expected = expected_strobes.pop_front();
+        void'(seen_strobes.pop_front());
+        if (seen.seen < expected.write_time + cycles_ns(FIRST_EDGE_CYCLES) || seen.seen > expected.write_time + cycles_ns(EVENT_WINDOW_CYCLES))
+          fail("steer timing", $sformatf("strobe %0d seen %0.1f ns after its last sample's write", dut_strobes, seen.seen - expected.write_time));
+        strobes_checked++;
+        if (!predictor.observe_steer(dut_strobes, seen.word, expected_word))
+          fail("steer_data", $sformatf("steering word %0d is %0d, the model gives %0d", dut_strobes, seen.word, expected_word));
+        dut_strobes++;
       end
-      expected = expected_bits.pop_front();
-      void'(seen_bits.pop_front());
-      released_bits++;
-      if (expected.value_known)
-        bits_checked++;
-      if (!expected.allowed)
-        fail("cmd_valid", $sformatf("command bit of dump %0d left the chip, and the model suppresses it", expected.dump));
-      else if (expected.value_known && expected.value != seen.value) begin
-        fail("cmd_data", $sformatf("command bit of dump %0d is %0d, the model gives %0d", expected.dump, seen.value, expected.value));
-        released_mismatch++;
+      if (checking && !hold_model && expected_strobes.size() > 0
+          && $realtime > expected_strobes[0].write_time + cycles_ns(EVENT_WINDOW_CYCLES) && seen_strobes.size() == 0) begin
+        fail("steer_strobe", $sformatf("no strobe for steering word %0d", expected_strobes[0].index));
+        void'(expected_strobes.pop_front());
+        dut_strobes++;
       end
-    end
-    if (checking && !hold_model) begin
-      while (expected_bits.size() > 0 && expected_bits[0].write_time + cycles_ns(EVENT_WINDOW_CYCLES) < $realtime) begin
+    endfunction
+
+    function void check_bits();
+      bit_seen_t seen;
+      bit_expect_t expected;
+      bit matched;
+      while (seen_bits.size() > 0) begin
+        seen = seen_bits[0];
+        if (!checking) begin
+          void'(seen_bits.pop_front());
+          continue;
+        end
+        while (expected_bits.size() > 0 && expected_bits[0].write_time + cycles_ns(EVENT_WINDOW_CYCLES) < seen.seen) begin
+          expected = expected_bits.pop_front();
+          if (expected.mandatory)
+            fail("cmd_valid", $sformatf("no command bit for dump %0d", expected.dump));
+        end
+        if (expected_bits.size() == 0 || expected_bits[0].write_time + cycles_ns(FIRST_EDGE_CYCLES) > seen.seen) begin
+          if (hold_model || (expected_bits.size() == 0 && $realtime < seen.seen + cycles_ns(EVENT_WINDOW_CYCLES)))
+            break;
+          fail("cmd_valid", $sformatf("command bit %0d released where the model releases none", seen.value));
+          void'(seen_bits.pop_front());
+          continue;
+        end
         expected = expected_bits.pop_front();
-        if (expected.mandatory)
-          fail("cmd_valid", $sformatf("no command bit for dump %0d", expected.dump));
+        void'(seen_bits.pop_front());
+        released_bits++;
+        if (expected.value_known)
+          bits_checked++;
+        if (!expected.allowed)
+          fail("cmd_valid", $sformatf("command bit of dump %0d left the chip, and the model suppresses it", expected.dump));
+        else if (expected.value_known && expected.value != seen.value)
+          fail("cmd_data", $sformatf("command bit of dump %0d is %0d, the model gives %0d", expected.dump, seen.value, expected.value));
       end
-    end
-  endfunction
+      if (checking && !hold_model) begin
+        while (expected_bits.size() > 0 && expected_bits[0].write_time + cycles_ns(EVENT_WINDOW_CYCLES) < $realtime) begin
+          expected = expected_bits.pop_front();
+          if (expected.mandatory)
+            fail("cmd_valid", $sformatf("no command bit for dump %0d", expected.dump));
+        end
+      end
+    endfunction
 
-  // pins must match the model once its state has been steady for the settling time
-  function void check_pins();
-    pin_state_t state;
-    realtime now;
-    if (!checking || !pins_checking || hold_model)
-      return;
-    now = $realtime;
-    while (timeline.size() >= 2 && timeline[1].at <= now - cycles_ns(SETTLE_CYCLES))
-      void'(timeline.pop_front());
-    if (timeline.size() == 0 || timeline[0].at > now - cycles_ns(SETTLE_CYCLES))
-      return;
-    if (timeline.size() >= 2 && timeline[1].at <= now)
-      return;
-    state = timeline[0];
-    if (!state.agree)
-      return;
-    pin_checks++;
-    if (pins.stat_lock !== state.locked)
-      fail("stat_lock", $sformatf("stat_lock is %b, the model gives %b (dump %0d)", pins.stat_lock, state.locked, model_dumps));
-    if (pins.cmd_enable !== state.enable)
-      fail("cmd_enable", $sformatf("cmd_enable is %b, the model gives %b (dump %0d)", pins.cmd_enable, state.enable, model_dumps));
-    if (pins.stat_bit_sync !== state.bit_sync)
-      fail("stat_bit_sync", $sformatf("stat_bit_sync is %b, the model gives %b (dump %0d)", pins.stat_bit_sync, state.bit_sync, model_dumps));
-    if (state.false_known && pins.stat_false_lock !== state.false_lock)
-      fail("stat_false_lock", $sformatf("stat_false_lock is %b, the model gives %b (dump %0d)", pins.stat_false_lock, state.false_lock, model_dumps));
-    if (pin_lock_rises != state.lock_rises)
-      fail("stat_lock", $sformatf("stat_lock rose %0d times, the model %0d", pin_lock_rises, state.lock_rises));
-    if (pin_enable_rises != state.enable_rises)
-      fail("cmd_enable", $sformatf("cmd_enable rose %0d times, the model %0d", pin_enable_rises, state.enable_rises));
-  endfunction
+    // pins must match the model once its state has been steady for the settling time
+    function void check_pins();
+      pin_state_t state;
+      realtime now;
+      if (!checking || !pins_checking || hold_model)
+        return;
+      now = $realtime;
+      while (timeline.size() >= 2 && timeline[1].at <= now - cycles_ns(SETTLE_CYCLES))
+        void'(timeline.pop_front());
+      if (timeline.size() == 0 || timeline[0].at > now - cycles_ns(SETTLE_CYCLES))
+        return;
+      if (timeline.size() >= 2 && timeline[1].at <= now)
+        return;
+      state = timeline[0];
+      if (!state.agree)
+        return;
+      pin_checks++;
+      if (pins.stat_lock !== state.locked)
+        fail("stat_lock", $sformatf("stat_lock is %b, the model gives %b (dump %0d)", pins.stat_lock, state.locked, model_dumps));
+      if (pins.cmd_enable !== state.enable)
+        fail("cmd_enable", $sformatf("cmd_enable is %b, the model gives %b (dump %0d)", pins.cmd_enable, state.enable, model_dumps));
+      if (pins.stat_bit_sync !== state.bit_sync)
+        fail("stat_bit_sync", $sformatf("stat_bit_sync is %b, the model gives %b (dump %0d)", pins.stat_bit_sync, state.bit_sync, model_dumps));
+      if (state.false_known && pins.stat_false_lock !== state.false_lock)
+        fail("stat_false_lock", $sformatf("stat_false_lock is %b, the model gives %b (dump %0d)", pins.stat_false_lock, state.false_lock, model_dumps));
+      if (pin_lock_rises != state.lock_rises)
+        fail("stat_lock", $sformatf("stat_lock rose %0d times, the model %0d", pin_lock_rises, state.lock_rises));
+      if (pin_enable_rises != state.enable_rises)
+        fail("cmd_enable", $sformatf("cmd_enable rose %0d times, the model %0d", pin_enable_rises, state.enable_rises));
+    endfunction
 
-  // false-lock latency at the pin, from the earliest last accumulation of the dump's last sample
+    // false-lock latency at the pin, from the earliest last accumulation of the dump's last sample
 
-  // spi host, mode 0
-  realtime spi_last_rise;
-  realtime spi_last_edge;
+    // spi host, mode 0
+    realtime spi_last_rise;
+    realtime spi_last_edge;
 
-  task spi_frame(input bit read, input int address, input int unsigned data, output int unsigned result,
-                           input int cut_edge = 0, input real cs_release = 25.0);
-    bit [47:0] frame;
-    result = 0;
-    frame = {read, 7'(address), 8'h00, data};
-    if ($realtime < spi_last_rise + 100.0)
-      #(spi_last_rise + 100.0 - $realtime);
-    pins.spi_cs_n = 0;
-    for (int spi_edge = 1; spi_edge <= 48; spi_edge++) begin
-      pins.spi_mosi = frame[48 - spi_edge];
-      #(spi_half - 1.0);
-      if (spi_edge >= 17)
-        result[48 - spi_edge] = pins.spi_miso;
-      #1.0;
-      pins.spi_sclk = 1;
-      spi_last_edge = $realtime;
-      if (spi_edge == cut_edge) begin
-        #(spi_half);
-        pins.spi_sclk = 0;
-        #5.0;
+    task spi_frame(input bit read, input int address, input int unsigned data, output int unsigned result,
+                             input int cut_edge = 0, input real cs_release = 25.0);
+      bit [47:0] frame;
+      result = 0;
+      frame = {read, 7'(address), 8'h00, data};
+      if ($realtime < spi_last_rise + 100.0)
+        #(spi_last_rise + 100.0 - $realtime);
+      pins.spi_cs_n = 0;
+      for (int spi_edge = 1; spi_edge <= 48; spi_edge++) begin
+        pins.spi_mosi = frame[48 - spi_edge];
+        #(spi_half - 1.0);
+        if (spi_edge >= 17)
+          result[48 - spi_edge] = pins.spi_miso;
+        #1.0;
+        pins.spi_sclk = 1;
+        spi_last_edge = $realtime;
+        if (spi_edge == cut_edge) begin
+          #(spi_half);
+          pins.spi_sclk = 0;
+          #5.0;
+          pins.spi_cs_n = 1;
+          spi_last_rise = $realtime;
+          return;
+        end
+        if (spi_edge == 48 && cs_release < spi_half) begin
+          #(cs_release);
+          pins.spi_cs_n = 1;
+          spi_last_rise = $realtime;
+          #(spi_half - cs_release);
+          pins.spi_sclk = 0;
+        end else begin
+          #(spi_half);
+          pins.spi_sclk = 0;
+        end
+      end
+      if (pins.spi_cs_n == 0) begin
+        #(cs_release - spi_half);
         pins.spi_cs_n = 1;
         spi_last_rise = $realtime;
+      end
+    endtask
+
+    task spi_write(int address, int unsigned value);
+      int unsigned ignored;
+      spi_frame(0, address, value, ignored);
+    endtask
+
+    task spi_read(int address, output int unsigned value);
+      spi_frame(1, address, 0, value);
+    endtask
+
+    // starts a frame so that its last rising edge falls at the given time
+    task spi_write_at(int address, int unsigned value, realtime last_edge);
+      realtime start;
+      start = last_edge - 47.0 * 2.0 * spi_half - spi_half;
+      if (start < $realtime) begin
+        fail("bench", "spi frame scheduled in the past");
+        start = $realtime;
+      end
+      #(start - $realtime);
+      spi_write(address, value);
+    endtask
+
+    task expect_register(int address, int unsigned mask, int unsigned expected, string what);
+      int unsigned value;
+      spi_read(address, value);
+      if ((value & mask) !== (expected & mask))
+        fail("register", $sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, address, value, expected, mask));
+    endtask
+
+    task read_status(output int unsigned value);
+      spi_read(ADDRESS_STATUS, value);
+    endtask
+
+    function int unsigned lane_mask();
+      return (1 << lanes) - 1;
+    endfunction
+
+    // control writes reach the model after the frame's last edge
+    function void apply_control(int unsigned previous, int unsigned value);
+      // a bit still in flight may leave before a drop of cmd_enable or be held back by it
+      if ((!value[3] && previous[3]) || (value[2] && !previous[2]) || (value[13:8] & ~previous[13:8]) != 0 || (value[0] && !previous[0]))
+        foreach (expected_bits[k])
+          if (expected_bits[k].write_time > $realtime - cycles_ns(EVENT_WINDOW_CYCLES))
+            expected_bits[k].mandatory = 0;
+      if (value[0] && !previous[0]) begin
+        predictor.set_datapath_reset(1);
+        clear_expectations();
+      end
+      if (value[13:8] != previous[13:8])
+        predictor.request_park(6'(value[13:8] & lane_mask()));
+      if (value[3] != previous[3])
+        predictor.set_permit(value[3]);
+      if (value[2] != previous[2])
+        predictor.set_freeze(value[2], stream_on && !value[0] && predictor.model().samples_since_dump() > 8);
+      if (!value[0] && previous[0]) begin
+        predictor.set_datapath_reset(0);
+        model_samples = 0;
+        model_dumps = 0;
+        dut_strobes = 0;
+        source_position = 0;
+      end
+      push_state($realtime);
+    endfunction
+
+    function void clear_expectations();
+      expected_strobes.delete();
+      expected_bits.delete();
+      seen_strobes.delete();
+      seen_bits.delete();
+      dut_strobes = 0;
+      model_dumps = 0;
+      model_samples = 0;
+    endfunction
+
+    task write_control(int unsigned value);
+      int unsigned previous;
+      previous = control;
+      spi_write(ADDRESS_CONTROL, value);
+      control = value;
+      apply_control(previous, value);
+    endtask
+
+    task write_config(int address, int unsigned value);
+      spi_write(address, value);
+      predictor.write_register(address, value);
+    endtask
+
+    // releases the datapath so that the first sample taken is the one written at the next adc edge
+    task release_datapath(int unsigned value);
+      longint target;
+      target = adc_edge_count + 80;
+      skip_edge = target - 2;
+      release_edge = target - 1;
+      release_previous = control;
+      release_value = value;
+      spi_write_at(ADDRESS_CONTROL, value, adc_edge_at(target) + 2.0);
+      control = value;
+      while (!(adc_edge_count > target))
+        @(negedge pins.adc_clk);
+    endtask
+
+    // releases the capture reset; samples captured from the third adc edge after it are accepted
+    task release_capture(int unsigned value);
+      longint target;
+      target = adc_edge_count + 80;
+      capture_ignoring = 1;
+      accept_edge = target + 2;
+      spi_write_at(ADDRESS_CONTROL, value, adc_edge_at(target) + 2.0);
+      control = value;
+      while (!(adc_edge_count > target + 3))
+        @(negedge pins.adc_clk);
+    endtask
+
+    // chip reset, with pins.spi_cs_n held high across the release
+    task chip_reset();
+      monitors_on = 0;
+      checking = 0;
+      stream_on = 0;
+      hold_model = 0;
+      held.delete();
+      capture_ignoring = 0;
+      accept_edge = -1;
+      skip_edge = -1;
+      release_edge = -1;
+      pins.spi_cs_n = 1;
+      pins.spi_sclk = 0;
+      pins.spi_mosi = 0;
+      pins.scan_mode = 0;
+      pins.scan_en = 0;
+      pins.scan_in = 0;
+      pins.rst_n = 0;
+      #100.0;
+      pins.rst_n = 1;
+      repeat (4) @(posedge pins.clk);
+      control = 32'h3;
+      predictor = new(lanes >= 3 && lanes <= 6 ? lanes : 3);
+      timeline.delete();
+      clear_expectations();
+      model_lock_rises = 0;
+      model_enable_rises = 0;
+      pin_lock_rises = 0;
+      pin_enable_rises = 0;
+      last_locked = 0;
+      last_enable = 0;
+      fwd_rise_cycle = 0;
+      outputs_previous = forwarded();
+      monitors_on = 1;
+    endtask
+
+    // configuration of a run
+    typedef struct {
+      int code_length;
+      int unsigned taps;
+      int unsigned seed;
+      int unsigned code_rate;
+      int unsigned carrier;
+      int window_log2;
+      int bit_log2;
+      int unsigned ratios;
+      int energy_shift;
+      int unsigned min_power;
+      int unsigned gains;
+    } setup_t;
+
+    setup_t setup;
+
+    function void setup_defaults();
+      setup.code_length = 15;
+      setup.taps = 'h240;
+      setup.seed = 'h135;
+      setup.code_rate = 32'h2000_0000;
+      setup.carrier = 32'h0A3D_70A4;
+      setup.window_log2 = 4;
+      setup.bit_log2 = 0;
+      setup.ratios = 32'h44C8;
+      setup.energy_shift = 4;
+      setup.min_power = 256;
+      setup.gains = (8 << 8) | (7 << 4) | 10;
+    endfunction
+
+    // hypothesis offsets in frequency bins of one period
+    real offset_bins[30] = '{0, 5, -5, 10, -10, 15, -15, 3, -3, 7, -7, 9, -9, 11, -11, 13, -13, 17, -17, 19,
+                             -19, 21, -21, 23, -23, 25, -25, 27, -27, 29};
+
+    task bring_up(bit start = 1);
+      int unsigned id;
+      chip_reset();
+      spi_read(ADDRESS_ID, id);
+      lanes = id[7:0];
+      if (id[31:8] != 24'hCA4B01 || lanes < 3 || lanes > 6) begin
+        fail("register", $sformatf("ID reads 0x%08h", id));
+        lanes = 4;
+      end
+      predictor = new(lanes);
+      source_rate = setup.code_rate;
+      source_carrier = setup.carrier;
+      source_code(setup.code_length, setup.taps, setup.seed);
+      write_config(ADDRESS_CODE_LENGTH, setup.code_length);
+      write_config(ADDRESS_CODE_TAPS, setup.taps);
+      write_config(ADDRESS_CODE_SEED, setup.seed);
+      write_config(ADDRESS_CODE_RATE, setup.code_rate);
+      write_config(ADDRESS_CARRIER_FREQ, setup.carrier);
+      write_config(ADDRESS_WINDOW, setup.window_log2);
+      write_config(ADDRESS_BIT_LOG2, setup.bit_log2);
+      write_config(ADDRESS_RATIOS, setup.ratios);
+      write_config(ADDRESS_ENERGY_SHIFT, setup.energy_shift);
+      write_config(ADDRESS_MIN_POWER, setup.min_power);
+      write_config(ADDRESS_LOOP_GAINS, setup.gains);
+      for (int g = 1; g < 5 * lanes; g++)
+        write_config(ADDRESS_OFFSET_FREQ + g, bin_step(offset_bins[g]));
+      write_control(CONTROL_DATAPATH_RESET);
+      write_control(0);
+      checking = 1;
+      pins_checking = 1;
+      if (start)
+        stream_on = 1;
+    endtask
+
+    // the tracked signal: amplitude, noise, carrier offset in bins, data
+    // The received code lags by half a sample, so the code loop settles in the middle between two
+    // sample positions and seldom moves the chips across one, which keeps the model's candidates few.
+    function longint code_lag();
+      return longint'(source_rate) / 2;
+    endfunction
+
+    function void source_tracked(real amplitude, real noise, real offset, int bit_dumps);
+      source_defaults();
+      components[0].on = 1;
+      components[0].delay = code_lag();
+      components[0].amplitude = amplitude;
+      noise_sigma = noise;
+      source_offset = bin_step(offset);
+      source_bit_dumps = bit_dumps;
+    endfunction
+
+    // waiting on the model
+    task wait_dumps(int count);
+      longint target;
+      target = model_dumps + count;
+      while (!(model_dumps >= target))
+        @(negedge pins.adc_clk);
+    endtask
+
+    task wait_lock(int limit, string what);
+      longint target;
+      target = model_dumps + limit;
+      while (!(predictor.model().locked || model_dumps >= target))
+        @(negedge pins.adc_clk);
+      if (!predictor.model().locked)
+        fail("lock", $sformatf("%s: the model found no lock within %0d dumps", what, limit));
+      else
+        note($sformatf("%s: lock declared at dump %0d", what, model_dumps - 1));
+    endtask
+
+    task settle();
+      #(cycles_ns(SETTLE_CYCLES + 20));
+    endtask
+
+    // stops the stream in the middle of a period; the gap is a stream break
+    task stop_stream();
+      while (!(predictor.model().samples_since_dump() >= 30 && predictor.model().samples_to_period_end() >= 20))
+        @(negedge pins.adc_clk);
+      @(posedge pins.adc_clk);
+      stream_on = 0;
+      predictor.stream_break();
+      push_state($realtime);
+      #(3.0 * adc_period);
+    endtask
+
+    // stops the stream right after a period's last sample, so that the next period starts afresh
+    task stop_at_boundary();
+      stop_after_dump = 1;
+      while (stream_on)
+        @(negedge pins.adc_clk);
+      #(3.0 * adc_period);
+    endtask
+
+    task start_stream();
+      @(posedge pins.adc_clk);
+      stream_on = 1;
+    endtask
+
+    task clear_status(int unsigned bits);
+      spi_write(ADDRESS_STATUS, bits);
+      if (bits & STATUS_FALSE_LOCK) begin
+        predictor.clear_false_lock();
+        push_state($realtime);
+      end
+      predictor.clear_seen(bits[6], bits[7]);
+    endtask
+
+    task expect_status(int unsigned mask, int unsigned expected, string what);
+      int unsigned value;
+      read_status(value);
+      if ((value & mask) != (expected & mask))
+        fail("STATUS", $sformatf("%s: STATUS reads 0x%02h, expected 0x%02h under mask 0x%02h", what, value, expected, mask));
+    endtask
+
+    // the model's status bits that the register file mirrors
+    task expect_model_status(string what);
+      cahaba_model m;
+      int unsigned expected;
+      m = predictor.model();
+      expected = (m.locked ? STATUS_LOCKED : 0) | (m.bit_sync ? STATUS_BIT_SYNC : 0) | (m.stats_valid() ? STATUS_STATS_VALID : 0);
+      if (predictor.count() == 1)
+        expect_status(STATUS_LOCKED | STATUS_BIT_SYNC | STATUS_STATS_VALID, expected, what);
+    endtask
+
+    // history reads
+    task history_read(int lane, int memory, int address, output longint unsigned word, output int unsigned status);
+      int unsigned low;
+      int unsigned high;
+      spi_write(ADDRESS_HIST_CTRL, (lane << 9) | (memory << 8) | address);
+      spi_read(ADDRESS_HIST_STATUS, status);
+      spi_read(ADDRESS_HIST_DATA_LO, low);
+      spi_read(ADDRESS_HIST_DATA_HI, high);
+      word = {high, low};
+    endtask
+
+    task history_verify(int lane, int memory, int address, longint unsigned word, int unsigned status, string what);
+      longint count;
+      history_word_t expected;
+      if (status[2:0] != 3'b010) begin
+        fail("history", $sformatf("%s: HIST_STATUS 0x%08h after a read of lane %0d", what, status, lane));
         return;
       end
-      if (spi_edge == 48 && cs_release < spi_half) begin
-        #(cs_release);
-        pins.spi_cs_n = 1;
-        spi_last_rise = $realtime;
-        #(spi_half - cs_release);
-        pins.spi_sclk = 0;
-      end else begin
-        #(spi_half);
-        pins.spi_sclk = 0;
+      count = model_dumps;
+      while (count > 0 && (count % 256) != status[15:8])
+        count--;
+      if (model_dumps - count > 2) begin
+        fail("history", $sformatf("%s: HIST_STATUS dump count %0d, the model is at %0d", what, status[15:8], model_dumps));
+        return;
       end
-    end
-    if (pins.spi_cs_n == 0) begin
-      #(cs_release - spi_half);
-      pins.spi_cs_n = 1;
-      spi_last_rise = $realtime;
-    end
-  endtask
+      history_checked++;
+      if (!predictor.observe_history(lane, memory, address, count, word, expected))
+        fail("history", $sformatf("%s: lane %0d memory %0d address %0d reads %016h, the model gives %016h", what, lane, memory, address, word, expected.word));
+    endtask
 
-  task spi_write(int address, int unsigned value);
-    int unsigned ignored;
-    spi_frame(0, address, value, ignored);
-  endtask
+    task history_check(int lane, int memory, int address, string what);
+      longint unsigned word;
+      int unsigned status;
+      history_read(lane, memory, address, word, status);
+      history_verify(lane, memory, address, word, status, what);
+    endtask
 
-  task spi_read(int address, output int unsigned value);
-    spi_frame(1, address, 0, value);
-  endtask
+    task history_refused(int lane, string what);
+      longint unsigned previous_word;
+      longint unsigned word;
+      int unsigned status;
+      int unsigned low;
+      int unsigned high;
+      spi_read(ADDRESS_HIST_DATA_LO, low);
+      spi_read(ADDRESS_HIST_DATA_HI, high);
+      previous_word = {high, low};
+      history_read(lane, 0, 3, word, status);
+      if (status[2:0] != 3'b110)
+        fail("history", $sformatf("%s: HIST_STATUS 0x%08h, expected DONE and ERROR", what, status));
+      if (word != previous_word)
+        fail("history", $sformatf("%s: data registers changed on a refused read", what));
+    endtask
 
-  // starts a frame so that its last rising edge falls at the given time
-  task spi_write_at(int address, int unsigned value, realtime last_edge);
-    realtime start;
-    start = last_edge - 47.0 * 2.0 * spi_half - spi_half;
-    if (start < $realtime) begin
-      fail("bench", "spi frame scheduled in the past");
-      start = $realtime;
-    end
-    #(start - $realtime);
-    spi_write(address, value);
-  endtask
+    // the last few dumps of every running lane, both memories
+    task history_recent(int depth, string what);
+      cahaba_model m;
+      m = predictor.model();
+      for (int k = 0; k < lanes; k++) begin
+        if (m.park[k])
+          continue;
+        for (int d = 1; d <= depth; d++)
+          if (model_dumps - d >= 0) begin
+            history_check(k, 0, int'((model_dumps - d) % 256), what);
+            history_check(k, 1, int'((model_dumps - d) % 256), what);
+          end
+      end
+    endtask
 
-  task expect_register(int address, int unsigned mask, int unsigned expected, string what);
-    int unsigned value;
-    spi_read(address, value);
-    if ((value & mask) !== (expected & mask))
-      fail("register", $sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, address, value, expected, mask));
-  endtask
-
-  task read_status(output int unsigned value);
-    spi_read(ADDRESS_STATUS, value);
-  endtask
-
-  function int unsigned lane_mask();
-    return (1 << lanes) - 1;
-  endfunction
-
-  // control writes reach the model after the frame's last edge
-  function void apply_control(int unsigned previous, int unsigned value);
-    // a bit still in flight may leave before a drop of cmd_enable or be held back by it
-    if ((!value[3] && previous[3]) || (value[2] && !previous[2]) || (value[13:8] & ~previous[13:8]) != 0 || (value[0] && !previous[0]))
-      foreach (expected_bits[k])
-        if (expected_bits[k].write_time > $realtime - cycles_ns(EVENT_WINDOW_CYCLES))
-          expected_bits[k].mandatory = 0;
-    if (value[0] && !previous[0]) begin
-      predictor.set_datapath_reset(1);
-      clear_expectations();
-    end
-    if (value[13:8] != previous[13:8])
-      predictor.request_park(6'(value[13:8] & lane_mask()));
-    if (value[3] != previous[3])
-      predictor.set_permit(value[3]);
-    if (value[2] != previous[2])
-      predictor.set_freeze(value[2], stream_on && !value[0] && predictor.model().samples_since_dump() > 8);
-    if (!value[0] && previous[0]) begin
-      predictor.set_datapath_reset(0);
-      model_samples = 0;
-      model_dumps = 0;
-      dut_strobes = 0;
-      source_position = 0;
-    end
-    push_state($realtime);
-  endfunction
-
-  function void clear_expectations();
-    expected_strobes.delete();
-    expected_bits.delete();
-    seen_strobes.delete();
-    seen_bits.delete();
-    dut_strobes = 0;
-    model_dumps = 0;
-    model_samples = 0;
-  endfunction
-
-  task write_control(int unsigned value);
-    int unsigned previous;
-    previous = control;
-    spi_write(ADDRESS_CONTROL, value);
-    control = value;
-    apply_control(previous, value);
-  endtask
-
-  task write_config(int address, int unsigned value);
-    spi_write(address, value);
-    predictor.write_register(address, value);
-  endtask
-
-  // releases the datapath so that the first sample taken is the one written at the next adc edge
-  task release_datapath(int unsigned value);
-    longint target;
-    target = adc_edge_count + 80;
-    skip_edge = target - 2;
-    release_edge = target - 1;
-    release_previous = control;
-    release_value = value;
-    spi_write_at(ADDRESS_CONTROL, value, adc_edge_at(target) + 2.0);
-    control = value;
-    while (!(adc_edge_count > target))
-      @(negedge pins.adc_clk);
-  endtask
-
-  // releases the capture reset; samples captured from the third adc edge after it are accepted
-  task release_capture(int unsigned value);
-    longint target;
-    target = adc_edge_count + 80;
-    capture_ignoring = 1;
-    accept_edge = target + 2;
-    spi_write_at(ADDRESS_CONTROL, value, adc_edge_at(target) + 2.0);
-    control = value;
-    while (!(adc_edge_count > target + 3))
-      @(negedge pins.adc_clk);
-  endtask
-
-  // chip reset, with pins.spi_cs_n held high across the release
-  task chip_reset();
-    monitors_on = 0;
-    checking = 0;
-    stream_on = 0;
-    hold_model = 0;
-    held.delete();
-    capture_ignoring = 0;
-    accept_edge = -1;
-    skip_edge = -1;
-    release_edge = -1;
-    pins.spi_cs_n = 1;
-    pins.spi_sclk = 0;
-    pins.spi_mosi = 0;
-    pins.scan_mode = 0;
-    pins.scan_en = 0;
-    pins.scan_in = 0;
-    pins.rst_n = 0;
-    #100.0;
-    pins.rst_n = 1;
-    repeat (4) @(posedge pins.clk);
-    control = 32'h3;
-    predictor = new(lanes >= 3 && lanes <= 6 ? lanes : 3);
-    timeline.delete();
-    clear_expectations();
-    model_lock_rises = 0;
-    model_enable_rises = 0;
-    pin_lock_rises = 0;
-    pin_enable_rises = 0;
-    last_locked = 0;
-    last_enable = 0;
-    fwd_rise_cycle = 0;
-    outputs_previous = forwarded();
-    monitors_on = 1;
-  endtask
-
-  // configuration of a run
-  typedef struct {
-    int code_length;
-    int unsigned taps;
-    int unsigned seed;
-    int unsigned code_rate;
-    int unsigned carrier;
-    int window_log2;
-    int bit_log2;
-    int unsigned ratios;
-    int energy_shift;
-    int unsigned min_power;
-    int unsigned gains;
-  } setup_t;
-
-  setup_t setup;
-
-  function void setup_defaults();
-    setup.code_length = 15;
-    setup.taps = 'h240;
-    setup.seed = 'h135;
-    setup.code_rate = 32'h2000_0000;
-    setup.carrier = 32'h0A3D_70A4;
-    setup.window_log2 = 4;
-    setup.bit_log2 = 0;
-    setup.ratios = 32'h44C8;
-    setup.energy_shift = 4;
-    setup.min_power = 256;
-    setup.gains = (8 << 8) | (7 << 4) | 10;
-  endfunction
-
-  // hypothesis offsets in frequency bin_count of one period
-  real offset_bins[30] = '{0, 5, -5, 10, -10, 15, -15, 3, -3, 7, -7, 9, -9, 11, -11, 13, -13, 17, -17, 19,
-                           -19, 21, -21, 23, -23, 25, -25, 27, -27, 29};
-
-  task bring_up(bit start = 1);
-    int unsigned id;
-    chip_reset();
-    spi_read(ADDRESS_ID, id);
-    lanes = id[7:0];
-    if (id[31:8] != 24'hCA4B01 || lanes < 3 || lanes > 6) begin
-      fail("register", $sformatf("ID reads 0x%08h", id));
-      lanes = 4;
-    end
-    predictor = new(lanes);
-    source_rate = setup.code_rate;
-    source_carrier = setup.carrier;
-    source_code(setup.code_length, setup.taps, setup.seed);
-    write_config(ADDRESS_CODE_LENGTH, setup.code_length);
-    write_config(ADDRESS_CODE_TAPS, setup.taps);
-    write_config(ADDRESS_CODE_SEED, setup.seed);
-    write_config(ADDRESS_CODE_RATE, setup.code_rate);
-    write_config(ADDRESS_CARRIER_FREQ, setup.carrier);
-    write_config(ADDRESS_WINDOW, setup.window_log2);
-    write_config(ADDRESS_BIT_LOG2, setup.bit_log2);
-    write_config(ADDRESS_RATIOS, setup.ratios);
-    write_config(ADDRESS_ENERGY_SHIFT, setup.energy_shift);
-    write_config(ADDRESS_MIN_POWER, setup.min_power);
-    write_config(ADDRESS_LOOP_GAINS, setup.gains);
-    for (int g = 1; g < 5 * lanes; g++)
-      write_config(ADDRESS_OFFSET_FREQ + g, bin_step(offset_bins[g]));
-    write_control(CONTROL_DATAPATH_RESET);
-    write_control(0);
-    checking = 1;
-    pins_checking = 1;
-    if (start)
-      stream_on = 1;
-  endtask
-
-  // the tracked signal: amplitude, noise, carrier offset in bin_count, data
-  // The received code lags by half a sample, so the code loop settles in the middle between two
-  // sample positions and seldom moves the chips across one, which keeps the model's candidates few.
-  function longint code_lag();
-    return longint'(source_rate) / 2;
-  endfunction
-
-  function void source_tracked(real amplitude, real noise, real offset, int bit_dumps);
-    source_defaults();
-    components[0].on = 1;
-    components[0].delay = code_lag();
-    components[0].amplitude = amplitude;
-    noise_sigma = noise;
-    source_offset = bin_step(offset);
-    source_bit_dumps = bit_dumps;
-  endfunction
-
-  // waiting on the model
-  task wait_dumps(int count);
-    longint target;
-    target = model_dumps + count;
-    while (!(model_dumps >= target))
-      @(negedge pins.adc_clk);
-  endtask
-
-  task wait_lock(int limit, string what);
-    longint target;
-    target = model_dumps + limit;
-    while (!(predictor.model().locked || model_dumps >= target))
-      @(negedge pins.adc_clk);
-    if (!predictor.model().locked)
-      fail("lock", $sformatf("%s: the model found no lock within %0d dumps", what, limit));
-    else
-      note($sformatf("%s: lock declared at dump %0d", what, model_dumps - 1));
-  endtask
-
-  task settle();
-    #(cycles_ns(SETTLE_CYCLES + 20));
-  endtask
-
-  // stops the stream in the middle of a period; the gap is a stream break
-  task stop_stream();
-    while (!(predictor.model().samples_since_dump() >= 30 && predictor.model().samples_to_period_end() >= 20))
-      @(negedge pins.adc_clk);
-    @(posedge pins.adc_clk);
-    stream_on = 0;
-    predictor.stream_break();
-    push_state($realtime);
-    #(3.0 * adc_period);
-  endtask
-
-  // stops the stream right after a period's last sample, so that the next period starts afresh
-  task stop_at_boundary();
-    stop_after_dump = 1;
-    while (stream_on)
-      @(negedge pins.adc_clk);
-    #(3.0 * adc_period);
-  endtask
-
-  task start_stream();
-    @(posedge pins.adc_clk);
-    stream_on = 1;
-  endtask
-
-  task clear_status(int unsigned bits);
-    spi_write(ADDRESS_STATUS, bits);
-    if (bits & STATUS_FALSE_LOCK) begin
-      predictor.clear_false_lock();
-      push_state($realtime);
-    end
-    predictor.clear_seen(bits[6], bits[7]);
-  endtask
-
-  task expect_status(int unsigned mask, int unsigned expected, string what);
-    int unsigned value;
-    read_status(value);
-    if ((value & mask) != (expected & mask))
-      fail("STATUS", $sformatf("%s: STATUS reads 0x%02h, expected 0x%02h under mask 0x%02h", what, value, expected, mask));
-  endtask
-
-  // the model's status bits that the register file mirrors
-  task expect_model_status(string what);
-    cahaba_model m;
-    int unsigned expected;
-    m = predictor.model();
-    expected = (m.locked ? STATUS_LOCKED : 0) | (m.bit_sync ? STATUS_BIT_SYNC : 0) | (m.stats_valid() ? STATUS_STATS_VALID : 0);
-    if (predictor.count() == 1)
-      expect_status(STATUS_LOCKED | STATUS_BIT_SYNC | STATUS_STATS_VALID, expected, what);
-  endtask
-
-  // history reads
-  task history_read(int lane, int memory, int address, output longint unsigned word, output int unsigned status);
-    int unsigned low;
-    int unsigned high;
-    spi_write(ADDRESS_HIST_CTRL, (lane << 9) | (memory << 8) | address);
-    spi_read(ADDRESS_HIST_STATUS, status);
-    spi_read(ADDRESS_HIST_DATA_LO, low);
-    spi_read(ADDRESS_HIST_DATA_HI, high);
-    word = {high, low};
-  endtask
-
-  task history_verify(int lane, int memory, int address, longint unsigned word, int unsigned status, string what);
-    longint count;
-    history_word_t expected;
-    if (status[2:0] != 3'b010) begin
-      fail("history", $sformatf("%s: HIST_STATUS 0x%08h after a read of lane %0d", what, status, lane));
-      return;
-    end
-    count = model_dumps;
-    while (count > 0 && (count % 256) != status[15:8])
-      count--;
-    if (model_dumps - count > 2) begin
-      fail("history", $sformatf("%s: HIST_STATUS dump count %0d, the model is at %0d", what, status[15:8], model_dumps));
-      return;
-    end
-    history_checked++;
-    if (!predictor.observe_history(lane, memory, address, count, word, expected))
-      fail("history", $sformatf("%s: lane %0d memory %0d address %0d reads %016h, the model gives %016h", what, lane, memory, address, word, expected.word));
-  endtask
-
-  task history_check(int lane, int memory, int address, string what);
-    longint unsigned word;
-    int unsigned status;
-    history_read(lane, memory, address, word, status);
-    history_verify(lane, memory, address, word, status, what);
-  endtask
-
-  task history_refused(int lane, string what);
-    longint unsigned previous_word;
-    longint unsigned word;
-    int unsigned status;
-    int unsigned low;
-    int unsigned high;
-    spi_read(ADDRESS_HIST_DATA_LO, low);
-    spi_read(ADDRESS_HIST_DATA_HI, high);
-    previous_word = {high, low};
-    history_read(lane, 0, 3, word, status);
-    if (status[2:0] != 3'b110)
-      fail("history", $sformatf("%s: HIST_STATUS 0x%08h, expected DONE and ERROR", what, status));
-    if (word != previous_word)
-      fail("history", $sformatf("%s: data registers changed on a refused read", what));
-  endtask
-
-  // the last few dumps of every running lane, both memories
-  task history_recent(int depth, string what);
-    cahaba_model m;
-    m = predictor.model();
-    for (int k = 0; k < lanes; k++) begin
-      if (m.park[k])
-        continue;
-      for (int d = 1; d <= depth; d++)
-        if (model_dumps - d >= 0) begin
-          history_check(k, 0, int'((model_dumps - d) % 256), what);
-          history_check(k, 1, int'((model_dumps - d) % 256), what);
-        end
-    end
-  endtask
-
-  // writes that the model takes at a dump land in the middle of a period
-  task write_control_mid(int unsigned value);
-    wait_dumps(1);
-    write_control(value);
-  endtask
-
-  task write_config_mid(int address, int unsigned value);
-    wait_dumps(1);
-    write_config(address, value);
-  endtask
-
-  task figure(string name, string value);
-    $display("FIGURE %s %s", name, value);
-  endtask
-
-  function string ns_text(realtime t);
-    return $sformatf("%0d", longint'(t));
-  endfunction
-
-  // a dump that drops lock, and the dumps until it is declared again
-  // checks resume from the pins as they are, after a stretch the model did not follow
-  function void start_checking();
-    checking = 1;
-    model_lock_rises = pin_lock_rises;
-    model_enable_rises = pin_enable_rises;
-    last_locked = 0;
-    last_enable = 0;
-    timeline.delete();
-    push_state($realtime);
-  endfunction
-
-  task expect_relock(int limit, string what);
-    wait_lock(limit, what);
-  endtask
-
-  task wait_bit_sync(int limit, string what);
-    longint target;
-    target = model_dumps + limit;
-    while (!(predictor.model().bit_sync || model_dumps >= target))
-      @(negedge pins.adc_clk);
-    if (!predictor.model().bit_sync)
-      fail("bit sync", $sformatf("%s: the model found no bit sync within %0d dumps", what, limit));
-    else
-      note($sformatf("%s: bit sync at dump %0d", what, model_dumps - 1));
-  endtask
-
-  // the write time of the last sample of the next dump, called right after a dump
-  function realtime next_dump_write();
-    return adc_edge_at(adc_edge_count + predictor.model().samples_to_period_end() + 2);
-  endfunction
-
-  function realtime after_accumulation(realtime write_time, int cycles);
-    return clk_edge_at(first_clk_edge_after(write_time) + FIRST_EDGE_CYCLES + cycles) + 1.0;
-  endfunction
-
-  function component_t tone(real amplitude, real bin_count, longint delay = 0);
-    component_t c;
-    c.on = 1;
-    c.amplitude = amplitude;
-    c.step = bin_step(bin_count);
-    c.phase = 0;
-    c.delay = delay + code_lag();
-    c.modulated = 1;
-    return c;
-  endfunction
-
-  // sustained workload at the full adc rate
-  task test_workload();
-    int unsigned first;
-    int unsigned second;
-    int unsigned count;
-    int unsigned drops;
-    longint sent_start;
-    real mean_word;
-    real residual;
-    int words;
-    component_t next[4];
-
-    setup_defaults();
-    setup.bit_log2 = 1;
-    source_tracked(200.0, 30.0, 0.1, 2);
-    data_mode = 3;
-    components[1] = tone(40.0, 10.0);
-    dc_step = 14240;
-
-    // lanes saturated by samples faster than 27.4 Msps
-    bring_up(0);
-    checking = 0;
-    adc_period = 33.0;
-    stream_on = 1;
-    #3000.0;
-    // both frames start on a core clock edge, 10000 cycles apart, so they sample the count at the same phase
-    @(posedge pins.clk);
-    fork
-      spi_read(ADDRESS_SAMPLE_COUNT, first);
-      repeat (10000) @(posedge pins.clk);
-    join
-    spi_read(ADDRESS_SAMPLE_COUNT, second);
-    figure("cycles_per_sample", $sformatf("%0.3f", 10000.0 / real'(second - first)));
-    if (second - first != 2000)
-      fail("throughput", $sformatf("%0d samples in 10000 core cycles with the lanes saturated", second - first));
-    stream_on = 0;
-    #500.0;
-    expect_status(STATUS_OVERFLOW, STATUS_OVERFLOW, "saturated lanes drop samples");
-    adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
-    write_control(CONTROL_DATAPATH_RESET);
-    clear_status(32'hF2);
-    source_tracked(200.0, 30.0, 0.1, 2);
-    data_mode = 3;
-    components[1] = tone(40.0, 10.0);
-    dc_step = 14240;
-    write_control(0);
-    start_checking();
-
-    // acquisition, carrier pull-in, lock and command bits
-    figure("load_start_ns", ns_text($realtime));
-    sent_start = samples_sent;
-    spi_read(ADDRESS_DROP_COUNT, drops);
-    start_stream();
-    wait_lock(120, "acquisition");
-    write_control_mid(CONTROL_CMD_PERMIT);
-    wait_bit_sync(200, "workload");
-    wait_dumps(40);
-    expect_model_status("locked with bit sync");
-    spi_read(ADDRESS_STEER, first);
-    words = 0;
-    mean_word = 0.0;
-    for (int k = 0; k < 8; k++) begin
+    // writes that the model takes at a dump land in the middle of a period
+    task write_control_mid(int unsigned value);
       wait_dumps(1);
-      mean_word += real'(dc_word);
-      words++;
-    end
-    mean_word /= words;
-    residual = real'($signed(source_offset)) - mean_word * dc_step;
-    note($sformatf("carrier offset %0d, removed by steering %0.0f, residual %0.4f bin_count", $signed(source_offset), mean_word * dc_step,
-                   residual / real'(bin_step(1.0))));
-    if (residual > 0.02 * bin_step(1.0) || residual < -0.02 * bin_step(1.0))
-      fail("carrier", $sformatf("steering leaves %0.4f bin_count of the carrier offset", residual / real'(bin_step(1.0))));
-    history_recent(1, "workload");
-    figure("load_end_ns", ns_text($realtime));
+      write_control(value);
+    endtask
 
-    // samples lost at the nominal rate
-    stop_stream();
-    #500.0;
-    spi_read(ADDRESS_SAMPLE_COUNT, count);
-    spi_read(ADDRESS_DROP_COUNT, second);
-    figure("samples_lost", $sformatf("%0d", (samples_sent - sent_start) - count));
-    if (count != model_samples)
-      fail("SAMPLE_COUNT", $sformatf("SAMPLE_COUNT %0d, the model took %0d", count, model_samples));
-    if (second != drops)
-      fail("DROP_COUNT", $sformatf("%0d samples dropped at the nominal rate", second - drops));
+    task write_config_mid(int address, int unsigned value);
+      wait_dumps(1);
+      write_config(address, value);
+    endtask
 
-    // idle: lanes parked and loops frozen while samples arrive
-    write_control(CONTROL_CMD_PERMIT | CONTROL_LOOP_FREEZE | (lane_mask() << 8));
-    figure("idle_start_ns", ns_text($realtime));
-    start_stream();
-    #20000.0;
-    figure("idle_end_ns", ns_text($realtime));
-    spi_read(ADDRESS_SAMPLE_COUNT, second);
-    if (second != count)
-      fail("SAMPLE_COUNT", "samples taken while every lane is parked");
-    expect_status(STATUS_OVERFLOW | STATUS_LOCKED, 0, "idle");
+    task figure(string name, string value);
+      $display("FIGURE %s %s", name, value);
+    endtask
 
-    // requalify, then a sideband takes over at the end
-    stop_stream();
-    write_control(CONTROL_CMD_PERMIT | CONTROL_DATAPATH_RESET);
-    write_control(CONTROL_CMD_PERMIT);
-    start_stream();
-    wait_lock(120, "requalification");
-    wait_dumps(4);
-    next = components;
-    next[2] = tone(300.0, 5.0);
-    drop_label = "sideband";
-    switch_at_period(next, noise_sigma);
-    wait_dumps(3);
-    settle();
-    expect_status(STATUS_FALSE_LOCK | STATUS_SIDEBAND_SEEN | STATUS_LOCKED, STATUS_FALSE_LOCK | STATUS_SIDEBAND_SEEN, "sideband false lock");
-    if (drop_figures.size() == 0)
-      fail("false lock", "no false-lock drop was measured");
-    else
-      figure("false_lock_cycles", $sformatf("%0d", drop_figures[0]));
-  endtask
+    function string ns_text(realtime t);
+      return $sformatf("%0d", longint'(t));
+    endfunction
 
-  // each domain reset alone, in mid-traffic, and an access right after it
-  task test_resets();
-    int unsigned value;
-    int unsigned count;
-    int unsigned drops;
-    longint unsigned word;
-    int unsigned status;
-    int taken;
+    // a dump that drops lock, and the dumps until it is declared again
+    // checks resume from the pins as they are, after a stretch the model did not follow
+    function void start_checking();
+      checking = 1;
+      model_lock_rises = pin_lock_rises;
+      model_enable_rises = pin_enable_rises;
+      last_locked = 0;
+      last_enable = 0;
+      timeline.delete();
+      push_state($realtime);
+    endfunction
 
-    setup_defaults();
-    source_tracked(200.0, 30.0, 0.0, 1);
-    dc_step = 14240;
+    task expect_relock(int limit, string what);
+      wait_lock(limit, what);
+    endtask
 
-    // reset values, with the first frame right after the release
-    chip_reset();
-    write_config(ADDRESS_CODE_SEED, 32'h2A5);
-    expect_register(ADDRESS_CODE_SEED, 32'hFFFF_FFFF, 32'h2A5, "first frame after rst_n");
-    spi_read(ADDRESS_ID, value);
-    lanes = value[7:0];
-    expect_register(ADDRESS_ID, 32'hFFFF_FF00, 32'hCA4B_0100, "ID");
-    expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h3, "CONTROL reset");
-    expect_register(ADDRESS_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS reset");
-    expect_register(ADDRESS_CODE_LENGTH, 32'hFFFF_FFFF, 32'h3FF, "CODE_LENGTH reset");
-    expect_register(ADDRESS_CODE_TAPS, 32'hFFFF_FFFF, 32'h9, "CODE_TAPS reset");
-    expect_register(ADDRESS_CODE_RATE, 32'hFFFF_FFFF, 32'h2000_0000, "CODE_RATE reset");
-    expect_register(ADDRESS_CARRIER_FREQ, 32'hFFFF_FFFF, 32'h0, "CARRIER_FREQ reset");
-    expect_register(ADDRESS_WINDOW, 32'hFFFF_FFFF, 32'h4, "WINDOW reset");
-    expect_register(ADDRESS_BIT_LOG2, 32'hFFFF_FFFF, 32'h0, "BIT_LOG2 reset");
-    expect_register(ADDRESS_RATIOS, 32'hFFFF_FFFF, 32'h44C8, "RATIOS reset");
-    expect_register(ADDRESS_ENERGY_SHIFT, 32'hFFFF_FFFF, 32'h6, "ENERGY_SHIFT reset");
-    expect_register(ADDRESS_MIN_POWER, 32'hFFFF_FFFF, 32'h100, "MIN_POWER reset");
-    expect_register(ADDRESS_LOOP_GAINS, 32'hFFFF_FFFF, 32'h814, "LOOP_GAINS reset");
-    expect_register(ADDRESS_STEER, 32'hFFFF_FFFF, 32'h0, "STEER reset");
-    expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, 32'h0, "SAMPLE_COUNT reset");
-    expect_register(ADDRESS_DUMP_COUNT, 32'hFFFF_FFFF, 32'h0, "DUMP_COUNT reset");
-    expect_register(ADDRESS_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "DROP_COUNT reset");
-    expect_register(ADDRESS_HIST_CTRL, 32'hFFFF_FFFF, 32'h0, "HIST_CTRL reset");
-    expect_register(ADDRESS_HIST_STATUS, 32'hFFFF_FFFF, 32'h0, "HIST_STATUS reset");
-    expect_register(ADDRESS_HIST_DATA_LO, 32'hFFFF_FFFF, 32'h0, "HIST_DATA_LO reset");
-    expect_register(ADDRESS_HIST_DATA_HI, 32'hFFFF_FFFF, 32'h0, "HIST_DATA_HI reset");
-    expect_register(ADDRESS_OFFSET_FREQ + 1, 32'hFFFF_FFFF, 32'h0, "OFFSET_FREQ reset");
+    task wait_bit_sync(int limit, string what);
+      longint target;
+      target = model_dumps + limit;
+      while (!(predictor.model().bit_sync || model_dumps >= target))
+        @(negedge pins.adc_clk);
+      if (!predictor.model().bit_sync)
+        fail("bit sync", $sformatf("%s: the model found no bit sync within %0d dumps", what, limit));
+      else
+        note($sformatf("%s: bit sync at dump %0d", what, model_dumps - 1));
+    endtask
 
-    // field widths, clamps and unmapped addresses
-    spi_write(ADDRESS_WINDOW, 2);
-    expect_register(ADDRESS_WINDOW, 32'hFFFF_FFFF, 4, "WINDOW below 4");
-    spi_write(ADDRESS_WINDOW, 12);
-    expect_register(ADDRESS_WINDOW, 32'hFFFF_FFFF, 8, "WINDOW above 8");
-    spi_write(ADDRESS_BIT_LOG2, 7);
-    expect_register(ADDRESS_BIT_LOG2, 32'hFFFF_FFFF, 4, "BIT_LOG2 above 4");
-    spi_write(ADDRESS_CODE_LENGTH, 3);
-    expect_register(ADDRESS_CODE_LENGTH, 32'hFFFF_FFFF, 15, "CODE_LENGTH below 15");
-    spi_write(ADDRESS_CODE_LENGTH, 32'hFFFF_FC40);
-    expect_register(ADDRESS_CODE_LENGTH, 32'hFFFF_FFFF, 32'h40, "CODE_LENGTH field");
-    spi_write(ADDRESS_OFFSET_FREQ, 32'h1234_5678);
-    expect_register(ADDRESS_OFFSET_FREQ, 32'hFFFF_FFFF, 0, "OFFSET_FREQ[0]");
-    spi_write(ADDRESS_OFFSET_FREQ + 5 * lanes, 32'h1234_5678);
-    expect_register(ADDRESS_OFFSET_FREQ + 5 * lanes, 32'hFFFF_FFFF, 0, "OFFSET_FREQ beyond the lanes");
-    spi_write(ADDRESS_OFFSET_FREQ + 5 * lanes - 1, 32'h8765_4321);
-    expect_register(ADDRESS_OFFSET_FREQ + 5 * lanes - 1, 32'hFFFF_FFFF, 32'h8765_4321, "last OFFSET_FREQ");
-    spi_write('h0F, 32'hFFFF_FFFF);
-    expect_register('h0F, 32'hFFFF_FFFF, 0, "unmapped 0x0F");
-    spi_write('h17, 32'hFFFF_FFFF);
-    expect_register('h17, 32'hFFFF_FFFF, 0, "unmapped 0x17");
-    spi_write('h7F, 32'hFFFF_FFFF);
-    expect_register('h7F, 32'hFFFF_FFFF, 0, "unmapped 0x7F");
-    spi_write(ADDRESS_CONTROL, 32'hFFFF_FFF3);
-    expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h3 | ((lane_mask() << 8) & 32'h3F00), "CONTROL fields");
-    spi_write(ADDRESS_CONTROL, 32'h3);
-    spi_write(ADDRESS_STATUS, 32'hFF);
-    expect_register(ADDRESS_STATUS, 32'hFFFF_FFFF, 0, "STATUS after W1C");
-    history_refused(0, "history read while the datapath is held");
-    expect_register(ADDRESS_HIST_CTRL, 32'hFFFF_FFFF, 32'h3, "HIST_CTRL after a refused read");
+    // the write time of the last sample of the next dump, called right after a dump
+    function realtime next_dump_write();
+      return adc_edge_at(adc_edge_count + predictor.model().samples_to_period_end() + 2);
+    endfunction
 
-    // locked, with traffic
-    bring_up();
-    wait_lock(80, "resets");
-    write_control_mid(CONTROL_CMD_PERMIT);
-    wait_dumps(6);
+    function realtime after_accumulation(realtime write_time, int cycles);
+      return clk_edge_at(first_clk_edge_after(write_time) + FIRST_EDGE_CYCLES + cycles) + 1.0;
+    endfunction
 
-    // pins.spi_cs_n alone: cut frames write nothing, the next frame works
-    wait_dumps(1);
-    begin
-      int unsigned ignored;
-      spi_frame(0, ADDRESS_RATIOS, 32'h1111, ignored, 40);
-      spi_frame(0, ADDRESS_RATIOS, 32'h1111, ignored, 47);
-      spi_frame(1, ADDRESS_RATIOS, 0, ignored, 20);
-    end
-    expect_register(ADDRESS_RATIOS, 32'hFFFF_FFFF, setup.ratios, "frames cut short");
-    begin
-      int unsigned ignored;
-      spi_frame(0, ADDRESS_MIN_POWER, 32'h101, ignored, 0, 10.0);
-    end
-    predictor.write_register(ADDRESS_MIN_POWER, 32'h101);
-    expect_register(ADDRESS_MIN_POWER, 32'hFFFF_FFFF, 32'h101, "spi_cs_n raised 10 ns after the last edge");
-    write_config(ADDRESS_MIN_POWER, 32'h102);
-    write_config(ADDRESS_MIN_POWER, 32'h100);
-    expect_register(ADDRESS_MIN_POWER, 32'hFFFF_FFFF, 32'h100, "back-to-back frames");
-    wait_dumps(2);
-    expect_model_status("locked through the spi frames");
+    function component_t tone(real amplitude, real bin_count, longint delay = 0);
+      component_t c;
+      c.on = 1;
+      c.amplitude = amplitude;
+      c.step = bin_step(bin_count);
+      c.phase = 0;
+      c.delay = delay + code_lag();
+      c.modulated = 1;
+      return c;
+    endfunction
 
-    // datapath_reset alone while locked
-    write_control_mid(CONTROL_CMD_PERMIT | CONTROL_DATAPATH_RESET);
-    expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, 0, "SAMPLE_COUNT in datapath reset");
-    expect_register(ADDRESS_DUMP_COUNT, 32'hFFFF_FFFF, 0, "DUMP_COUNT in datapath reset");
-    history_refused(0, "history read in datapath reset");
-    spi_read(ADDRESS_DROP_COUNT, drops);
-    #12000.0;
-    expect_register(ADDRESS_DROP_COUNT, 32'hFFFF, drops, "the read side drains in datapath reset");
-    expect_status(STATUS_OVERFLOW | STATUS_LOCKED, 0, "datapath reset");
-    settle();
-    release_datapath(CONTROL_CMD_PERMIT);
-    history_read(0, 0, 255, word, status);
-    if (status[2:0] != 3'b010)
-      fail("history", $sformatf("history read right after the datapath release: HIST_STATUS 0x%08h", status));
-    expect_relock(80, "after datapath reset");
-    history_check(0, 0, 0, "dump 0 after the datapath release");
-    history_check(0, 1, 0, "dump 0 after the datapath release");
-    wait_dumps(4);
+    // sustained workload at the full adc rate
+    task test_workload();
+      int unsigned first;
+      int unsigned second;
+      int unsigned count;
+      int unsigned drops;
+      longint sent_start;
+      real mean_word;
+      real residual;
+      int words;
+      component_t next[4];
 
-    // capture_reset alone while locked: samples near the write are held until SAMPLE_COUNT tells
-    clear_status(STATUS_STREAM_BREAK);
-    wait_dumps(1);
-    while (!(predictor.model().samples_since_dump() >= 4))
-      @(negedge pins.adc_clk);
-    hold_model = 1;
-    spi_write(ADDRESS_CONTROL, control | CONTROL_CAPTURE_RESET);
-    control = control | CONTROL_CAPTURE_RESET;
-    #(3.0 * adc_period);
-    capture_ignoring = 1;
-    #200.0;
-    spi_read(ADDRESS_SAMPLE_COUNT, count);
-    taken = int'(count - model_samples);
-    if (taken < 0 || taken > held.size())
-      fail("capture reset", $sformatf("SAMPLE_COUNT %0d with %0d samples held at the capture reset", count, held.size()));
-    else
-      source_rewind(held.size() - taken);
-    release_hold(taken, 0);
-    predictor.stream_break();
-    push_state($realtime);
-    spi_read(ADDRESS_DROP_COUNT, drops);
-    #4000.0;
-    expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, count, "adc_valid ignored in capture reset");
-    expect_register(ADDRESS_DROP_COUNT, 32'hFFFF, drops, "nothing dropped in capture reset");
-    expect_status(STATUS_STREAM_BREAK | STATUS_OVERFLOW | STATUS_LOCKED, STATUS_STREAM_BREAK, "capture reset");
-    release_capture(control & ~CONTROL_CAPTURE_RESET);
-    expect_relock(80, "after capture reset");
-    wait_dumps(2);
-    expect_register(ADDRESS_SAMPLE_COUNT, 32'h0, 0, "");
-    history_recent(1, "after capture reset");
+      setup_defaults();
+      setup.bit_log2 = 1;
+      source_tracked(200.0, 30.0, 0.1, 2);
+      data_mode = 3;
+      components[1] = tone(40.0, 10.0);
+      dc_step = 14240;
 
-    // pins.rst_n alone, in the middle of a frame and of the sample stream
-    wait_dumps(1);
-    fork
+      // lanes saturated by samples faster than 27.4 Msps
+      bring_up(0);
+      checking = 0;
+      adc_period = 33.0;
+      stream_on = 1;
+      #3000.0;
+      // both frames start on a core clock edge, 10000 cycles apart, so they sample the count at the same phase
+      @(posedge pins.clk);
+      fork
+        spi_read(ADDRESS_SAMPLE_COUNT, first);
+        repeat (10000) @(posedge pins.clk);
+      join
+      spi_read(ADDRESS_SAMPLE_COUNT, second);
+      figure("cycles_per_sample", $sformatf("%0.3f", 10000.0 / real'(second - first)));
+      if (second - first != 2000)
+        fail("throughput", $sformatf("%0d samples in 10000 core cycles with the lanes saturated", second - first));
+      stream_on = 0;
+      #500.0;
+      expect_status(STATUS_OVERFLOW, STATUS_OVERFLOW, "saturated lanes drop samples");
+      adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
+      write_control(CONTROL_DATAPATH_RESET);
+      clear_status(32'hF2);
+      source_tracked(200.0, 30.0, 0.1, 2);
+      data_mode = 3;
+      components[1] = tone(40.0, 10.0);
+      dc_step = 14240;
+      write_control(0);
+      start_checking();
+
+      // acquisition, carrier pull-in, lock and command bits
+      figure("load_start_ns", ns_text($realtime));
+      sent_start = samples_sent;
+      spi_read(ADDRESS_DROP_COUNT, drops);
+      start_stream();
+      wait_lock(120, "acquisition");
+      write_control_mid(CONTROL_CMD_PERMIT);
+      wait_bit_sync(200, "workload");
+      wait_dumps(40);
+      expect_model_status("locked with bit sync");
+      wait_dumps(1);
+      expect_register(ADDRESS_STEER, 32'hFFFF_FFFF, predictor.model().steer_word & 32'hFFFF, "STEER holds the last word");
+      words = 0;
+      mean_word = 0.0;
+      for (int k = 0; k < 8; k++) begin
+        wait_dumps(1);
+        mean_word += real'(dc_word);
+        words++;
+      end
+      mean_word /= words;
+      residual = real'($signed(source_offset)) - mean_word * dc_step;
+      note($sformatf("carrier offset %0d, removed by steering %0.0f, residual %0.4f bins", $signed(source_offset), mean_word * dc_step,
+                     residual / real'(bin_step(1.0))));
+      if (residual > 0.02 * bin_step(1.0) || residual < -0.02 * bin_step(1.0))
+        fail("carrier", $sformatf("steering leaves %0.4f bins of the carrier offset", residual / real'(bin_step(1.0))));
+      history_recent(1, "workload");
+      figure("load_end_ns", ns_text($realtime));
+
+      // samples lost at the nominal rate
+      stop_stream();
+      #500.0;
+      spi_read(ADDRESS_SAMPLE_COUNT, count);
+      spi_read(ADDRESS_DROP_COUNT, second);
+      figure("samples_lost", $sformatf("%0d", (samples_sent - sent_start) - count));
+      if (count != model_samples)
+        fail("SAMPLE_COUNT", $sformatf("SAMPLE_COUNT %0d, the model took %0d", count, model_samples));
+      if (second != drops)
+        fail("DROP_COUNT", $sformatf("%0d samples dropped at the nominal rate", second - drops));
+
+      // idle: lanes parked and loops frozen while samples arrive
+      write_control(CONTROL_CMD_PERMIT | CONTROL_LOOP_FREEZE | (lane_mask() << 8));
+      figure("idle_start_ns", ns_text($realtime));
+      start_stream();
+      #20000.0;
+      figure("idle_end_ns", ns_text($realtime));
+      spi_read(ADDRESS_SAMPLE_COUNT, second);
+      if (second != count)
+        fail("SAMPLE_COUNT", "samples taken while every lane is parked");
+      expect_status(STATUS_OVERFLOW | STATUS_LOCKED, 0, "idle");
+
+      // requalify, then a sideband takes over at the end
+      stop_stream();
+      write_control(CONTROL_CMD_PERMIT | CONTROL_DATAPATH_RESET);
+      write_control(CONTROL_CMD_PERMIT);
+      start_stream();
+      wait_lock(120, "requalification");
+      wait_dumps(4);
+      next = components;
+      next[2] = tone(300.0, 5.0);
+      drop_label = "sideband";
+      switch_at_period(next, noise_sigma);
+      wait_dumps(3);
+      settle();
+      expect_status(STATUS_FALSE_LOCK | STATUS_SIDEBAND_SEEN | STATUS_LOCKED, STATUS_FALSE_LOCK | STATUS_SIDEBAND_SEEN, "sideband false lock");
+      if (drop_figures.size() == 0)
+        fail("false lock", "no false-lock drop was measured");
+      else
+        figure("false_lock_cycles", $sformatf("%0d", drop_figures[0]));
+    endtask
+
+    // each domain reset alone, in mid-traffic, and an access right after it
+    task test_resets();
+      int unsigned value;
+      int unsigned count;
+      int unsigned drops;
+      longint unsigned word;
+      int unsigned status;
+      int taken;
+
+      setup_defaults();
+      source_tracked(200.0, 30.0, 0.0, 1);
+      dc_step = 14240;
+
+      // reset values, with the first frame right after the release
+      chip_reset();
+      write_config(ADDRESS_CODE_SEED, 32'h2A5);
+      expect_register(ADDRESS_CODE_SEED, 32'hFFFF_FFFF, 32'h2A5, "first frame after rst_n");
+      spi_read(ADDRESS_ID, value);
+      lanes = value[7:0];
+      expect_register(ADDRESS_ID, 32'hFFFF_FF00, 32'hCA4B_0100, "ID");
+      expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h3, "CONTROL reset");
+      expect_register(ADDRESS_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS reset");
+      expect_register(ADDRESS_CODE_LENGTH, 32'hFFFF_FFFF, 32'h3FF, "CODE_LENGTH reset");
+      expect_register(ADDRESS_CODE_TAPS, 32'hFFFF_FFFF, 32'h9, "CODE_TAPS reset");
+      expect_register(ADDRESS_CODE_RATE, 32'hFFFF_FFFF, 32'h2000_0000, "CODE_RATE reset");
+      expect_register(ADDRESS_CARRIER_FREQ, 32'hFFFF_FFFF, 32'h0, "CARRIER_FREQ reset");
+      expect_register(ADDRESS_WINDOW, 32'hFFFF_FFFF, 32'h4, "WINDOW reset");
+      expect_register(ADDRESS_BIT_LOG2, 32'hFFFF_FFFF, 32'h0, "BIT_LOG2 reset");
+      expect_register(ADDRESS_RATIOS, 32'hFFFF_FFFF, 32'h44C8, "RATIOS reset");
+      expect_register(ADDRESS_ENERGY_SHIFT, 32'hFFFF_FFFF, 32'h6, "ENERGY_SHIFT reset");
+      expect_register(ADDRESS_MIN_POWER, 32'hFFFF_FFFF, 32'h100, "MIN_POWER reset");
+      expect_register(ADDRESS_LOOP_GAINS, 32'hFFFF_FFFF, 32'h814, "LOOP_GAINS reset");
+      expect_register(ADDRESS_STEER, 32'hFFFF_FFFF, 32'h0, "STEER reset");
+      expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, 32'h0, "SAMPLE_COUNT reset");
+      expect_register(ADDRESS_DUMP_COUNT, 32'hFFFF_FFFF, 32'h0, "DUMP_COUNT reset");
+      expect_register(ADDRESS_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "DROP_COUNT reset");
+      expect_register(ADDRESS_HIST_CTRL, 32'hFFFF_FFFF, 32'h0, "HIST_CTRL reset");
+      expect_register(ADDRESS_HIST_STATUS, 32'hFFFF_FFFF, 32'h0, "HIST_STATUS reset");
+      expect_register(ADDRESS_HIST_DATA_LO, 32'hFFFF_FFFF, 32'h0, "HIST_DATA_LO reset");
+      expect_register(ADDRESS_HIST_DATA_HI, 32'hFFFF_FFFF, 32'h0, "HIST_DATA_HI reset");
+      expect_register(ADDRESS_OFFSET_FREQ + 1, 32'hFFFF_FFFF, 32'h0, "OFFSET_FREQ reset");
+
+      // field widths, clamps and unmapped addresses
+      spi_write(ADDRESS_WINDOW, 2);
+      expect_register(ADDRESS_WINDOW, 32'hFFFF_FFFF, 4, "WINDOW below 4");
+      spi_write(ADDRESS_WINDOW, 12);
+      expect_register(ADDRESS_WINDOW, 32'hFFFF_FFFF, 8, "WINDOW above 8");
+      spi_write(ADDRESS_BIT_LOG2, 7);
+      expect_register(ADDRESS_BIT_LOG2, 32'hFFFF_FFFF, 4, "BIT_LOG2 above 4");
+      spi_write(ADDRESS_CODE_LENGTH, 3);
+      expect_register(ADDRESS_CODE_LENGTH, 32'hFFFF_FFFF, 15, "CODE_LENGTH below 15");
+      spi_write(ADDRESS_CODE_LENGTH, 32'hFFFF_FC40);
+      expect_register(ADDRESS_CODE_LENGTH, 32'hFFFF_FFFF, 32'h40, "CODE_LENGTH field");
+      spi_write(ADDRESS_OFFSET_FREQ, 32'h1234_5678);
+      expect_register(ADDRESS_OFFSET_FREQ, 32'hFFFF_FFFF, 0, "OFFSET_FREQ[0]");
+      spi_write(ADDRESS_OFFSET_FREQ + 5 * lanes, 32'h1234_5678);
+      expect_register(ADDRESS_OFFSET_FREQ + 5 * lanes, 32'hFFFF_FFFF, 0, "OFFSET_FREQ beyond the lanes");
+      spi_write(ADDRESS_OFFSET_FREQ + 5 * lanes - 1, 32'h8765_4321);
+      expect_register(ADDRESS_OFFSET_FREQ + 5 * lanes - 1, 32'hFFFF_FFFF, 32'h8765_4321, "last OFFSET_FREQ");
+      spi_write('h0F, 32'hFFFF_FFFF);
+      expect_register('h0F, 32'hFFFF_FFFF, 0, "unmapped 0x0F");
+      spi_write('h17, 32'hFFFF_FFFF);
+      expect_register('h17, 32'hFFFF_FFFF, 0, "unmapped 0x17");
+      spi_write('h7F, 32'hFFFF_FFFF);
+      expect_register('h7F, 32'hFFFF_FFFF, 0, "unmapped 0x7F");
+      spi_write(ADDRESS_CONTROL, 32'hFFFF_FFF3);
+      expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h3 | ((lane_mask() << 8) & 32'h3F00), "CONTROL fields");
+      spi_write(ADDRESS_CONTROL, 32'h3);
+      spi_write(ADDRESS_STATUS, 32'hFF);
+      expect_register(ADDRESS_STATUS, 32'hFFFF_FFFF, 0, "STATUS after W1C");
+      history_refused(0, "history read while the datapath is held");
+      expect_register(ADDRESS_HIST_CTRL, 32'hFFFF_FFFF, 32'h3, "HIST_CTRL after a refused read");
+
+      // locked, with traffic
+      bring_up();
+      wait_lock(80, "resets");
+      write_control_mid(CONTROL_CMD_PERMIT);
+      wait_dumps(6);
+
+      // pins.spi_cs_n alone: cut frames write nothing, the next frame works
+      wait_dumps(1);
       begin
         int unsigned ignored;
-        spi_frame(0, ADDRESS_MIN_POWER, 32'h155, ignored);
+        spi_frame(0, ADDRESS_RATIOS, 32'h1111, ignored, 40);
+        spi_frame(0, ADDRESS_RATIOS, 32'h1111, ignored, 47);
+        spi_frame(1, ADDRESS_RATIOS, 0, ignored, 20);
       end
+      expect_register(ADDRESS_RATIOS, 32'hFFFF_FFFF, setup.ratios, "frames cut short");
       begin
-        #600.0;
-        monitors_on = 0;
-        pins.rst_n = 0;
-        #20.0;
-        if (pins.cmd_enable !== 1'b0 || pins.stat_lock !== 1'b0 || pins.cmd_valid !== 1'b0 || pins.steer_strobe !== 1'b0 || pins.stat_false_lock !== 1'b0 || pins.stat_bit_sync !== 1'b0)
-          fail("rst_n", "forwarded outputs not low 20 ns into rst_n");
+        int unsigned ignored;
+        spi_frame(0, ADDRESS_MIN_POWER, 32'h101, ignored, 0, 10.0);
       end
-    join
-    checking = 0;
-    pins.spi_cs_n = 1;
-    #200.0;
-    pins.rst_n = 1;
-    #1.0;
-    spi_write(ADDRESS_CODE_SEED, 32'h1C3);
-    expect_register(ADDRESS_CODE_SEED, 32'hFFFF_FFFF, 32'h1C3, "first frame after rst_n in traffic");
-    expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h3, "CONTROL after rst_n");
-    expect_register(ADDRESS_MIN_POWER, 32'hFFFF_FFFF, 32'h100, "MIN_POWER after rst_n");
-    expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, 0, "SAMPLE_COUNT after rst_n");
-    expect_register(ADDRESS_DROP_COUNT, 32'hFFFF_FFFF, 0, "adc_valid ignored while the capture is held");
-    if (pins.cmd_enable !== 1'b0 || pins.stat_lock !== 1'b0 || pins.steer_strobe !== 1'b0)
-      fail("rst_n", "forwarded outputs after rst_n");
-    stream_on = 0;
-  endtask
+      predictor.write_register(ADDRESS_MIN_POWER, 32'h101);
+      expect_register(ADDRESS_MIN_POWER, 32'hFFFF_FFFF, 32'h101, "spi_cs_n raised 10 ns after the last edge");
+      write_config(ADDRESS_MIN_POWER, 32'h102);
+      write_config(ADDRESS_MIN_POWER, 32'h100);
+      expect_register(ADDRESS_MIN_POWER, 32'hFFFF_FFFF, 32'h100, "back-to-back frames");
+      wait_dumps(2);
+      expect_model_status("locked through the spi frames");
 
-  // fifo full and empty, stream pauses, and the drain while nothing takes samples
-  task test_fifo();
-    int unsigned drops;
-    int unsigned count;
-    int unsigned status;
-    int unsigned sent_base;
+      // datapath_reset alone while locked
+      write_control_mid(CONTROL_CMD_PERMIT | CONTROL_DATAPATH_RESET);
+      expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, 0, "SAMPLE_COUNT in datapath reset");
+      expect_register(ADDRESS_DUMP_COUNT, 32'hFFFF_FFFF, 0, "DUMP_COUNT in datapath reset");
+      history_refused(0, "history read in datapath reset");
+      spi_read(ADDRESS_DROP_COUNT, drops);
+      #12000.0;
+      expect_register(ADDRESS_DROP_COUNT, 32'hFFFF, drops, "the read side drains in datapath reset");
+      expect_status(STATUS_OVERFLOW | STATUS_LOCKED, 0, "datapath reset");
+      settle();
+      release_datapath(CONTROL_CMD_PERMIT);
+      history_read(0, 0, 255, word, status);
+      if (status[2:0] != 3'b010)
+        fail("history", $sformatf("history read right after the datapath release: HIST_STATUS 0x%08h", status));
+      expect_relock(80, "after datapath reset");
+      history_check(0, 0, 0, "dump 0 after the datapath release");
+      history_check(0, 1, 0, "dump 0 after the datapath release");
+      wait_dumps(4);
 
-    setup_defaults();
-    source_tracked(200.0, 30.0, 0.0, 1);
-    dc_step = 14240;
-    bring_up();
-    sent_base = samples_sent;
-    wait_lock(80, "fifo");
-    write_control_mid(CONTROL_CMD_PERMIT);
-    wait_dumps(4);
-
-    // a long adc period, still within the gap threshold
-    clear_status(STATUS_STREAM_BREAK);
-    wait_dumps(1);
-    while (!(predictor.model().samples_since_dump() >= 20))
-      @(negedge pins.adc_clk);
-    @(posedge pins.adc_clk);
-    adc_period = 45.0;
-    @(posedge pins.adc_clk);
-    adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
-    wait_dumps(2);
-    expect_status(STATUS_STREAM_BREAK | STATUS_LOCKED, STATUS_LOCKED, "adc period of 45 ns");
-
-    // one sample missing: a gap of about 11 core cycles
-    wait_dumps(1);
-    while (!(predictor.model().samples_since_dump() >= 20))
-      @(negedge pins.adc_clk);
-    skip_edge = adc_edge_count + 1;
-    wait_dumps(1);
-    expect_status(STATUS_STREAM_BREAK | STATUS_LOCKED, STATUS_STREAM_BREAK, "one missing sample");
-    expect_relock(80, "after a missing sample");
-    clear_status(STATUS_STREAM_BREAK);
-
-    // pins.adc_clk stopped for three periods
-    wait_dumps(1);
-    while (!(predictor.model().samples_since_dump() >= 20))
-      @(negedge pins.adc_clk);
-    @(negedge pins.adc_clk);
-    #10.0;
-    adc_running = 0;
-    predictor.stream_break();
-    push_state($realtime);
-    #120.0;
-    adc_running = 1;
-    wait_dumps(1);
-    expect_status(STATUS_STREAM_BREAK | STATUS_LOCKED, STATUS_STREAM_BREAK, "adc_clk stopped");
-    expect_relock(80, "after adc_clk stopped");
-
-    // overflow while locked: zero samples at 71 Msps, so whichever are dropped the model can follow
-    clear_status(STATUS_STREAM_BREAK | STATUS_OVERFLOW);
-    spi_read(ADDRESS_DROP_COUNT, drops);
-    wait_dumps(1);
-    while (!(predictor.model().samples_since_dump() >= 12))
-      @(negedge pins.adc_clk);
-    @(posedge pins.adc_clk);
-    hold_model = 1;
-    fast_marker = 1;
-    source_zero = 1;
-    adc_period = 14.0;
-    repeat (24) @(posedge pins.adc_clk);
-    adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
-    repeat (5) @(posedge pins.adc_clk);
-    #6.0;
-    stream_on = 0;
-    fast_marker = 0;
-    source_zero = 0;
-    #(3.0 * adc_period);
-    spi_read(ADDRESS_DROP_COUNT, count);
-    if (count - drops == 0 || count - drops > 24)
-      fail("overflow", $sformatf("%0d samples dropped by 24 samples at 71 Msps", count - drops));
-
-    // the dropped zeros never reached the lanes, so the signal takes them back
-    source_rewind(int'(count - drops));
-    release_hold(-1, int'(count - drops));
-    predictor.stream_break();
-    push_state($realtime);
-    start_stream();
-    read_status(status);
-    if ((status & (STATUS_OVERFLOW | STATUS_STREAM_BREAK)) != (STATUS_OVERFLOW | STATUS_STREAM_BREAK))
-      fail("STATUS", $sformatf("STATUS 0x%02h after an overflow", status));
-    expect_relock(80, "after an overflow");
-    wait_dumps(2);
-    history_recent(1, "after an overflow");
-
-    // datapath reset with samples arriving: the read side drains
-    spi_read(ADDRESS_DROP_COUNT, drops);
-    clear_status(STATUS_OVERFLOW);
-    write_control_mid(CONTROL_CMD_PERMIT | CONTROL_DATAPATH_RESET);
-    #12000.0;
-    expect_register(ADDRESS_DROP_COUNT, 32'hFFFF, drops, "datapath reset drains");
-    expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, 0, "datapath reset takes nothing");
-    expect_status(STATUS_OVERFLOW, 0, "datapath reset drains");
-    release_datapath(CONTROL_CMD_PERMIT);
-    wait_dumps(3);
-    history_check(0, 0, 0, "first sample after the datapath release");
-    history_check(0, 1, 0, "first sample after the datapath release");
-    expect_relock(80, "after the drain");
-
-    // every lane parked with samples arriving
-    stop_stream();
-    write_control(CONTROL_CMD_PERMIT | (lane_mask() << 8));
-    spi_read(ADDRESS_SAMPLE_COUNT, count);
-    start_stream();
-    #12000.0;
-    expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, count, "every lane parked");
-    expect_register(ADDRESS_DROP_COUNT, 32'hFFFF, drops, "every lane parked drains");
-    expect_status(STATUS_OVERFLOW | STATUS_LOCKED, 0, "every lane parked");
-    stop_stream();
-    write_control(CONTROL_CMD_PERMIT | CONTROL_DATAPATH_RESET);
-    write_control(CONTROL_CMD_PERMIT);
-    start_stream();
-    wait_lock(80, "after every lane was parked");
-
-    // counts agree once the stream stops
-    stop_stream();
-    #500.0;
-    expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, int'(model_samples), "SAMPLE_COUNT");
-    expect_register(ADDRESS_DUMP_COUNT, 32'hFFFF_FFFF, int'(model_dumps), "DUMP_COUNT");
-  endtask
-
-  // false locks on a sideband, a harmonic and a code slip, each on a dump that ends a bit
-  task false_lock_trial(string kind, int write_cycle);
-    component_t next[4];
-    component_t saved[4];
-    longint flag_dump;
-    realtime write_time;
-    realtime last_edge;
-    int boundary;
-    int bits_before;
-    dump_result_t result;
-
-    saved = components;
-    next = components;
-    case (kind)
-      "sideband": next[2] = tone(300.0, 5.0);
-      "harmonic": next[2] = tone(300.0, 15.0);
-      "sideband below": next[2] = tone(300.0, -10.0);
-      default: next[0].delay = components[0].delay + (longint'(1) <<< 32);
-    endcase
-
-    // the dump after next must end a bit
-    forever begin
+      // capture_reset alone while locked: samples near the write are held until SAMPLE_COUNT tells
+      clear_status(STATUS_STREAM_BREAK);
       wait_dumps(1);
-      boundary = predictor.model().bit_boundary();
-      if ((model_dumps + 2) % predictor.model().bit_dumps() == boundary && predictor.model().locked)
-        break;
-    end
-    drop_label = kind;
-    switch_at_period(next, noise_sigma);
-    wait_dumps(1);
-    flag_dump = model_dumps;
-    write_time = next_dump_write();
+      while (!(predictor.model().samples_since_dump() >= 4))
+        @(negedge pins.adc_clk);
+      hold_model = 1;
+      spi_write(ADDRESS_CONTROL, control | CONTROL_CAPTURE_RESET);
+      control = control | CONTROL_CAPTURE_RESET;
+      #(3.0 * adc_period);
+      capture_ignoring = 1;
+      #200.0;
+      spi_read(ADDRESS_SAMPLE_COUNT, count);
+      taken = int'(count - model_samples);
+      if (taken < 0 || taken > held.size())
+        fail("capture reset", $sformatf("SAMPLE_COUNT %0d with %0d samples held at the capture reset", count, held.size()));
+      else
+        source_rewind(held.size() - taken);
+      release_hold(taken, 0);
+      predictor.stream_break();
+      push_state($realtime);
+      spi_read(ADDRESS_DROP_COUNT, drops);
+      #4000.0;
+      expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, count, "adc_valid ignored in capture reset");
+      expect_register(ADDRESS_DROP_COUNT, 32'hFFFF, drops, "nothing dropped in capture reset");
+      expect_status(STATUS_STREAM_BREAK | STATUS_OVERFLOW | STATUS_LOCKED, STATUS_STREAM_BREAK, "capture reset");
+      release_capture(control & ~CONTROL_CAPTURE_RESET);
+      expect_relock(80, "after capture reset");
+      wait_dumps(2);
+      expect_register(ADDRESS_SAMPLE_COUNT, 32'h0, 0, "");
+      history_recent(1, "after capture reset");
 
-    // the host writes its permission again in the cycles after the drop
-    last_edge = after_accumulation(write_time, write_cycle);
-    fork
-      spi_write_at(ADDRESS_CONTROL, control, last_edge);
+      // pins.rst_n alone, in the middle of a frame and of the sample stream
       wait_dumps(1);
-    join
-    if (!predictor.model().find_result(flag_dump, result) || !result.flag || !result.bit_done)
-      fail("bench", $sformatf("%s: dump %0d is not a flagged dump that ends a bit", kind, flag_dump));
-    settle();
-    case (kind)
-      "sideband", "harmonic", "sideband below":
-        expect_status(STATUS_FALSE_LOCK | STATUS_SIDEBAND_SEEN | STATUS_LOCKED, STATUS_FALSE_LOCK | STATUS_SIDEBAND_SEEN, kind);
-      default:
-        expect_status(STATUS_FALSE_LOCK | STATUS_SLIP_SEEN | STATUS_LOCKED, STATUS_FALSE_LOCK | STATUS_SLIP_SEEN, kind);
-    endcase
-    clear_status(STATUS_SIDEBAND_SEEN | STATUS_SLIP_SEEN);
-    switch_at_period(saved, noise_sigma);
-    expect_relock(120, $sformatf("after the %s false lock", kind));
-    wait_bit_sync(200, kind);
-  endtask
+      fork
+        begin
+          int unsigned ignored;
+          spi_frame(0, ADDRESS_MIN_POWER, 32'h155, ignored);
+        end
+        begin
+          #600.0;
+          monitors_on = 0;
+          pins.rst_n = 0;
+          #20.0;
+          if (pins.cmd_enable !== 1'b0 || pins.stat_lock !== 1'b0 || pins.cmd_valid !== 1'b0 || pins.steer_strobe !== 1'b0 || pins.stat_false_lock !== 1'b0 || pins.stat_bit_sync !== 1'b0)
+            fail("rst_n", "forwarded outputs not low 20 ns into rst_n");
+        end
+      join
+      checking = 0;
+      pins.spi_cs_n = 1;
+      #200.0;
+      pins.rst_n = 1;
+      #1.0;
+      spi_write(ADDRESS_CODE_SEED, 32'h1C3);
+      expect_register(ADDRESS_CODE_SEED, 32'hFFFF_FFFF, 32'h1C3, "first frame after rst_n in traffic");
+      expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h3, "CONTROL after rst_n");
+      expect_register(ADDRESS_MIN_POWER, 32'hFFFF_FFFF, 32'h100, "MIN_POWER after rst_n");
+      expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, 0, "SAMPLE_COUNT after rst_n");
+      expect_register(ADDRESS_DROP_COUNT, 32'hFFFF_FFFF, 0, "adc_valid ignored while the capture is held");
+      if (pins.cmd_enable !== 1'b0 || pins.stat_lock !== 1'b0 || pins.steer_strobe !== 1'b0)
+        fail("rst_n", "forwarded outputs after rst_n");
+      stream_on = 0;
+    endtask
 
-  task test_false_locks();
-    setup_defaults();
-    setup.bit_log2 = 1;
-    source_tracked(200.0, 30.0, 0.0, 2);
-    data_mode = 3;
-    dc_step = 14240;
-    bring_up();
-    wait_lock(80, "false locks");
-    write_control_mid(CONTROL_CMD_PERMIT);
-    wait_bit_sync(200, "false locks");
-    false_lock_trial("sideband", 6);
-    false_lock_trial("harmonic", 7);
-    clear_status(STATUS_FALSE_LOCK);
-    false_lock_trial("code slip", 8);
-    false_lock_trial("sideband below", 9);
-    foreach (drop_figures[k])
-      if (drop_figures[k] > 20)
-        fail("false lock", $sformatf("false lock %0d took %0d core cycles", k, drop_figures[k]));
-  endtask
+    // fifo full and empty, stream pauses, and the drain while nothing takes samples
+    task test_fifo();
+      int unsigned drops;
+      int unsigned count;
+      int unsigned status;
+      int unsigned sent_base;
 
-  // window statistics: every restart of the fill count, and exact return to zero
-  task test_window();
-    component_t next[4];
-    setup_defaults();
-    source_tracked(400.0, 30.0, 0.0, 1);
-    setup.energy_shift = 5;
-    dc_step = 7120;
+      setup_defaults();
+      source_tracked(200.0, 30.0, 0.0, 1);
+      dc_step = 14240;
+      bring_up();
+      sent_base = samples_sent;
+      wait_lock(80, "fifo");
+      write_control_mid(CONTROL_CMD_PERMIT);
+      wait_dumps(4);
 
-    // from power-up
-    bring_up();
-    wait_lock(80, "window from power-up");
-    wait_dumps(24);
+      // a long adc period, still within the gap threshold
+      clear_status(STATUS_STREAM_BREAK);
+      wait_dumps(1);
+      while (!(predictor.model().samples_since_dump() >= 20))
+        @(negedge pins.adc_clk);
+      @(posedge pins.adc_clk);
+      adc_period = 45.0;
+      @(posedge pins.adc_clk);
+      adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
+      wait_dumps(2);
+      expect_status(STATUS_STREAM_BREAK | STATUS_LOCKED, STATUS_LOCKED, "adc period of 45 ns");
 
-    // after datapath reset, with large words left in the memories
-    stop_stream();
-    write_control(CONTROL_DATAPATH_RESET);
-    components[0].amplitude = 100.0;
-    write_control(0);
-    start_stream();
-    wait_lock(80, "window after datapath reset");
-    wait_dumps(4);
+      // one sample missing: a gap of about 11 core cycles
+      wait_dumps(1);
+      while (!(predictor.model().samples_since_dump() >= 20))
+        @(negedge pins.adc_clk);
+      skip_edge = adc_edge_count + 1;
+      wait_dumps(1);
+      expect_status(STATUS_STREAM_BREAK | STATUS_LOCKED, STATUS_STREAM_BREAK, "one missing sample");
+      expect_relock(80, "after a missing sample");
+      clear_status(STATUS_STREAM_BREAK);
 
-    // a write of WINDOW restarts the statistics
-    write_config_mid(ADDRESS_WINDOW, 5);
-    expect_relock(80, "window of 32");
-    wait_dumps(2);
-    expect_model_status("window of 32");
-    write_config_mid(ADDRESS_WINDOW, 4);
-    expect_relock(80, "window of 16 again");
+      // pins.adc_clk stopped for three periods
+      wait_dumps(1);
+      while (!(predictor.model().samples_since_dump() >= 20))
+        @(negedge pins.adc_clk);
+      @(negedge pins.adc_clk);
+      #10.0;
+      adc_running = 0;
+      predictor.stream_break();
+      push_state($realtime);
+      #120.0;
+      adc_running = 1;
+      wait_dumps(1);
+      expect_status(STATUS_STREAM_BREAK | STATUS_LOCKED, STATUS_STREAM_BREAK, "adc_clk stopped");
+      expect_relock(80, "after adc_clk stopped");
 
-    // unparking a lane restarts them; the unpark lands between periods, with the stream stopped
-    write_control_mid(32'h4 << 8);
-    wait_dumps(4);
-    expect_model_status("a lane parked");
-    stop_at_boundary();
-    write_control(0);
-    start_stream();
-    expect_relock(80, "after unparking");
-    wait_dumps(2);
-    history_recent(1, "after unparking");
+      // overflow while locked: zero samples at 71 Msps, so whichever are dropped the model can follow
+      clear_status(STATUS_STREAM_BREAK | STATUS_OVERFLOW);
+      spi_read(ADDRESS_DROP_COUNT, drops);
+      wait_dumps(1);
+      while (!(predictor.model().samples_since_dump() >= 12))
+        @(negedge pins.adc_clk);
+      @(posedge pins.adc_clk);
+      hold_model = 1;
+      fast_marker = 1;
+      source_zero = 1;
+      adc_period = 14.0;
+      repeat (24) @(posedge pins.adc_clk);
+      adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
+      repeat (5) @(posedge pins.adc_clk);
+      #6.0;
+      stream_on = 0;
+      fast_marker = 0;
+      source_zero = 0;
+      #(3.0 * adc_period);
+      spi_read(ADDRESS_DROP_COUNT, count);
+      if (count - drops == 0 || count - drops > 24)
+        fail("overflow", $sformatf("%0d samples dropped by 24 samples at 71 Msps", count - drops));
 
-    // removed signal: the sums must reach exactly zero after W dumps
-    stop_stream();
-    write_control(CONTROL_DATAPATH_RESET);
-    write_config(ADDRESS_RATIOS, 32'h4FC1);
-    write_config(ADDRESS_MIN_POWER, 0);
-    components[0].amplitude = 200.0;
-    components[1] = tone(100.0, 3.0);
-    write_control(0);
-    start_stream();
-    wait_dumps(40);
-    if (predictor.model().locked)
-      fail("bench", "the per-dump sideband test should hold lock off");
-    expect_model_status("sideband held off by the per-dump test");
-    next = components;
-    next[0].on = 0;
-    next[1].on = 0;
-    switch_at_period(next, 0.0, 1);
-    wait_dumps(2);
-    if (!predictor.model().locked)
-      fail("bench", "the model should lock on the first zero dump");
-    wait_dumps(16);
-    if (predictor.model().locked)
-      fail("bench", "the model should lose lock when the sums reach zero");
-    settle();
-    expect_model_status("sums at zero");
-  endtask
+      // the dropped zeros never reached the lanes, so the signal takes them back
+      source_rewind(int'(count - drops));
+      release_hold(-1, int'(count - drops));
+      predictor.stream_break();
+      push_state($realtime);
+      start_stream();
+      read_status(status);
+      if ((status & (STATUS_OVERFLOW | STATUS_STREAM_BREAK)) != (STATUS_OVERFLOW | STATUS_STREAM_BREAK))
+        fail("STATUS", $sformatf("STATUS 0x%02h after an overflow", status));
+      expect_relock(80, "after an overflow");
+      wait_dumps(2);
+      history_recent(1, "after an overflow");
 
-  // a window of 256 dumps, with the history wrapping
-  task test_wrap();
-    realtime write_time;
-    longint unsigned word;
-    int unsigned status;
-    int address;
-    setup_defaults();
-    setup.window_log2 = 8;
-    source_tracked(200.0, 30.0, 0.0, 1);
-    dc_step = 14240;
-    bring_up();
-    wait_lock(300, "window of 256");
-    write_control_mid(CONTROL_CMD_PERMIT);
-    wait_dumps(8);
-    expect_model_status("window of 256");
-    history_check(0, 0, int'((model_dumps - 1) % 256), "newest word");
-    history_check(0, 0, int'(model_dumps % 256), "oldest word");
-    history_check(1, 1, int'((model_dumps + 5) % 256), "wrapped word");
-    history_check(lanes - 1, 0, int'((model_dumps + 100) % 256), "wrapped word");
+      // datapath reset with samples arriving: the read side drains
+      spi_read(ADDRESS_DROP_COUNT, drops);
+      clear_status(STATUS_OVERFLOW);
+      write_control_mid(CONTROL_CMD_PERMIT | CONTROL_DATAPATH_RESET);
+      #12000.0;
+      expect_register(ADDRESS_DROP_COUNT, 32'hFFFF, drops, "datapath reset drains");
+      expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, 0, "datapath reset takes nothing");
+      expect_status(STATUS_OVERFLOW, 0, "datapath reset drains");
+      release_datapath(CONTROL_CMD_PERMIT);
+      wait_dumps(3);
+      history_check(0, 0, 0, "first sample after the datapath release");
+      history_check(0, 1, 0, "first sample after the datapath release");
+      expect_relock(80, "after the drain");
 
-    // a history read that meets the dump write on its address
-    for (int k = 0; k < 6; k++) begin
+      // every lane parked with samples arriving
+      stop_stream();
+      write_control(CONTROL_CMD_PERMIT | (lane_mask() << 8));
+      spi_read(ADDRESS_SAMPLE_COUNT, count);
+      start_stream();
+      #12000.0;
+      expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, count, "every lane parked");
+      expect_register(ADDRESS_DROP_COUNT, 32'hFFFF, drops, "every lane parked drains");
+      expect_status(STATUS_OVERFLOW | STATUS_LOCKED, 0, "every lane parked");
+      stop_stream();
+      write_control(CONTROL_CMD_PERMIT | CONTROL_DATAPATH_RESET);
+      write_control(CONTROL_CMD_PERMIT);
+      start_stream();
+      wait_lock(80, "after every lane was parked");
+
+      // counts agree once the stream stops
+      stop_stream();
+      #500.0;
+      expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, int'(model_samples), "SAMPLE_COUNT");
+      expect_register(ADDRESS_DUMP_COUNT, 32'hFFFF_FFFF, int'(model_dumps), "DUMP_COUNT");
+    endtask
+
+    // false locks on a sideband, a harmonic and a code slip, each on a dump that ends a bit
+    task false_lock_trial(string kind, int write_cycle);
+      component_t next[4];
+      component_t saved[4];
+      longint flag_dump;
+      realtime write_time;
+      realtime last_edge;
+      int boundary;
+      int bits_before;
+      dump_result_t result;
+
+      saved = components;
+      next = components;
+      case (kind)
+        "sideband": next[2] = tone(300.0, 5.0);
+        "harmonic": next[2] = tone(300.0, 15.0);
+        "sideband below": next[2] = tone(300.0, -10.0);
+        default: next[0].delay = components[0].delay + (longint'(1) <<< 32);
+      endcase
+
+      // the dump after next must end a bit
+      forever begin
+        wait_dumps(1);
+        boundary = predictor.model().bit_boundary();
+        if ((model_dumps + 2) % predictor.model().bit_dumps() == boundary && predictor.model().locked)
+          break;
+      end
+      drop_label = kind;
+      switch_at_period(next, noise_sigma);
+      wait_dumps(1);
+      flag_dump = model_dumps;
+      write_time = next_dump_write();
+
+      // the host writes its permission again in the cycles after the drop
+      last_edge = after_accumulation(write_time, write_cycle);
+      fork
+        spi_write_at(ADDRESS_CONTROL, control, last_edge);
+        wait_dumps(1);
+      join
+      if (!predictor.model().find_result(flag_dump, result) || !result.flag || !result.bit_done)
+        fail("bench", $sformatf("%s: dump %0d is not a flagged dump that ends a bit", kind, flag_dump));
+      settle();
+      case (kind)
+        "sideband", "harmonic", "sideband below":
+          expect_status(STATUS_FALSE_LOCK | STATUS_SIDEBAND_SEEN | STATUS_LOCKED, STATUS_FALSE_LOCK | STATUS_SIDEBAND_SEEN, kind);
+        default:
+          expect_status(STATUS_FALSE_LOCK | STATUS_SLIP_SEEN | STATUS_LOCKED, STATUS_FALSE_LOCK | STATUS_SLIP_SEEN, kind);
+      endcase
+      clear_status(STATUS_SIDEBAND_SEEN | STATUS_SLIP_SEEN);
+      switch_at_period(saved, noise_sigma);
+      expect_relock(120, $sformatf("after the %s false lock", kind));
+      wait_bit_sync(200, kind);
+    endtask
+
+    task test_false_locks();
+      setup_defaults();
+      setup.bit_log2 = 1;
+      source_tracked(200.0, 30.0, 0.0, 2);
+      data_mode = 3;
+      dc_step = 14240;
+      bring_up();
+      wait_lock(80, "false locks");
+      write_control_mid(CONTROL_CMD_PERMIT);
+      wait_bit_sync(200, "false locks");
+      false_lock_trial("sideband", 6);
+      false_lock_trial("harmonic", 7);
+      clear_status(STATUS_FALSE_LOCK);
+      false_lock_trial("code slip", 8);
+      false_lock_trial("sideband below", 9);
+      foreach (drop_figures[k])
+        if (drop_figures[k] > 20)
+          fail("false lock", $sformatf("false lock %0d took %0d core cycles", k, drop_figures[k]));
+    endtask
+
+    // window statistics: every restart of the fill count, and exact return to zero
+    task test_window();
+      component_t next[4];
+      setup_defaults();
+      source_tracked(400.0, 30.0, 0.0, 1);
+      setup.energy_shift = 5;
+      dc_step = 7120;
+
+      // from power-up
+      bring_up();
+      wait_lock(80, "window from power-up");
+      wait_dumps(24);
+
+      // after datapath reset, with large words left in the memories
+      stop_stream();
+      write_control(CONTROL_DATAPATH_RESET);
+      components[0].amplitude = 100.0;
+      write_control(0);
+      start_stream();
+      wait_lock(80, "window after datapath reset");
+      wait_dumps(4);
+
+      // a write of WINDOW restarts the statistics
+      write_config_mid(ADDRESS_WINDOW, 5);
+      expect_relock(80, "window of 32");
+      wait_dumps(2);
+      expect_model_status("window of 32");
+      write_config_mid(ADDRESS_WINDOW, 4);
+      expect_relock(80, "window of 16 again");
+
+      // unparking a lane restarts them; the unpark lands between periods, with the stream stopped
+      write_control_mid(32'h4 << 8);
+      wait_dumps(4);
+      expect_model_status("a lane parked");
+      stop_at_boundary();
+      write_control(0);
+      start_stream();
+      expect_relock(80, "after unparking");
+      wait_dumps(2);
+      history_recent(1, "after unparking");
+
+      // removed signal: the sums must reach exactly zero after W dumps
+      stop_stream();
+      write_control(CONTROL_DATAPATH_RESET);
+      write_config(ADDRESS_RATIOS, 32'h4FC1);
+      write_config(ADDRESS_MIN_POWER, 0);
+      components[0].amplitude = 200.0;
+      components[1] = tone(100.0, 3.0);
+      write_control(0);
+      start_stream();
+      wait_dumps(40);
+      if (predictor.model().locked)
+        fail("bench", "the per-dump sideband test should hold lock off");
+      expect_model_status("sideband held off by the per-dump test");
+      next = components;
+      next[0].on = 0;
+      next[1].on = 0;
+      switch_at_period(next, 0.0, 1);
+      wait_dumps(2);
+      if (!predictor.model().locked)
+        fail("bench", "the model should lock on the first zero dump");
+      wait_dumps(16);
+      if (predictor.model().locked)
+        fail("bench", "the model should lose lock when the sums reach zero");
+      settle();
+      expect_model_status("sums at zero");
+    endtask
+
+    // a window of 256 dumps, with the history wrapping
+    task test_wrap();
+      realtime write_time;
+      longint unsigned word;
+      int unsigned status;
+      int address;
+      setup_defaults();
+      setup.window_log2 = 8;
+      source_tracked(200.0, 30.0, 0.0, 1);
+      dc_step = 14240;
+      bring_up();
+      wait_lock(300, "window of 256");
+      write_control_mid(CONTROL_CMD_PERMIT);
+      wait_dumps(8);
+      expect_model_status("window of 256");
+      history_check(0, 0, int'((model_dumps - 1) % 256), "newest word");
+      history_check(0, 0, int'(model_dumps % 256), "oldest word");
+      history_check(1, 1, int'((model_dumps + 5) % 256), "wrapped word");
+      history_check(lanes - 1, 0, int'((model_dumps + 100) % 256), "wrapped word");
+
+      // a history read that meets the dump write on its address
+      for (int k = 0; k < 6; k++) begin
+        wait_dumps(1);
+        write_time = next_dump_write();
+        address = int'(model_dumps % 256);
+        spi_write_at(ADDRESS_HIST_CTRL, ((k % lanes) << 9) | ((k % 2) << 8) | address, after_accumulation(write_time, 2 * k - 2));
+        spi_read(ADDRESS_HIST_STATUS, status);
+        begin
+          int unsigned low;
+          int unsigned high;
+          spi_read(ADDRESS_HIST_DATA_LO, low);
+          spi_read(ADDRESS_HIST_DATA_HI, high);
+          word = {high, low};
+        end
+        history_verify(k % lanes, k % 2, address, word, status, "history read meeting a dump write");
+      end
+      wait_dumps(20);
+      expect_model_status("window of 256 after wrapping");
+    endtask
+
+    // bit sync, command gating, and the early-minus-late power against alternating bits
+    task test_bitsync();
+      component_t next[4];
+      int clear_dumps;
+      int agree;
+      int disagree;
+      setup_defaults();
+      setup.bit_log2 = 2;
+      source_tracked(200.0, 30.0, 0.0, 4);
+      data_mode = 3;
+      dc_step = 14240;
+      bring_up();
+      wait_lock(80, "bit sync");
+      wait_bit_sync(250, "four dumps a bit, no permission");
+      wait_dumps(8);
+      expect_model_status("bit sync without permission");
+      write_control_mid(CONTROL_CMD_PERMIT);
+      released_bits = 0;
+      wait_dumps(48);
+      if (released_bits < 10)
+        fail("cmd_valid", $sformatf("%0d bits released in 48 dumps", released_bits));
+      write_control_mid(0);
+      wait_dumps(12);
+
+      // eight dumps a bit, alternating data
+      stop_stream();
+      write_control(CONTROL_DATAPATH_RESET);
+      write_config(ADDRESS_BIT_LOG2, 3);
+      source_bit_dumps = 8;
+      data_mode = 1;
+      write_control(CONTROL_CMD_PERMIT);
+      start_stream();
+      wait_lock(80, "eight dumps a bit");
+      wait_bit_sync(200, "eight dumps a bit");
+      released_bits = 0;
+      wait_dumps(24);
+      if (released_bits < 2)
+        fail("cmd_valid", $sformatf("%0d bits released in 24 dumps", released_bits));
+
+      // Alternating bits every dump and the code a chip off. The code loop's gain is 0 from here on, so
+      // the replica stays where the datapath release put it, aligned to the sample.
+      stop_stream();
+      write_control(CONTROL_DATAPATH_RESET);
+      write_config(ADDRESS_BIT_LOG2, 0);
+      write_config(ADDRESS_LOOP_GAINS, (0 << 8) | (7 << 4) | 10);
+      source_bit_dumps = 1;
+      data_mode = 1;
+      components[0].delay = longint'(1) <<< 32;
+      write_control(CONTROL_CMD_PERMIT);
+      start_stream();
+      wait_dumps(24);
+      if (predictor.model().locked)
+        fail("bench", "the model locks with the code a chip off");
+      expect_model_status("code a chip off with alternating bits");
+      components[0].delay = 0;
+
+      // Alternating bits every dump, with echoes half a chip early and half a chip late in opposite
+      // signs: early minus late alternates in sign from dump to dump while every per-dump test passes,
+      // so only the windowed early-minus-late power can hold lock off.
+      stop_stream();
+      write_control(CONTROL_DATAPATH_RESET);
+      write_config(ADDRESS_RATIOS, 32'h24F8);
+      components[0].amplitude = 150.0;
+      components[1] = tone(66.0, 0.0, -(longint'(1) <<< 31) - code_lag());
+      components[2] = tone(-66.0, 0.0, (longint'(1) <<< 31) - code_lag());
+      components[1].phase = components[0].phase;
+      components[2].phase = components[0].phase;
+      noise_sigma = 20.0;
+      write_control(CONTROL_CMD_PERMIT);
+      start_stream();
+      wait_dumps(48);
+      if (predictor.model().locked)
+        fail("bench", "the model locks with the early and late echoes");
+      clear_dumps = 0;
+      foreach (recent[k])
+        if (recent[k].stats_valid && !recent[k].flag)
+          clear_dumps++;
+      if (clear_dumps < 16)
+        fail("bench", $sformatf("only %0d dumps of the echo test had valid statistics and a clear flag", clear_dumps));
+      expect_model_status("early and late echoes with alternating bits");
+      next = components;
+      next[1].on = 0;
+      next[2].on = 0;
+      switch_at_period(next, noise_sigma);
+      wait_lock(40, "echoes removed");
+    endtask
+
+    // parked lanes, refused history reads, and loop freezes
+    task test_lanes();
+      component_t next[4];
+      component_t saved[4];
+      int park_lane;
+      realtime write_time;
+      setup_defaults();
+      source_tracked(200.0, 30.0, 0.0, 1);
+      data_mode = 3;
+      dc_step = 14240;
+      bring_up();
+      park_lane = lanes - 1;
+      wait_lock(80, "lanes");
+      write_control_mid(CONTROL_CMD_PERMIT);
+      wait_dumps(4);
+
+      // a parked lane drops lock and refuses history reads
+      write_control_mid(CONTROL_CMD_PERMIT | (1 << (8 + park_lane)));
+      wait_dumps(2);
+      settle();
+      expect_model_status("a lane parked");
+      history_refused(park_lane, "history read of a parked lane");
+      history_check(0, 0, int'((model_dumps - 1) % 256), "history read after a refused one");
+      history_refused(7, "history read of an absent lane");
+      expect_register(ADDRESS_HIST_STATUS, 32'h4, 32'h4, "");
+      history_check(1, 1, int'((model_dumps - 1) % 256), "history read after an absent lane");
+
+      // a strong tone on a parked lane's hypothesis is masked
+      clear_status(STATUS_SIDEBAND_SEEN);
+      saved = components;
+      next = components;
+      next[2] = tone(300.0, offset_bins[5 * park_lane + 2]);
+      switch_at_period(next, noise_sigma);
+      wait_dumps(5);
+      expect_status(STATUS_SIDEBAND_SEEN, 0, "sideband on a parked lane");
+      switch_at_period(saved, noise_sigma);
+      wait_dumps(2);
+
+      // unparked between periods: the lane's first dump is a full period
+      stop_at_boundary();
+      write_control(CONTROL_CMD_PERMIT);
+      start_stream();
+      wait_dumps(2);
+      history_recent(1, "first dumps after unparking");
+      expect_relock(80, "after unparking");
+
+      // frozen loops drop lock and stop steering
+      write_control_mid(CONTROL_CMD_PERMIT | CONTROL_LOOP_FREEZE);
+      wait_dumps(4);
+      expect_model_status("loops frozen");
+      write_control_mid(CONTROL_CMD_PERMIT);
+      expect_relock(80, "after the loops ran again");
+
+      // a freeze written right after a dump's last accumulation
       wait_dumps(1);
       write_time = next_dump_write();
-      address = int'(model_dumps % 256);
-      spi_write_at(ADDRESS_HIST_CTRL, ((k % lanes) << 9) | ((k % 2) << 8) | address, after_accumulation(write_time, 2 * k - 2));
-      spi_read(ADDRESS_HIST_STATUS, status);
-      begin
-        int unsigned low;
-        int unsigned high;
-        spi_read(ADDRESS_HIST_DATA_LO, low);
-        spi_read(ADDRESS_HIST_DATA_HI, high);
-        word = {high, low};
+      spi_write_at(ADDRESS_CONTROL, CONTROL_CMD_PERMIT | CONTROL_LOOP_FREEZE, after_accumulation(write_time, 2));
+      control = CONTROL_CMD_PERMIT | CONTROL_LOOP_FREEZE;
+      apply_control(CONTROL_CMD_PERMIT, control);
+      wait_dumps(4);
+      write_control_mid(CONTROL_CMD_PERMIT);
+      expect_relock(80, "after a freeze right after a dump");
+    endtask
+
+    // block scaling at full scale, and a sideband 8 dB below the tracked hypothesis
+    task test_scaling();
+      component_t next[4];
+      cahaba_model m;
+      setup_defaults();
+      setup.code_length = 1023;
+      setup.taps = 'h9;
+      setup.seed = 'h3FF;
+      setup.carrier = 32'h2000_0000;
+      setup.energy_shift = 11;
+      setup.gains = 32'h814;
+      // the code aligned to the sample, so that early and late balance exactly and no correction moves it
+      source_tracked(725.0, 0.0, 0.0, 1);
+      components[0].delay = 0;
+      data_mode = 2;
+      bring_up();
+      wait_dumps(2);
+      m = predictor.model();
+      if (((m.memory[0][0][0] >> 60) & 4'hF) != 15)
+        fail("bench", $sformatf("full-scale prompt word has exponent %0d", (m.memory[0][0][0] >> 60) & 4'hF));
+      for (int k = 0; k < lanes; k++) begin
+        history_check(k, 0, 0, "full-scale word");
+        history_check(k, 1, 0, "full-scale word");
       end
-      history_verify(k % lanes, k % 2, address, word, status, "history read meeting a dump write");
-    end
-    wait_dumps(20);
-    expect_model_status("window of 256 after wrapping");
-  endtask
+      history_check(0, 0, 1, "full-scale word");
 
-  // bit sync, command gating, and the early-minus-late power against alternating bits
-  task test_bitsync();
-    component_t next[4];
-    int clear_dumps;
-    int agree;
-    int disagree;
-    setup_defaults();
-    setup.bit_log2 = 2;
-    source_tracked(200.0, 30.0, 0.0, 4);
-    data_mode = 3;
-    dc_step = 14240;
-    bring_up();
-    wait_lock(80, "bit sync");
-    wait_bit_sync(250, "four dumps a bit, no permission");
-    wait_dumps(8);
-    expect_model_status("bit sync without permission");
-    write_control_mid(CONTROL_CMD_PERMIT);
-    released_bits = 0;
-    wait_dumps(48);
-    if (released_bits < 10)
-      fail("cmd_valid", $sformatf("%0d bits released in 48 dumps", released_bits));
-    write_control_mid(0);
-    wait_dumps(12);
+      stop_stream();
+      write_control(CONTROL_DATAPATH_RESET);
+      write_config(ADDRESS_CODE_LENGTH, 500);
+      write_config(ADDRESS_CARRIER_FREQ, 32'h0A3D_70A4);
+      write_config(ADDRESS_ENERGY_SHIFT, 10);
+      source_code(500, 'h9, 'h3FF);
+      source_carrier = 32'h0A3D_70A4;
+      components[0].amplitude = 340.0;
+      components[0].delay = code_lag();
+      components[1] = tone(340.0 * 0.398, 3.0);
+      noise_sigma = 10.0;
+      write_control(0);
+      start_stream();
+      wait_lock(20, "sideband 8 dB below a full-scale prompt");
+      history_check(0, 0, int'((model_dumps - 1) % 256), "sideband 8 dB below");
+      history_check(1, 0, int'((model_dumps - 1) % 256), "sideband 8 dB below");
+    endtask
 
-    // eight dumps a bit, alternating data
-    stop_stream();
-    write_control(CONTROL_DATAPATH_RESET);
-    write_config(ADDRESS_BIT_LOG2, 3);
-    source_bit_dumps = 8;
-    data_mode = 1;
-    write_control(CONTROL_CMD_PERMIT);
-    start_stream();
-    wait_lock(80, "eight dumps a bit");
-    wait_bit_sync(200, "eight dumps a bit");
-    released_bits = 0;
-    wait_dumps(24);
-    if (released_bits < 2)
-      fail("cmd_valid", $sformatf("%0d bits released in 24 dumps", released_bits));
+    task run_test(string name);
+      case (name)
+        "workload": test_workload();
+        "resets": test_resets();
+        "fifo": test_fifo();
+        "false_locks": test_false_locks();
+        "window": test_window();
+        "wrap": test_wrap();
+        "bitsync": test_bitsync();
+        "lanes": test_lanes();
+        "scaling": test_scaling();
+        default: fail("bench", $sformatf("no test named %s", name));
+      endcase
+    endtask
 
-    // Alternating bits every dump and the code a chip off. The code loop's gain is 0 from here on, so
-    // the replica stays where the datapath release put it, aligned to the sample.
-    stop_stream();
-    write_control(CONTROL_DATAPATH_RESET);
-    write_config(ADDRESS_BIT_LOG2, 0);
-    write_config(ADDRESS_LOOP_GAINS, (0 << 8) | (7 << 4) | 10);
-    source_bit_dumps = 1;
-    data_mode = 1;
-    components[0].delay = longint'(1) <<< 32;
-    write_control(CONTROL_CMD_PERMIT);
-    start_stream();
-    wait_dumps(24);
-    if (predictor.model().locked)
-      fail("bench", "the model locks with the code a chip off");
-    expect_model_status("code a chip off with alternating bits");
-    components[0].delay = 0;
+    task run();
+      errors = 0;
+      spi_half = 25.0;
+      pins.rst_n = 1;
+      pins.spi_cs_n = 0;
+      pins.spi_sclk = 0;
+      pins.spi_mosi = 0;
+      pins.adc_valid = 0;
+      pins.adc_i = 0;
+      pins.adc_q = 0;
+      pins.scan_mode = 0;
+      pins.scan_en = 0;
+      pins.scan_in = 0;
+      monitors_on = 0;
+      checking = 0;
+      pins_checking = 0;
+      stream_on = 0;
+      seed = 20240611;
+      void'($value$plusargs("seed=%d", seed));
+      void'($urandom(seed));
+      source_defaults();
+      setup_defaults();
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      note($sformatf("test %s", test_name));
+      fork
+        watchdog_process();
+      join_none
+      #10.0;
+      run_test(test_name);
+      settle();
+      note($sformatf("checked %0d steering words, %0d command bits, %0d history words and the status pins %0d times",
+                     strobes_checked, bits_checked, history_checked, pin_checks));
+      foreach (error_counts[kind])
+        if (error_counts[kind] > error_limit_per_kind)
+          $display("%s: %0d errors in all", kind, error_counts[kind]);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endtask
 
-    // Alternating bits every dump, with echoes half a chip early and half a chip late in opposite
-    // signs: early minus late alternates in sign from dump to dump while every per-dump test passes,
-    // so only the windowed early-minus-late power can hold lock off.
-    stop_stream();
-    write_control(CONTROL_DATAPATH_RESET);
-    write_config(ADDRESS_RATIOS, 32'h24F8);
-    components[0].amplitude = 150.0;
-    components[1] = tone(66.0, 0.0, -(longint'(1) <<< 31) - code_lag());
-    components[2] = tone(-66.0, 0.0, (longint'(1) <<< 31) - code_lag());
-    components[1].phase = components[0].phase;
-    components[2].phase = components[0].phase;
-    noise_sigma = 20.0;
-    write_control(CONTROL_CMD_PERMIT);
-    start_stream();
-    wait_dumps(48);
-    if (predictor.model().locked)
-      fail("bench", "the model locks with the early and late echoes");
-    clear_dumps = 0;
-    foreach (recent[k])
-      if (recent[k].stats_valid && !recent[k].flag)
-        clear_dumps++;
-    if (clear_dumps < 16)
-      fail("bench", $sformatf("only %0d dumps of the echo test had valid statistics and a clear flag", clear_dumps));
-    expect_model_status("early and late echoes with alternating bits");
-    next = components;
-    next[1].on = 0;
-    next[2].on = 0;
-    switch_at_period(next, noise_sigma);
-    wait_lock(40, "echoes removed");
-  endtask
-
-  // parked lanes, refused history reads, and loop freezes
-  task test_lanes();
-    component_t next[4];
-    component_t saved[4];
-    int park_lane;
-    realtime write_time;
-    setup_defaults();
-    source_tracked(200.0, 30.0, 0.0, 1);
-    data_mode = 3;
-    dc_step = 14240;
-    bring_up();
-    park_lane = lanes - 1;
-    wait_lock(80, "lanes");
-    write_control_mid(CONTROL_CMD_PERMIT);
-    wait_dumps(4);
-
-    // a parked lane drops lock and refuses history reads
-    write_control_mid(CONTROL_CMD_PERMIT | (1 << (8 + park_lane)));
-    wait_dumps(2);
-    settle();
-    expect_model_status("a lane parked");
-    history_refused(park_lane, "history read of a parked lane");
-    history_check(0, 0, int'((model_dumps - 1) % 256), "history read after a refused one");
-    history_refused(7, "history read of an absent lane");
-    expect_register(ADDRESS_HIST_STATUS, 32'h4, 32'h4, "");
-    history_check(1, 1, int'((model_dumps - 1) % 256), "history read after an absent lane");
-
-    // a strong tone on a parked lane's hypothesis is masked
-    clear_status(STATUS_SIDEBAND_SEEN);
-    saved = components;
-    next = components;
-    next[2] = tone(300.0, offset_bins[5 * park_lane + 2]);
-    switch_at_period(next, noise_sigma);
-    wait_dumps(5);
-    expect_status(STATUS_SIDEBAND_SEEN, 0, "sideband on a parked lane");
-    switch_at_period(saved, noise_sigma);
-    wait_dumps(2);
-
-    // unparked between periods: the lane's first dump is a full period
-    stop_at_boundary();
-    write_control(CONTROL_CMD_PERMIT);
-    start_stream();
-    wait_dumps(2);
-    history_recent(1, "first dumps after unparking");
-    expect_relock(80, "after unparking");
-
-    // frozen loops drop lock and stop steering
-    write_control_mid(CONTROL_CMD_PERMIT | CONTROL_LOOP_FREEZE);
-    wait_dumps(4);
-    expect_model_status("loops frozen");
-    write_control_mid(CONTROL_CMD_PERMIT);
-    expect_relock(80, "after the loops ran again");
-
-    // a freeze written right after a dump's last accumulation
-    wait_dumps(1);
-    write_time = next_dump_write();
-    spi_write_at(ADDRESS_CONTROL, CONTROL_CMD_PERMIT | CONTROL_LOOP_FREEZE, after_accumulation(write_time, 2));
-    control = CONTROL_CMD_PERMIT | CONTROL_LOOP_FREEZE;
-    apply_control(CONTROL_CMD_PERMIT, control);
-    wait_dumps(4);
-    write_control_mid(CONTROL_CMD_PERMIT);
-    expect_relock(80, "after a freeze right after a dump");
-  endtask
-
-  // block scaling at full scale, and a sideband 8 dB below the tracked hypothesis
-  task test_scaling();
-    component_t next[4];
-    cahaba_model m;
-    setup_defaults();
-    setup.code_length = 1023;
-    setup.taps = 'h9;
-    setup.seed = 'h3FF;
-    setup.carrier = 32'h2000_0000;
-    setup.energy_shift = 11;
-    setup.gains = 32'h814;
-    // the code aligned to the sample, so that early and late balance exactly and no correction moves it
-    source_tracked(725.0, 0.0, 0.0, 1);
-    components[0].delay = 0;
-    data_mode = 2;
-    bring_up();
-    wait_dumps(2);
-    m = predictor.model();
-    if (((m.memory[0][0][0] >> 60) & 4'hF) != 15)
-      fail("bench", $sformatf("full-scale prompt word has exponent %0d", (m.memory[0][0][0] >> 60) & 4'hF));
-    for (int k = 0; k < lanes; k++) begin
-      history_check(k, 0, 0, "full-scale word");
-      history_check(k, 1, 0, "full-scale word");
-    end
-    history_check(0, 0, 1, "full-scale word");
-
-    stop_stream();
-    write_control(CONTROL_DATAPATH_RESET);
-    write_config(ADDRESS_CODE_LENGTH, 500);
-    write_config(ADDRESS_CARRIER_FREQ, 32'h0A3D_70A4);
-    write_config(ADDRESS_ENERGY_SHIFT, 10);
-    source_code(500, 'h9, 'h3FF);
-    source_carrier = 32'h0A3D_70A4;
-    components[0].amplitude = 340.0;
-    components[0].delay = code_lag();
-    components[1] = tone(340.0 * 0.398, 3.0);
-    noise_sigma = 10.0;
-    write_control(0);
-    start_stream();
-    wait_lock(20, "sideband 8 dB below a full-scale prompt");
-    history_check(0, 0, int'((model_dumps - 1) % 256), "sideband 8 dB below");
-    history_check(1, 0, int'((model_dumps - 1) % 256), "sideband 8 dB below");
-  endtask
-
-  task run_test(string name);
-    case (name)
-      "workload": test_workload();
-      "resets": test_resets();
-      "fifo": test_fifo();
-      "false_locks": test_false_locks();
-      "window": test_window();
-      "wrap": test_wrap();
-      "bitsync": test_bitsync();
-      "lanes": test_lanes();
-      "scaling": test_scaling();
-      default: fail("bench", $sformatf("no test named %s", name));
-    endcase
-  endtask
-
-
-  task run();
-    errors = 0;
-    spi_half = 25.0;
-    pins.rst_n = 1;
-    pins.spi_cs_n = 0;
-    pins.spi_sclk = 0;
-    pins.spi_mosi = 0;
-    pins.adc_valid = 0;
-    pins.adc_i = 0;
-    pins.adc_q = 0;
-    pins.scan_mode = 0;
-    pins.scan_en = 0;
-    pins.scan_in = 0;
-    monitors_on = 0;
-    checking = 0;
-    pins_checking = 0;
-    stream_on = 0;
-    seed = 20240611;
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    source_defaults();
-    setup_defaults();
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    note($sformatf("test %s", test_name));
-    fork
-      watchdog_process();
-    join_none
-    #10.0;
-    run_test(test_name);
-    settle();
-    note($sformatf("checked %0d steering words, %0d command bits, %0d history words and the status pins %0d times",
-                   strobes_checked, bits_checked, history_checked, pin_checks));
-    foreach (error_counts[kind])
-      if (error_counts[kind] > error_limit_per_kind)
-        $display("%s: %0d errors in all", kind, error_counts[kind]);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    $finish;
-  endtask
-
-endclass
+  endclass
 
 endpackage
