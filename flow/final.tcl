@@ -4,6 +4,21 @@ source [file join [file dirname [info script]] backend.tcl]
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 
+# Each port is drawn on the Metal5 of its bond pad, whose metal runs from Metal2 to TopMetal2, so that no signal
+# shape stands above the signal layers.
+set port_layer [$tech findLayer [lindex $signal_layers 1]]
+foreach port [$block getBTerms] {
+  if {[$port getSigType] ni {SIGNAL CLOCK}} continue
+  foreach pin [$port getBPins] {
+    set boxes [lmap box [$pin getBoxes] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    set status [$pin getPlacementStatus]
+    odb::dbBPin_destroy $pin
+    set pin [odb::dbBPin_create $port]
+    foreach box $boxes { odb::dbBox_create $pin $port_layer {*}$box }
+    $pin setPlacementStatus $status
+  }
+}
+
 # Plain fillers close the rows. Decap cells are left out, because they break the kit's rule M1.b.
 filler_placement $filler_cells
 global_connect
