@@ -20,10 +20,11 @@ $(CHECK_IO):
 	@mkdir -p $(dir $@)
 	yosys -q -p "read_liberty -ignore_miss_func $(CHECK_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib; write_verilog -noattr $@"
 
-.PHONY: checks checks-faults check-reset check-reset-fault check-scan check-scan-fault check-current check-current-fault
+.PHONY: checks checks-faults check-reset check-reset-fault check-scan check-scan-fault check-power check-power-fault \
+  check-current check-current-fault
 
-checks: check-reset check-scan check-current
-checks-faults: check-reset-fault check-scan-fault check-current-fault
+checks: check-reset check-scan check-power check-current
+checks-faults: check-reset-fault check-scan-fault check-power-fault check-current-fault
 
 # four-state reset: no control output unknown once reset has acted, with the srams starting from X
 reset_run = $(call check_sim,tests/reset_tb.sv $(1) $(CHECK_CELLS) $(CHECK_SRAM),reset_tb,) > $(2) 2>&1
@@ -72,6 +73,62 @@ check-scan-fault: $(CHECK_CELLS) $(SCAN_NETLIST)
 	! grep -q '^SCAN PASS' $(CHECKS_BUILD)/scan_fault.log
 	grep -m 1 '^fault: chain 0 gives' $(CHECKS_BUILD)/scan_fault.log
 	@echo "check-scan: the cut chain was found"
+
+# idle against full-load standard-cell power: the workload's windows from its rtl run, then the same run on the
+# routed netlist with its nets dumped through a pipe into per-window activity, and power at the typical corner
+POWER_BUILD := $(CHECKS_BUILD)/power
+POWER_NETLIST ?= $(FLOW_BUILD)/final.v
+POWER_SPEF ?= $(FLOW_BUILD)/final.spef
+POWER_BENCH := tb/cahaba_model.sv tb/cahaba_pins.sv tb/cahaba_bench.sv tb/cahaba_tb.sv
+POWER_ARGS := +test=workload +period_ns=7.299
+POWER_SCOPE := cahaba_tb/dut
+power_check = LEF_FILES="$(LEF_FILES)" LIB_TYPICAL="$(LIB_TYPICAL)" NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) \
+  SDC_FUNC=$(SDC_FUNC) TOP=$(TOP) SAIF_SCOPE=$(POWER_SCOPE) LOAD_SAIF=$(1)/window.load.saif IDLE_SAIF=$(1)/window.idle.saif \
+  openroad -no_splash -threads 4 -exit scripts/check_power.tcl > $(2) 2>&1; status=$$?; \
+  grep -v '^\[\(INFO\|WARNING\)' $(2); exit $$status
+
+$(POWER_BUILD)/vcd_windows: scripts/vcd_windows.cpp
+	@mkdir -p $(dir $@)
+	g++ -O2 -std=c++17 -o $@ $<
+
+$(POWER_BUILD)/window.load.saif: $(POWER_BUILD)/vcd_windows $(CHECK_CELLS) $(POWER_NETLIST) $(POWER_BENCH) tests/power_dump.sv \
+    scripts/activity_saif.py
+	@echo "check-power: the workload on the rtl, for its windows"
+	@$(call check_sim,$(POWER_BENCH) $(CHECK_RTL) $(CHECK_CELLS) $(CHECK_SRAM),cahaba_tb,$(POWER_ARGS)) \
+	  > $(POWER_BUILD)/rtl.log 2>&1 || { tail -20 $(POWER_BUILD)/rtl.log; exit 1; }
+	@grep '^FIGURE' $(POWER_BUILD)/rtl.log | sort > $(POWER_BUILD)/rtl.figures; \
+	  for name in load_start_ns load_end_ns idle_start_ns idle_end_ns; do \
+	    grep -q "^FIGURE $$name " $(POWER_BUILD)/rtl.figures || { echo "check-power: the workload prints no $$name"; exit 1; }; \
+	  done
+	@echo "check-power: the workload on the netlist"
+	@figure() { awk -v name=$$1 '$$2 == name { print $$3 }' $(POWER_BUILD)/rtl.figures; }; \
+	  picoseconds() { awk -v name=$$1 '$$2 == name { printf "%.0f", $$3 * 1000 }' $(POWER_BUILD)/rtl.figures; }; \
+	  windows="$$(picoseconds load_start_ns):$$(picoseconds load_end_ns) $$(picoseconds idle_start_ns):$$(picoseconds idle_end_ns)"; \
+	  rm -f $(POWER_BUILD)/dump.vcd; mkfifo $(POWER_BUILD)/dump.vcd; \
+	  $(POWER_BUILD)/vcd_windows $$windows < $(POWER_BUILD)/dump.vcd > $(POWER_BUILD)/activity.table \
+	    2> $(POWER_BUILD)/vcd_windows.log & reader=$$!; \
+	  $(call check_gate_sim,$(POWER_BENCH) tests/power_dump.sv $(POWER_NETLIST) $(CHECK_CELLS) $(CHECK_SRAM),cahaba_tb power_dump,\
+	    $(POWER_ARGS) +dump_file=$(POWER_BUILD)/dump.vcd +dump_from_ns=$$(figure load_start_ns) +dump_to_ns=$$(figure idle_end_ns)) \
+	    > $(POWER_BUILD)/netlist.log 2>&1; simulated=$$?; \
+	  wait $$reader; read=$$?; rm -f $(POWER_BUILD)/dump.vcd; \
+	  if [ $$simulated != 0 ] || ! grep -qx 'BENCH PASS' $(POWER_BUILD)/netlist.log; then \
+	    grep -v 'timing check' $(POWER_BUILD)/netlist.log | tail -20; echo "check-power: the workload failed on the netlist"; exit 1; \
+	  fi; \
+	  if [ $$read != 0 ]; then cat $(POWER_BUILD)/vcd_windows.log; exit 1; fi; \
+	  grep '^FIGURE' $(POWER_BUILD)/netlist.log | sort | diff $(POWER_BUILD)/rtl.figures - \
+	    || { echo "check-power: the netlist's workload prints other figures than the rtl's"; exit 1; }
+	python3 scripts/activity_saif.py $(POWER_BUILD)/activity.table $(POWER_NETLIST) $(POWER_SCOPE) $(POWER_BUILD)/window load idle
+
+check-power: $(POWER_BUILD)/window.load.saif $(POWER_SPEF)
+	@$(call power_check,$(POWER_BUILD),$(POWER_BUILD)/check_power.log)
+
+# the same activity with the idle window's replaced by the full load's
+check-power-fault: $(POWER_BUILD)/window.load.saif $(POWER_SPEF)
+	sh tests/cases/power_fault.sh $(POWER_BUILD) $(POWER_BUILD)/fault
+	@($(call power_check,$(POWER_BUILD)/fault,$(POWER_BUILD)/fault.log)) > /dev/null; \
+	  test $$? = 1 || { tail -5 $(POWER_BUILD)/fault.log; echo "check-power passed an idle window equal to full load"; exit 1; }
+	grep '^fault: idle standard-cell power is 100.0 % of full load' $(POWER_BUILD)/fault.log
+	@echo "check-power: the idle window equal to full load was found"
 
 # strap and via current against the technology LEF's DC limits, from the segment currents of a whole sign-off
 # run's static drop analysis, on the layout that it judged
