@@ -4,6 +4,7 @@ CHECKS_BUILD ?= build/checks
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_BUILD ?= build/flow
+TOP ?= cahaba
 
 # kit cell models from the typical Liberty, with the clock gate's own model, which read_liberty leaves out
 CHECK_STDCELL := $(CHECKS_BUILD)/cells/sg13g2_stdcell.v
@@ -91,8 +92,8 @@ $(POWER_BUILD)/vcd_windows: scripts/vcd_windows.cpp
 	@mkdir -p $(dir $@)
 	g++ -O2 -std=c++17 -o $@ $<
 
-$(POWER_BUILD)/window.load.saif: $(POWER_BUILD)/vcd_windows $(CHECK_CELLS) $(POWER_NETLIST) $(POWER_BENCH) tests/power_dump.sv \
-    scripts/activity_saif.py
+$(POWER_BUILD)/window.load.saif: $(POWER_BUILD)/vcd_windows $(CHECK_CELLS) $(CHECK_RTL) $(POWER_NETLIST) $(POWER_BENCH) \
+    tests/power_dump.sv scripts/activity_saif.py
 	@echo "check-power: the workload on the rtl, for its windows"
 	@$(call check_sim,$(POWER_BENCH) $(CHECK_RTL) $(CHECK_CELLS) $(CHECK_SRAM),cahaba_tb,$(POWER_ARGS)) \
 	  > $(POWER_BUILD)/rtl.log 2>&1 || { tail -20 $(POWER_BUILD)/rtl.log; exit 1; }
