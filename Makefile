@@ -1,10 +1,12 @@
 THREADS ?= 8
 
-.PHONY: all ci lint bench signoff-bench signoff-early signoff clean-signoff
+.PHONY: all ci signoff-bench signoff-early
 all: flow-ci
 
 include flow/flow.mk
 include tools/tools.mk
+include scripts/checks.mk
+include tb/bench.mk
 
 SIGNOFF_CONFIG := signoff/cahaba.toml
 
