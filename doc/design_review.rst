@@ -1,0 +1,98 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan,
+and a second set of cases was raised later from the same two documents.
+Each row gives the failing case, its severity, the fix that the specification now carries, and
+the testbench run (``+test=NAME``) or flow run that covers it.
+Runs are named as in the run table (``runs/runs.csv``).
+The review eased no requirement.
+
+First review
+------------
+
+==  ====================================  ========  ===================================  =======================
+#   Failing case                          Severity  Fix                                  Test or run
+==  ====================================  ========  ===================================  =======================
+1   The bit of the dump that reveals a    serious   the bit synchronizer holds each bit  ``false_locks``: a false
+    false lock is decided before the                until its dump's flag is known       lock on a bit-ending
+    flag and leaves the chip                        clear, and a set flag suppresses it  dump, no ``cmd_valid``
+                                                                                         carries its bit
+2   Window sums subtract dumps that were  serious   a fill count, restarted on           ``window``: power-up,
+    never added (unwritten SRAM words)              ``rst_n``, ``datapath_reset``, a     datapath reset, window
+                                                    write of ``WINDOW`` and an unpark;   write, unpark
+                                                    no subtraction and no lock until W
+                                                    dumps are added
+3   A 4-bit exponent cannot cover a       serious   the exponent means a shift of e + 3  ``scaling``: full-scale
+    24-bit accumulator, so strong                   (3 to 18) and early-minus-late is    words checked against
+    hypotheses alias                                halved                               the model, and a
+                                                                                         sideband 8 dB below a
+                                                                                         full-scale prompt
+4   Raising ``spi_cs_n`` right after the  serious   ``spi_cs_n`` clears only the bit     ``resets``: a write with
+    last edge cuts the frame's crossing             counter and MISO shifter; the frame  ``spi_cs_n`` raised
+                                                    is held until ``rst_n``              10 ns after the last
+                                                                                         edge, back-to-back
+                                                                                         frames
+5   An SPI write raises ``cmd_enable``    serious   ``cmd_enable`` is ``CMD_PERMIT``     ``false_locks``: a write
+    again behind a false-lock drop                  AND a locked flag that only the      of ``CMD_PERMIT`` in
+                                                    state machine sets                   each of the four cycles
+                                                                                         after a drop
+6   Parked lanes or frozen loops leave    serious   lock is left while a lane is parked  ``lanes``: park while
+    ``cmd_enable`` high while the check             or the loops are frozen; parked      locked, freeze while
+    is blind                                        lanes are masked; an unparked lane   locked, unpark and check
+                                                    restarts its first period            the first dump
+7   The energy unit and the cell total    serious   12-bit squarer operands after a      first synthesis
+    are underestimated                              programmed shift; ``LANES`` set      (``synth-lanes4``,
+                                                    from the first count                 ``synth-lanes3``)
+8   An 80 um channel cannot route an      serious   120 um channels, shared address and  first placed floorplan,
+    SRAM pair                                       control within a pair                global route to follow
+9   Adding full-precision power and       minor     the statistics add the power         ``window``: sums return
+    subtracting the decoded word leaves             decoded from the written word        exactly to zero W dumps
+    errors in the sums                                                                   after the signal stops
+10  Hold into the SRAM inputs at the      minor     SRAM clock pins planned early;       clock tree run (open)
+    fast corner                                     hold cells budgeted
+11  A history read of a parked or reset   minor     refused at once with ``ERROR``       ``lanes`` and ``resets``
+    lane is never served
+12  The FIFO fills during                 minor     the read side drains; a full FIFO    ``fifo``: drain in reset
+    ``datapath_reset`` or with every                drops and sets a sticky overflow     and with every lane
+    lane parked                                                                          parked, overflow
+13  Breaks in the sample stream do not    minor     capture reset, overflow and a        ``fifo`` and ``resets``:
+    reach the lock state machine                    pointer step other than 0 or 1       capture reset and
+                                                    leave lock                           overflow while locked
+14  The first SPI frame after ``rst_n``   minor     the SPI logic is reset by ``rst_n``  ``resets``: a frame
+    is lost to a reset synchronizer                 directly                             right after the release
+15  Strobes of gated units stay high      minor     gates open and close only between    ``lanes``: a freeze right
+    behind a closed gate                            dumps                                after a dump, strobe
+                                                                                         count
+16  Scan shift cannot reach the SPI       minor     in ``shift`` the SPI reset follows   scan shift simulation
+    flops while ``spi_cs_n`` holds them             ``rst_n`` only                       (open)
+17  The output register to pin takes two  minor     the latency table has 13 cycles;     ``workload``:
+    cycles                                          every output uses the 16 mA pad      ``false_lock_cycles``
+18  The clock trunk cannot pass under     minor     the clock pad sits west of the       clock tree run (open)
+    the south SRAM stack                            SRAM column
+==  ====================================  ========  ===================================  =======================
+
+Second review
+-------------
+
+==  ====================================  ========  ===================================  =======================
+#   Failing case                          Severity  Fix                                  Test or run
+==  ====================================  ========  ===================================  =======================
+1   Lock is declared again from           serious   every sum and the fill count         ``false_locks`` and
+    statistics gathered before it was               restart on any loss of lock and on   ``fifo``: relock needs W
+    lost (capture reset, overflow,                  every stream break, and the count    new dumps
+    freeze, false lock)                             is held at zero while frozen
+2   A code loop a chip off lowers every   serious   the tracked early and late powers    ``false_locks``: a code
+    prompt power together, so the                   are compared with its prompt power   slip of one chip, drop
+    sideband test cannot see it                     at every dump                        within 20 cycles
+3   A pause of the ADC stream is not a    serious   more than 8 cycles without a write   ``fifo``: a missing
+    stream break, so a slipped code                 pointer step is a stream break       sample and a stopped
+    keeps lock                                                                           ``adc_clk``
+4   Alternating command bits cancel the   serious   the statistics sum the power of the  ``bitsync``: alternating
+    windowed early-minus-late sum                   tracked early-minus-late value       bits with the code a
+                                                                                         chip off hold lock off
+5   The on-chip carrier NCO's source is   serious   the NCO takes only ``CARRIER_FREQ``  ``workload``: the bench's
+    open, so the correction may be                  and the correction goes only to the  downconverter follows
+    applied twice                                   downconverter                        ``steer_data`` after a
+                                                                                         delay
+==  ====================================  ========  ===================================  =======================
