@@ -70,6 +70,8 @@ package cahaba_bench_pkg;
     cahaba_predictor predictor;
     int lanes;
     int unsigned control;
+    int unsigned intended_gains;
+    int unsigned loop_gains;
 
     function void fail(string kind, string message);
       errors++;
@@ -139,6 +141,8 @@ package cahaba_bench_pkg;
       spi_last_rise = 0;
       spi_last_edge = 0;
       control = 32'h3;
+      intended_gains = 32'h814;
+      loop_gains = 32'h814;
       lanes = 3;
       source_position = 0;
       source_rate = 32'h2000_0000;
@@ -584,6 +588,10 @@ package cahaba_bench_pkg;
       bit dumped;
       dump_result_t result;
       predictor.offer_sample(i_value, q_value, write_time, taken, dumped, result);
+      if (predictor.overflowed) begin
+        fail("bench", "more code-correction candidates than the model keeps");
+        predictor.overflowed = 0;
+      end
       if (taken)
         model_samples++;
       if (dumped)
@@ -924,6 +932,8 @@ package cahaba_bench_pkg;
 
     task write_control(int unsigned value);
       int unsigned previous;
+      if (control[0] && !value[0])
+        restore_code_gain();
       previous = control;
       spi_write(ADDRESS_CONTROL, value);
       control = value;
@@ -933,11 +943,39 @@ package cahaba_bench_pkg;
     task write_config(int address, int unsigned value);
       spi_write(address, value);
       predictor.write_register(address, value);
+      if (address == ADDRESS_LOOP_GAINS) begin
+        intended_gains = value;
+        loop_gains = value;
+      end
+    endtask
+
+    // The code loop pulls the replica between two sample positions over the first dumps after a
+    // release, and its gain is then set to 0, so that noise cannot walk it across a sample position,
+    // where the sample that takes a correction would decide the chips and the model would branch.
+    task hold_code(longint target);
+      cahaba_model m;
+      m = predictor.model();
+      if (loop_gains[12:8] == 0 || target - model_dumps < 3 || model_dumps < 2 || !stream_on || hold_model || m.in_reset
+          || m.samples_since_dump() < 2 || m.samples_since_dump() > 10)
+        return;
+      loop_gains = loop_gains & ~32'h1F00;
+      spi_write(ADDRESS_LOOP_GAINS, loop_gains);
+      predictor.write_register(ADDRESS_LOOP_GAINS, loop_gains);
+    endtask
+
+    // the gains that the run set, back in place while the datapath is held
+    task restore_code_gain();
+      if (loop_gains != intended_gains) begin
+        spi_write(ADDRESS_LOOP_GAINS, intended_gains);
+        predictor.write_register(ADDRESS_LOOP_GAINS, intended_gains);
+        loop_gains = intended_gains;
+      end
     endtask
 
     // releases the datapath so that the first sample taken is the one written at the next adc edge
     task release_datapath(int unsigned value);
       longint target;
+      restore_code_gain();
       target = adc_edge_count + 80;
       skip_edge = target - 2;
       release_edge = target - 1;
@@ -983,6 +1021,8 @@ package cahaba_bench_pkg;
       pins.rst_n = 1;
       repeat (4) @(posedge pins.clk);
       control = 32'h3;
+      intended_gains = 32'h814;
+      loop_gains = 32'h814;
       predictor = new(lanes >= 3 && lanes <= 6 ? lanes : 3);
       timeline.delete();
       clear_expectations();
@@ -1087,15 +1127,37 @@ package cahaba_bench_pkg;
     task wait_dumps(int count);
       longint target;
       target = model_dumps + count;
-      while (!(model_dumps >= target))
+      while (!(model_dumps >= target)) begin
         @(negedge pins.adc_clk);
+        hold_code(target);
+        narrow_model(target);
+      end
+    endtask
+
+    // Where the code loop dithers across a sample position, several candidates can send the same
+    // steering words. An error word read back from lane 0 tells them apart.
+    task narrow_model(longint target);
+      longint unsigned word;
+      int unsigned status;
+      int address;
+      cahaba_model m;
+      m = predictor.model();
+      if (predictor.count() <= 4 || target - model_dumps < 3 || model_dumps < 2 || !checking || hold_model || !stream_on
+          || m.in_reset || m.park[0])
+        return;
+      address = int'((model_dumps - 2) % 256);
+      history_read(0, 1, address, word, status);
+      history_verify(0, 1, address, word, status, "error word read back to narrow the model");
     endtask
 
     task wait_lock(int limit, string what);
       longint target;
       target = model_dumps + limit;
-      while (!(predictor.model().locked || model_dumps >= target))
+      while (!(predictor.model().locked || model_dumps >= target)) begin
         @(negedge pins.adc_clk);
+        hold_code(target);
+        narrow_model(target);
+      end
       if (!predictor.model().locked)
         fail("lock", $sformatf("%s: the model found no lock within %0d dumps", what, limit));
       else
@@ -1262,8 +1324,11 @@ package cahaba_bench_pkg;
     task wait_bit_sync(int limit, string what);
       longint target;
       target = model_dumps + limit;
-      while (!(predictor.model().bit_sync || model_dumps >= target))
+      while (!(predictor.model().bit_sync || model_dumps >= target)) begin
         @(negedge pins.adc_clk);
+        hold_code(target);
+        narrow_model(target);
+      end
       if (!predictor.model().bit_sync)
         fail("bit sync", $sformatf("%s: the model found no bit sync within %0d dumps", what, limit));
       else
@@ -1772,6 +1837,9 @@ package cahaba_bench_pkg;
     task test_false_locks();
       setup_defaults();
       setup.bit_log2 = 1;
+
+      // a small code loop gain, so that the code slip moves the replica by a fraction of a sample only
+      setup.gains = (4 << 8) | (7 << 4) | 10;
       source_tracked(200.0, 30.0, 0.0, 2);
       data_mode = 3;
       dc_step = 14240;
@@ -2046,6 +2114,25 @@ package cahaba_bench_pkg;
       wait_dumps(4);
       write_control_mid(CONTROL_CMD_PERMIT);
       expect_relock(80, "after a freeze right after a dump");
+
+      // a carrier phase error that the downconverter never removes: the integrator and the steering
+      // word run into both of their limits
+      stop_stream();
+      write_control(CONTROL_CMD_PERMIT | CONTROL_DATAPATH_RESET);
+      write_config(ADDRESS_ENERGY_SHIFT, 3);
+      write_config(ADDRESS_LOOP_GAINS, (8 << 8) | (15 << 4) | 15);
+      dc_step = 0;
+      components[0].phase = 32'h2000_0000;
+      write_control(CONTROL_CMD_PERMIT);
+      start_stream();
+      wait_dumps(40);
+      if (predictor.model().steer_word != 32767 || predictor.model().integrator != 64'sd2147483647)
+        fail("bench", $sformatf("steering %0d and integrator %0d short of their upper limits", predictor.model().steer_word, predictor.model().integrator));
+      components[0].phase -= 32'h4000_0000;
+      wait_dumps(80);
+      if (predictor.model().steer_word != -32768 || predictor.model().integrator != -64'sd2147483648)
+        fail("bench", $sformatf("steering %0d and integrator %0d short of their lower limits", predictor.model().steer_word, predictor.model().integrator));
+
     endtask
 
     // block scaling at full scale, and a sideband 8 dB below the tracked hypothesis

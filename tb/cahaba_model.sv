@@ -7,8 +7,8 @@ package cahaba_model_pkg;
   localparam int TAP_LATE = 2;
   localparam int LOG_DEPTH = 8;
 
-  // the code correction of a dump may join the advance after any of the first eight samples of the next period
-  localparam int CORRECTION_WINDOW = 8;
+  // the code correction of a dump may join the advance after any of the first sixteen samples of the next period
+  localparam int CORRECTION_WINDOW = 16;
 
   int cos_table[256];
   int sin_table[256];
@@ -159,6 +159,10 @@ package cahaba_model_pkg;
     bit correction_pending;
     longint correction;
     int correction_age;
+    realtime correction_time;
+    bit branched;
+    longint branched_dump;
+    realtime branched_delay;
 
     // counts
     longint samples;
@@ -293,6 +297,10 @@ package cahaba_model_pkg;
       correction_pending = 0;
       correction = 0;
       correction_age = 0;
+      correction_time = 0;
+      branched = 0;
+      branched_dump = -1;
+      branched_delay = 0;
       samples = 0;
       dumps = 0;
       strobes = 0;
@@ -549,6 +557,7 @@ package cahaba_model_pkg;
         correction = saturate((power_early - power_late) <<< code_gain, -(64'sd1 <<< 28), 64'sd1 <<< 28);
         correction_pending = correction != 0;
         correction_age = 0;
+        correction_time = write_time;
       end
 
       // window statistics
@@ -836,11 +845,25 @@ package cahaba_model_pkg;
 
     cahaba_model candidates[$];
     int branch_limit = 32;
+    bit overflowed;
+
+    // Where a branch was resolved, the delay from the dump's last sample to the sample before which
+    // the correction landed is learnt, and later branches are kept within two samples of those delays.
+    bit learned;
+    realtime learned_low;
+    realtime learned_high;
+    longint learned_dump = -1;
+    realtime slack = 82.0;
 
     function new(int lane_count = 4);
       cahaba_model first;
       first = new(lane_count);
       candidates.push_back(first);
+      overflowed = 0;
+      learned = 0;
+      learned_low = 0;
+      learned_high = 0;
+      learned_dump = -1;
     endfunction
 
     function cahaba_model model();
@@ -854,6 +877,9 @@ package cahaba_model_pkg;
     function void offer_sample(int i_value, int q_value, realtime write_time, output bit taken, output bit dumped, output dump_result_t result);
       cahaba_model next[$];
       cahaba_model branch;
+      realtime delay;
+      bit in_window;
+      bit forced;
       bit candidate_dumped;
       dump_result_t candidate_result;
       taken = candidates[0].takes_samples();
@@ -865,11 +891,22 @@ package cahaba_model_pkg;
       // branch where the correction moves this sample's chips
       foreach (candidates[i]) begin
         if (candidates[i].correction_pending && candidates[i].correction_age >= 1) begin
-          if (candidates[i].correction_age >= CORRECTION_WINDOW) begin
+          delay = write_time - candidates[i].correction_time;
+          if (learned) begin
+            in_window = delay >= learned_low - slack && delay <= learned_high + slack;
+            forced = delay > learned_high + slack;
+          end else begin
+            in_window = 1;
+            forced = candidates[i].correction_age >= CORRECTION_WINDOW;
+          end
+          if (forced) begin
             candidates[i].apply_correction();
-          end else if (candidates[i].correction_matters()) begin
+          end else if (in_window && candidates[i].correction_matters()) begin
             branch = candidates[i].clone();
             branch.apply_correction();
+            branch.branched = 1;
+            branch.branched_dump = branch.dumps - 1;
+            branch.branched_delay = delay;
             next.push_back(branch);
           end
         end
@@ -895,7 +932,9 @@ package cahaba_model_pkg;
         foreach (kept[j])
           if (kept[j].same_state(candidates[i]))
             duplicate = 1;
-        if (!duplicate && kept.size() < branch_limit)
+        if (!duplicate && kept.size() >= branch_limit)
+          overflowed = 1;
+        else if (!duplicate)
           kept.push_back(candidates[i]);
       end
       candidates = kept;
@@ -922,7 +961,23 @@ package cahaba_model_pkg;
       if (kept.size() == 0)
         return 0;
       candidates = kept;
+      learn();
       return 1;
+    endfunction
+
+    function void learn();
+      if (!candidates[0].branched || candidates[0].branched_dump <= learned_dump)
+        return;
+      foreach (candidates[i])
+        if (!candidates[i].branched || candidates[i].branched_dump != candidates[0].branched_dump
+            || candidates[i].branched_delay != candidates[0].branched_delay)
+          return;
+      if (!learned || candidates[0].branched_delay < learned_low)
+        learned_low = candidates[0].branched_delay;
+      if (!learned || candidates[0].branched_delay > learned_high)
+        learned_high = candidates[0].branched_delay;
+      learned = 1;
+      learned_dump = candidates[0].branched_dump;
     endfunction
 
     function bit observe_history(int k, int m, int address, longint count, longint unsigned word, output history_word_t expected);
@@ -958,6 +1013,8 @@ package cahaba_model_pkg;
       while (candidates.size() > 1)
         void'(candidates.pop_back());
       candidates[0].set_datapath_reset(value);
+      candidates[0].branched = 0;
+      learned_dump = -1;
     endfunction
 
     function void set_permit(bit value);
