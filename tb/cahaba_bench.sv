@@ -294,6 +294,7 @@ package cahaba_bench_pkg;
     bit source_chips[1024];
     int source_bit_dumps;
     int data_mode;
+    int data_offset;
     int unsigned data_seed;
     int dc_word;
     int dc_step;
@@ -394,7 +395,7 @@ package cahaba_bench_pkg;
           epoch = floor_divide(position, span);
           chip_index = (position - epoch * span) >>> 32;
           sign = source_chips[chip_index] ? -1.0 : 1.0;
-          if (components[c].modulated && data_bit(floor_divide(epoch, source_bit_dumps)))
+          if (components[c].modulated && data_bit(floor_divide(epoch + data_offset, source_bit_dumps)))
             sign = -sign;
           angle = 2.0 * 3.14159265358979 * real'(components[c].phase) / 4294967296.0;
           i_sum += components[c].amplitude * sign * $cos(angle);
@@ -435,6 +436,7 @@ package cahaba_bench_pkg;
       dc_delay = 40;
       dc_queue.delete();
       data_mode = 0;
+      data_offset = 0;
       data_seed = 32'h1234_5678;
       source_bit_dumps = 1;
       pending_switch = 0;
@@ -1683,6 +1685,23 @@ package cahaba_bench_pkg;
       wait_dumps(2);
       expect_status(STATUS_STREAM_BREAK | STATUS_LOCKED, STATUS_LOCKED, "adc period of 45 ns");
 
+      // four samples 5.5 ns apart, two of which reach one core cycle: the synchronized write pointer
+      // steps by more than 1
+      clear_status(STATUS_STREAM_BREAK);
+      wait_dumps(1);
+      while (!(predictor.model().samples_since_dump() >= 20))
+        @(negedge pins.adc_clk);
+      @(posedge pins.adc_clk);
+      adc_period = 5.5;
+      repeat (4) @(posedge pins.adc_clk);
+      adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
+      predictor.stream_break();
+      push_state($realtime);
+      wait_dumps(1);
+      expect_status(STATUS_STREAM_BREAK | STATUS_OVERFLOW | STATUS_LOCKED, STATUS_STREAM_BREAK, "write pointer step of more than 1");
+      expect_relock(80, "after a write pointer step of more than 1");
+      clear_status(STATUS_STREAM_BREAK);
+
       // one sample missing: a gap of about 11 core cycles
       wait_dumps(1);
       while (!(predictor.model().samples_since_dump() >= 20))
@@ -1975,6 +1994,7 @@ package cahaba_bench_pkg;
       setup.bit_log2 = 2;
       source_tracked(200.0, 30.0, 0.0, 4);
       data_mode = 3;
+      data_offset = 2;
       dc_step = 14240;
       bring_up();
       wait_lock(80, "bit sync");
@@ -1995,6 +2015,7 @@ package cahaba_bench_pkg;
       write_config(ADDRESS_BIT_LOG2, 3);
       source_bit_dumps = 8;
       data_mode = 1;
+      data_offset = 3;
       write_control(CONTROL_CMD_PERMIT);
       start_stream();
       wait_lock(80, "eight dumps a bit");
@@ -2171,12 +2192,12 @@ package cahaba_bench_pkg;
       components[0].amplitude = 340.0;
       components[0].delay = code_lag();
       components[1] = tone(340.0 * 0.398, 3.0);
+      components[2] = tone(12.0, offset_bins[11]);
       noise_sigma = 10.0;
       write_control(0);
       start_stream();
       wait_lock(20, "sideband 8 dB below a full-scale prompt");
-      history_check(0, 0, int'((model_dumps - 1) % 256), "sideband 8 dB below");
-      history_check(1, 0, int'((model_dumps - 1) % 256), "sideband 8 dB below");
+      history_recent(2, "sideband 8 dB below");
     endtask
 
     task run_test(string name);
