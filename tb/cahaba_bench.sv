@@ -1685,23 +1685,6 @@ package cahaba_bench_pkg;
       wait_dumps(2);
       expect_status(STATUS_STREAM_BREAK | STATUS_LOCKED, STATUS_LOCKED, "adc period of 45 ns");
 
-      // four samples 5.5 ns apart, two of which reach one core cycle: the synchronized write pointer
-      // steps by more than 1
-      clear_status(STATUS_STREAM_BREAK);
-      wait_dumps(1);
-      while (!(predictor.model().samples_since_dump() >= 20))
-        @(negedge pins.adc_clk);
-      @(posedge pins.adc_clk);
-      adc_period = 5.5;
-      repeat (4) @(posedge pins.adc_clk);
-      adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
-      predictor.stream_break();
-      push_state($realtime);
-      wait_dumps(1);
-      expect_status(STATUS_STREAM_BREAK | STATUS_OVERFLOW | STATUS_LOCKED, STATUS_STREAM_BREAK, "write pointer step of more than 1");
-      expect_relock(80, "after a write pointer step of more than 1");
-      clear_status(STATUS_STREAM_BREAK);
-
       // one sample missing: a gap of about 11 core cycles
       wait_dumps(1);
       while (!(predictor.model().samples_since_dump() >= 20))
@@ -1797,6 +1780,25 @@ package cahaba_bench_pkg;
       #500.0;
       expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, int'(model_samples), "SAMPLE_COUNT");
       expect_register(ADDRESS_DUMP_COUNT, 32'hFFFF_FFFF, int'(model_dumps), "DUMP_COUNT");
+
+      // four samples 5.5 ns apart, two of which reach one core cycle: the synchronized write pointer
+      // steps by more than 1
+      start_stream();
+      wait_lock(80, "before the write pointer step");
+      clear_status(STATUS_STREAM_BREAK);
+      wait_dumps(1);
+      while (!(predictor.model().samples_since_dump() >= 20))
+        @(negedge pins.adc_clk);
+      @(posedge pins.adc_clk);
+      adc_period = 5.5;
+      repeat (4) @(posedge pins.adc_clk);
+      adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
+      predictor.stream_break();
+      push_state($realtime);
+      wait_dumps(1);
+      expect_status(STATUS_STREAM_BREAK | STATUS_OVERFLOW | STATUS_LOCKED, STATUS_STREAM_BREAK, "write pointer step of more than 1");
+      expect_relock(80, "after a write pointer step of more than 1");
+      clear_status(STATUS_STREAM_BREAK);
     endtask
 
     // false locks on a sideband, a harmonic and a code slip, each on a dump that ends a bit
