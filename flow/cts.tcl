@@ -133,6 +133,7 @@ foreach sram $srams {
     if {$input eq "NULL"} break
     set net [$input getNet]
     incr levels
+    if {[$net getITermCount] > $clock_leaf_fanout} continue
     $sram_term connect $net
     estimate_parasitics -placement
     set arrival [clock_arrival $sram_term]
