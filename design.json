@@ -4,6 +4,7 @@
     "rtl/cahaba_sync.sv",
     "rtl/cahaba_clock_gate.sv",
     "rtl/cahaba_clock_mux.sv",
+    "rtl/cahaba_reset_mux.sv",
     "rtl/cahaba_sram.sv",
     "rtl/cahaba_pad_in.sv",
     "rtl/cahaba_pad_out.sv",

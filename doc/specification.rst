@@ -454,6 +454,11 @@ shift   ``scan_mode`` 1  test muxes put ``adc_clk`` and ``spi_sclk`` flops on ``
                          ``rst_n`` directly, and two scan chains shift at 25 MHz
 ======  ===============  ===============================================================
 
+Each internal reset passes a ``cahaba_reset_mux`` (one ``sg13g2_mux2_2``) that selects the pin in
+``shift``.
+A bypass built of gates could glitch while its select and an input change together, and would hide
+the synchronizer from the crossing check.
+
 Test
 ----
 

@@ -54,7 +54,12 @@ module cahaba_clocking #(
   );
 
   // Every internal reset follows the pin in scan_mode, so that no flop of a chain is cleared by another one while it shifts.
-  assign core_rst_n = scan_mode ? rst_n : core_sync_n;
+  cahaba_reset_mux u_core_reset_mux (
+    .functional_rst_n(core_sync_n),
+    .test_rst_n(rst_n),
+    .test_mode(scan_mode),
+    .rst_n_out(core_rst_n)
+  );
 
   // domain resets from the control register
   logic datapath_run;
@@ -70,8 +75,19 @@ module cahaba_clocking #(
     end
   end
 
-  assign datapath_rst_n = scan_mode ? rst_n : datapath_run;
-  assign capture_rst_n = scan_mode ? rst_n : capture_run;
+  cahaba_reset_mux u_datapath_reset_mux (
+    .functional_rst_n(datapath_run),
+    .test_rst_n(rst_n),
+    .test_mode(scan_mode),
+    .rst_n_out(datapath_rst_n)
+  );
+
+  cahaba_reset_mux u_capture_reset_mux (
+    .functional_rst_n(capture_run),
+    .test_rst_n(rst_n),
+    .test_mode(scan_mode),
+    .rst_n_out(capture_rst_n)
+  );
 
   // adc reset, asserted by capture_rst_n and released on adc_clk
   wire adc_sync_n;
@@ -83,7 +99,12 @@ module cahaba_clocking #(
     .sync_out(adc_sync_n)
   );
 
-  assign adc_rst_n = scan_mode ? rst_n : adc_sync_n;
+  cahaba_reset_mux u_adc_reset_mux (
+    .functional_rst_n(adc_sync_n),
+    .test_rst_n(rst_n),
+    .test_mode(scan_mode),
+    .rst_n_out(adc_rst_n)
+  );
 
   // spi_sclk runs only inside frames, so the spi logic takes the pin directly
   assign spi_rst_n = rst_n;

@@ -55,3 +55,38 @@ reason = "scan flops are swapped in after the floorplan and chained by location 
 [[timing.macro_pin]]
 name = ["*u_pad_*.u_cell/pad"]
 reason = "every output pad drives the 10 pF board load that the specification gives"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture.write_gray", "u_core.u_capture.read_gray", "u_core.u_capture.drop_toggle", "u_core.u_spi.write_toggle_reg", "u_core.u_spi.read_toggle_reg"]
+reason = "Gray FIFO pointers and request toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_capture.g_word[*].value_i", "u_core.u_capture.g_word[*].value_q"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.write_address_reg", "u_core.u_spi.write_data_reg", "u_core.u_spi.read_address_reg"]
+reason = "the held SPI frame, taken only after its synchronized request toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_regs.read_data_reg"]
+to = ["u_core.u_spi.miso_shift"]
+reason = "the read word is loaded within about 10 core cycles of the read request at edge 8 and then held; the MISO shifter takes it at edge 16, 400 ns later"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+reason = "the SPI logic is reset by rst_n directly, because spi_sclk runs only inside frames; the host holds spi_cs_n high while rst_n is released"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "u_core.u_clocking.capture_run"]
+reason = "resets are asserted asynchronously and released through a two-flop synchronizer in each clock domain"
