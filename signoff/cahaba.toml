@@ -90,3 +90,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "u_core.u_clocking.capture_run"]
 reason = "resets are asserted asynchronously and released through a two-flop synchronizer in each clock domain"
+
+# the extra rules are left out as at a release of over 10,000 cells
+[decks]
+extra_rules = false
