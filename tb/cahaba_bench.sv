@@ -58,6 +58,7 @@ package cahaba_bench_pkg;
     real clk_period;
     real clk_step;
     real adc_period;
+    real adc_cycle;
     real adc_ppm;
     real spi_half;
     bit adc_running;
@@ -98,6 +99,7 @@ package cahaba_bench_pkg;
       adc_ppm = 0.0;
       void'($value$plusargs("adc_ppm=%f", adc_ppm));
       adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
+      adc_cycle = adc_period;
       adc_running = 1;
 
       // every counter and flag from a known value, since a netlist run may fill the rest at random
@@ -257,6 +259,12 @@ package cahaba_bench_pkg;
 
     function realtime adc_edge_at(longint index);
       return adc_edge_time + (index - adc_edge_count) * adc_period;
+    endfunction
+
+    // The data changes 5 ns after an edge, and halfway through a cycle shorter than 10 ns, so that the next
+    // edge always takes the new sample.
+    function real drive_delay();
+      return adc_cycle < 10.0 ? adc_cycle / 2.0 : 5.0;
     endfunction
 
     // watchdog
@@ -501,7 +509,7 @@ package cahaba_bench_pkg;
       pins.adc_i = i_value[9:0];
       pins.adc_q = q_value[9:0];
       samples_sent++;
-      write_time = adc_edge_time + 2.0 * adc_period;
+      write_time = adc_edge_time + adc_cycle + adc_period;
       if (accept_edge >= 0 && adc_edge_count >= accept_edge) begin
         capture_ignoring = 0;
         accept_edge = -1;
@@ -1781,8 +1789,8 @@ package cahaba_bench_pkg;
       expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, int'(model_samples), "SAMPLE_COUNT");
       expect_register(ADDRESS_DUMP_COUNT, 32'hFFFF_FFFF, int'(model_dumps), "DUMP_COUNT");
 
-      // four samples 5.5 ns apart, two of which reach one core cycle: the synchronized write pointer
-      // steps by more than 1
+      // Four writes 3 ns apart span 9 ns, so at least two of them land in one core cycle whatever the phase,
+      // and the synchronized write pointer steps by more than 1. At 5.5 ns apart a quarter of the phases give no such step.
       start_stream();
       wait_lock(80, "before the write pointer step");
       clear_status(STATUS_STREAM_BREAK);
@@ -1790,7 +1798,7 @@ package cahaba_bench_pkg;
       while (!(predictor.model().samples_since_dump() >= 20))
         @(negedge pins.adc_clk);
       @(posedge pins.adc_clk);
-      adc_period = 5.5;
+      adc_period = 3.0;
       repeat (4) @(posedge pins.adc_clk);
       adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
       predictor.stream_break();
@@ -1799,6 +1807,9 @@ package cahaba_bench_pkg;
       expect_status(STATUS_STREAM_BREAK | STATUS_OVERFLOW | STATUS_LOCKED, STATUS_STREAM_BREAK, "write pointer step of more than 1");
       expect_relock(80, "after a write pointer step of more than 1");
       clear_status(STATUS_STREAM_BREAK);
+      stop_stream();
+      #500.0;
+      expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, int'(model_samples), "SAMPLE_COUNT after the write pointer step");
     endtask
 
     // false locks on a sideband, a harmonic and a code slip, each on a dump that ends a bit

@@ -112,16 +112,18 @@ module cahaba_tb;
     end
   end
 
+  // A period that the bench sets at an edge starts at the next edge, so both halves of a cycle match.
   initial begin
     adc_clk = 0;
     #1.2345;
     forever begin
       while (!bench.adc_running)
         #1.0;
+      bench.adc_cycle = bench.adc_period;
       adc_clk = 1;
-      #(bench.adc_period / 2.0);
+      #(bench.adc_cycle / 2.0);
       adc_clk = 0;
-      #(bench.adc_period / 2.0);
+      #(bench.adc_cycle / 2.0);
     end
   end
 
@@ -143,7 +145,7 @@ module cahaba_tb;
 
   always @(posedge adc_clk) begin
     bench.adc_rising();
-    #5.0;
+    #(bench.drive_delay());
     bench.drive_sample();
   end
 
