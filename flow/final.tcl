@@ -24,6 +24,11 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
+# Metal fill in the core, in shapes down to the rules' least width, because the kit's own fill finds too little room
+# between the routes and leaves the core under 25 % on Metal2 to Metal5. Metal5 gets less, as the straps over the
+# srams already bring it near its 60 % limit.
+density_fill -rules [file join [file dirname [info script]] fill.json]
+
 run_hook final
 save_stage final
 write_verilog -remove_cells [list $bond_pad $pad_corner {*}$pad_fillers {*}$filler_cells] $::env(FLOW_BUILD)/final.v

@@ -97,7 +97,7 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/global_route.odb $(call sums,flow/route.t
     $(call settings,route) $(FLOW_BACKEND)
 	$(call layout_stage,route,$<)
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(call sums,flow/final.tcl) $(call settings,route) $(FLOW_BACKEND)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(call sums,flow/final.tcl flow/fill.json) $(call settings,route) $(FLOW_BACKEND)
 	$(call layout_stage,final,$<)
 
 .PHONY: floorplan scan grid global_place place flow-report flow-image flow-ci check-floorplan check-floorplan-fault
@@ -145,10 +145,10 @@ $(FLOW_BUILD)/sealed.gds: $(FLOW_BUILD)/merged.gds
 	$(KIT_KLAYOUT) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$${size% *} -rd height=$${size#* } \
 	  -rd input=$< -rd output=$@ > $(FLOW_BUILD)/logs/sealring.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/sealring.log; exit 1; }
 
-# The kit's fill of Activ and poly runs for far too long on a die of this size, so it is left out here.
+# The kit's fill of Activ and poly takes about 40 minutes on this die; the metals take two.
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/sealed.gds
-	$(KIT_KLAYOUT) -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ $< \
-	  > $(FLOW_BUILD)/logs/metal_fill.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/metal_fill.log; exit 1; }
+	$(KIT_KLAYOUT) -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd output_file=$@ $< \
+	  > $(FLOW_BUILD)/logs/fill.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/fill.log; exit 1; }
 
 # everything that sign-off reads: the synthesized netlist, the final layout and its GDS
 .PHONY: signoff-build gds

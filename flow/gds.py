@@ -27,9 +27,14 @@ top = layout.cell(top_name)
 if top is None:
     sys.exit(f"gds: no cell {top_name} in {def_file}")
 
-# The cells' LEF views give way to their layouts. Vias made from the technology stay.
+# The cells' LEF views give way to their layouts. Vias and the DEF's fill stay.
+library_cells = set()
+for path in gds_files:
+    library = db.Layout()
+    library.read(path)
+    library_cells.update(cell.name for cell in library.each_cell())
 for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+    if cell.cell_index() != top.cell_index() and cell.name in library_cells:
         cell.clear()
 merge = db.LoadLayoutOptions()
 merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.AddToCell
