@@ -126,7 +126,7 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb $(call sums,flow/image.tcl)
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/final.def IMAGE=$@ openroad -no_splash -exit flow/image.tcl \
 	  > $(FLOW_BUILD)/logs/image_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/image_final.log; exit 1; }
 
-# GDS: the cells' layouts merged into the final DEF, then the kit's seal ring and its fill of the metals
+# GDS: the cells' layouts merged into the final DEF, then the kit's seal ring and its fill
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
