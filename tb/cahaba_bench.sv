@@ -488,7 +488,14 @@ package cahaba_bench_pkg;
         release_edge = -1;
       end
       if (stream_on && adc_edge_count == skip_edge) begin
-        predictor.stream_break();
+        if (!predictor.model().in_reset && predictor.model().log.size() > 0 && predictor.model().samples_since_dump() <= 2) begin
+          if (predictor.model().log.size() > 0 && predictor.model().log[$].declared)
+            fail("bench", "a missing sample right after the dump that declared lock");
+          predictor.stream_break_before_words();
+        end else begin
+          predictor.stream_break();
+        end
+        release_in_flight();
         push_state($realtime);
       end
       if (!stream_on || adc_edge_count == skip_edge) begin
@@ -903,13 +910,17 @@ package cahaba_bench_pkg;
       return (1 << lanes) - 1;
     endfunction
 
+    // a bit still in flight may leave before a drop of cmd_enable or be held back by it
+    function void release_in_flight();
+      foreach (expected_bits[k])
+        if (expected_bits[k].write_time > $realtime - cycles_ns(EVENT_WINDOW_CYCLES))
+          expected_bits[k].mandatory = 0;
+    endfunction
+
     // control writes reach the model after the frame's last edge
     function void apply_control(int unsigned previous, int unsigned value);
-      // a bit still in flight may leave before a drop of cmd_enable or be held back by it
       if ((!value[3] && previous[3]) || (value[2] && !previous[2]) || (value[13:8] & ~previous[13:8]) != 0 || (value[0] && !previous[0]))
-        foreach (expected_bits[k])
-          if (expected_bits[k].write_time > $realtime - cycles_ns(EVENT_WINDOW_CYCLES))
-            expected_bits[k].mandatory = 0;
+        release_in_flight();
       if (value[0] && !previous[0]) begin
         predictor.set_datapath_reset(1);
         clear_expectations();
@@ -1279,6 +1290,17 @@ package cahaba_bench_pkg;
         fail("history", $sformatf("%s: HIST_STATUS 0x%08h, expected DONE and ERROR", what, status));
       if (word != previous_word)
         fail("history", $sformatf("%s: data registers changed on a refused read", what));
+    endtask
+
+    // both memories of every running lane at the address of one dump
+    task history_dump(longint dump, string what);
+      cahaba_model m;
+      m = predictor.model();
+      for (int k = 0; k < lanes; k++)
+        if (!m.park[k]) begin
+          history_check(k, 0, int'(dump % 256), what);
+          history_check(k, 1, int'(dump % 256), what);
+        end
     endtask
 
     // the last few dumps of every running lane, both memories
@@ -1663,6 +1685,28 @@ package cahaba_bench_pkg;
       if (pins.cmd_enable !== 1'b0 || pins.stat_lock !== 1'b0 || pins.steer_strobe !== 1'b0)
         fail("rst_n", "forwarded outputs after rst_n");
       stream_on = 0;
+
+      // rst_n in shift mode, where every internal reset follows the pin and the core runs while it is high.
+      // The mode changes while clk, spi_sclk and adc_clk are all low, so that no test mux makes an edge.
+      spi_write(ADDRESS_CONTROL, 32'h109);
+      expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h109, "CONTROL before rst_n in shift mode");
+      monitors_on = 0;
+      adc_running = 0;
+      #(2.0 * adc_period);
+      @(negedge pins.clk);
+      pins.scan_mode = 1;
+      #100.0;
+      pins.rst_n = 0;
+      #100.0;
+      pins.rst_n = 1;
+      repeat (100) @(posedge pins.clk);
+      @(negedge pins.clk);
+      pins.scan_mode = 0;
+      adc_running = 1;
+      #200.0;
+      expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h3, "CONTROL after rst_n in shift mode");
+      expect_register(ADDRESS_CODE_SEED, 32'hFFFF_FFFF, 32'h3FF, "CODE_SEED after rst_n in shift mode");
+      expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, 0, "SAMPLE_COUNT after rst_n in shift mode");
     endtask
 
     // fifo full and empty, stream pauses, and the drain while nothing takes samples
@@ -1693,12 +1737,14 @@ package cahaba_bench_pkg;
       wait_dumps(2);
       expect_status(STATUS_STREAM_BREAK | STATUS_LOCKED, STATUS_LOCKED, "adc period of 45 ns");
 
-      // one sample missing: a gap of about 11 core cycles
+      // One sample missing, a gap of about 11 core cycles. It follows the first sample of a period, so
+      // the lanes' rings turn idle for five cycles while that sample's sums stand in them.
       wait_dumps(1);
-      while (!(predictor.model().samples_since_dump() >= 20))
+      while (!(predictor.model().samples_since_dump() == 1))
         @(negedge pins.adc_clk);
       skip_edge = adc_edge_count + 1;
       wait_dumps(1);
+      history_dump(model_dumps - 1, "a sample missing after the first of a period");
       expect_status(STATUS_STREAM_BREAK | STATUS_LOCKED, STATUS_STREAM_BREAK, "one missing sample");
       expect_relock(80, "after a missing sample");
       clear_status(STATUS_STREAM_BREAK);
@@ -2173,6 +2219,9 @@ package cahaba_bench_pkg;
     task test_scaling();
       component_t next[4];
       cahaba_model m;
+      longint first_dump;
+      bit found;
+      int levels[19] = '{0, 1, 1, 2, 3, 4, 6, 9, 12, 17, 24, 34, 48, 68, 96, 136, 192, 272, 300};
       setup_defaults();
       setup.code_length = 1023;
       setup.taps = 'h9;
@@ -2211,6 +2260,50 @@ package cahaba_bench_pkg;
       start_stream();
       wait_lock(20, "sideband 8 dB below a full-scale prompt");
       history_recent(2, "sideband 8 dB below");
+
+      // Every exponent from 0 to 9 in the prompt memory and from 0 to 8 in the error memory of every lane.
+      // Every hypothesis takes the signal, half a chip late, and its amplitude steps by at most a factor of
+      // 2 from one period to the next, so no exponent is skipped. The rotation's rounding more than halves
+      // the sums at an amplitude of 1, so one period adds the same signal seven chips later.
+      stop_stream();
+      write_control(CONTROL_DATAPATH_RESET);
+      write_config(ADDRESS_CODE_LENGTH, 63);
+      write_config(ADDRESS_CARRIER_FREQ, 0);
+      write_config(ADDRESS_LOOP_GAINS, 0);
+      for (int g = 1; g < 5 * lanes; g++)
+        write_config(ADDRESS_OFFSET_FREQ + g, 0);
+      source_code(63, 'h9, 'h3FF);
+      source_carrier = 0;
+      source_defaults();
+      data_mode = 2;
+      components[0] = tone(real'(levels[0]), 0.0, (longint'(1) <<< 31) - code_lag());
+      write_control(0);
+      start_stream();
+      first_dump = model_dumps;
+      for (int level = 1; level < $size(levels); level++) begin
+        next = components;
+        next[0].amplitude = real'(levels[level]);
+        next[1] = next[0];
+        next[1].on = level == 2;
+        next[1].delay = next[0].delay + (longint'(7) <<< 32);
+        switch_at_period(next, 0.0);
+        wait_dumps(1);
+      end
+      wait_dumps(1);
+      stop_stream();
+      m = predictor.model();
+      for (int k = 0; k < lanes; k++)
+        for (int memory = 0; memory < 2; memory++)
+          for (int exponent = 0; exponent < 10 - memory; exponent++) begin
+            found = 0;
+            for (longint d = first_dump; d < first_dump + $size(levels) && !found; d++)
+              if (((m.memory[k][memory][d % 256] >> 60) & 4'hF) == exponent) begin
+                history_check(k, memory, int'(d % 256), $sformatf("exponent %0d", exponent));
+                found = 1;
+              end
+            if (!found)
+              fail("bench", $sformatf("no word of exponent %0d in lane %0d memory %0d", exponent, k, memory));
+          end
     endtask
 
     task run_test(string name);

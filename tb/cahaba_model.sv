@@ -175,10 +175,13 @@ package cahaba_model_pkg;
     longint unsigned memory_old[LANES_MAX][2][256];
     longint memory_old_dump[LANES_MAX][2][256];
 
-    // statistics
+    // statistics, and what the last dump added to them
     longint sum[HYPOTHESES_MAX];
     longint sum_error;
     int fill;
+    longint added[HYPOTHESES_MAX];
+    longint added_error;
+    bit added_valid;
 
     // loops
     longint integrator;
@@ -305,6 +308,7 @@ package cahaba_model_pkg;
       dumps = 0;
       strobes = 0;
       restart_statistics();
+      added_valid = 0;
       integrator = 0;
       steer_word = 0;
       loops_frozen = freeze;
@@ -561,6 +565,10 @@ package cahaba_model_pkg;
       end
 
       // window statistics
+      added_valid = !freeze;
+      added_error = 0;
+      for (int g = 0; g < HYPOTHESES_MAX; g++)
+        added[g] = 0;
       if (freeze) begin
         restart_statistics();
       end else begin
@@ -568,12 +576,14 @@ package cahaba_model_pkg;
           if (park[k])
             continue;
           for (int h = 0; h < 5; h++) begin
+            added[5 * k + h] = word_power(prompt_words[k], h);
             sum[5 * k + h] += word_power(prompt_words[k], h);
             if (fill >= window())
               sum[5 * k + h] -= word_power(retired_prompt[k], h);
           end
         end
         if (!park[0]) begin
+          added_error = word_power(error_words[0], 0);
           sum_error += word_power(error_words[0], 0);
           if (fill >= window())
             sum_error -= word_power(retired_error[0], 0);
@@ -725,6 +735,18 @@ package cahaba_model_pkg;
       restart_statistics();
       locked = 0;
       bit_sync = 0;
+    endfunction
+
+    // A break in the first samples after a dump restarts the statistics before that dump's words reach
+    // them, so the words open the new window.
+    function void stream_break_before_words();
+      stream_break();
+      if (!added_valid)
+        return;
+      for (int g = 0; g < HYPOTHESES_MAX; g++)
+        sum[g] = added[g];
+      sum_error = added_error;
+      fill = 1;
     endfunction
 
     function int bit_boundary();
@@ -1035,6 +1057,11 @@ package cahaba_model_pkg;
     function void stream_break();
       foreach (candidates[i])
         candidates[i].stream_break();
+    endfunction
+
+    function void stream_break_before_words();
+      foreach (candidates[i])
+        candidates[i].stream_break_before_words();
     endfunction
 
     function void clear_seen(bit sideband, bit slip);
