@@ -19,3 +19,9 @@ signoff-early: $(FLOW_BUILD)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.def --out build/signoff/early
 
 ci: signoff-bench flow-ci flow-equivalence signoff-early check-floorplan check-floorplan-fault
+
+# the whole sign-off from a clean checkout: the layout to GDS, every check of the command, then the project's own checks
+.PHONY: signoff
+signoff: signoff-build
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/cahaba; status=$$?; \
+	  $(MAKE) -k check-layout checks; exit $$(( status || $$? ))
