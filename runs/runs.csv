@@ -2,6 +2,10 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 synth-lanes4,669653c,synthesis,,,,,,43005,,LANES = 4 for area without constraints
 synth-lanes3,5b3dcbf,synthesis,,,,,,34670,,LANES = 3 chosen
 place-1,b7b14f8,detailed placement,0.048,0.0,,,,40194,1107296,slow corner ideal clocks; shift +8.775 ns
-route-3,c37d132,detailed route,-0.107,,0.011,0,0,,903419,sign-off slack and electrical only; spi_mosi setup; two fanout 9 clock nets
+route-3,c37d132,detailed route,-0.107,,-0.16,0,0,,,OpenROAD extraction; hold at an SRAM A_DIN at the fast corner
+route-4,c37d132,detailed route,-0.107,,0.011,0,0,,903419,sign-off slack and electrical; spi_mosi setup; two fanout 9 clock nets
 route-5,c37d132,detailed route,0.021,0.0,0.011,0,0,,,sign-off slack; two pins over 300 fF
 route-6,13e50fd,detailed route,0.023,0.0,0.005,0,0,,,sign-off timing and layout groups pass
+drc-7,13e50fd,GDS,,,,,7058,,,kit deck main rules: 6144 off-grid pins inside the SRAM layouts and 914 bond-pad markers not counted by the sign-off
+route-9,f98247d,final,0.023,0.0,0.005,0,0,,921637,clean build; sign-off slack 42 of 42 electrical 19 of 19 routing 6 of 6
+route-10,6594f4a,global route,-1.272,,-1.652,0,,,,reset muxes in kit cells; shift hold at the SPI inputs unrepaired; stopped at the route gate
