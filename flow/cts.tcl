@@ -146,6 +146,66 @@ foreach sram $srams {
   puts $out [format "%-48s %9.3f %9.3f %9.3f %6d" [plain_name $sram] $registers $target $arrival $levels]
 }
 close $out
+
+# The builder hangs a test clock mux on a leaf like a register, so the domain behind it adds its own branch on top
+# of the full insertion in scan mode, and every input port into that domain then needs as much hold delay again.
+# The mux's test input goes up the tree to the net on which its output arrives earliest.
+set out [open $reports/cts_test_clocks.txt w]
+puts $out [format "%-44s %9s %9s %6s" mux leaf moved levels]
+foreach name $clock_test_muxes {
+  set mux [$block findInst $name]
+  set mux_term [$mux findITerm $clock_test_pin]
+  set mux_out [get_pins $name/$clock_mux_output]
+  set net [$mux_term getNet]
+  set leaf [get_property $mux_out arrival_max_rise]
+  set best [list $net $leaf 0]
+  set levels 0
+  while {$net ne $root_net} {
+    set driver [driver_term $net]
+    if {$driver eq "NULL"} break
+    set input NULL
+    foreach pin [[$driver getInst] getITerms] {
+      if {[$pin getIoType] eq "INPUT" && [$pin getNet] ne "NULL" && [[$pin getMTerm] getName] in {A CLK}} { set input $pin }
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+    incr levels
+    if {[$net getITermCount] > $clock_leaf_fanout} continue
+    $mux_term disconnect
+    $mux_term connect $net
+    estimate_parasitics -placement
+    set arrival [get_property $mux_out arrival_max_rise]
+    if {$arrival < [lindex $best 1]} { set best [list $net $arrival $levels] }
+  }
+  lassign $best net arrival levels
+  $mux_term disconnect
+  $mux_term connect $net
+  puts $out [format "%-44s %9.3f %9.3f %6d" $name $leaf $arrival $levels]
+}
+
+# Scan mode times the ports from the ideal edge of clk, so hold repair delays each input by about the domain's
+# insertion in that mode. Delay cells ahead of the functional input bring the functional clock about as late, which
+# gives the same inputs that much more setup room. Spi data changes on the falling edge, so the later sample costs
+# hold nothing in functional mode.
+puts $out [format "\n%-44s %9s %9s %6s" mux test functional cells]
+foreach name $clock_test_muxes {
+  set test_pin [get_pins $name/$clock_test_pin]
+  set functional_pin [get_pins $name/$clock_functional_pin]
+  set term [[$block findInst $name] findITerm $clock_functional_pin]
+  set cells 0
+  while {[get_property $test_pin arrival_max_rise] - [get_property $functional_pin arrival_max_rise] > $clock_balance_step} {
+    set box [[$term getInst] getBBox]
+    set buffer [insert_buffer -net [[$term getNet] getName] -buffer_cell $clock_balance_cell \
+      -location [list [microns [$box xMin]] [microns [$box yMin]]]]
+    set_dont_touch $buffer
+    estimate_parasitics -placement
+    incr cells
+  }
+  puts $out [format "%-44s %9.3f %9.3f %6d" $name [get_property $test_pin arrival_max_rise] \
+    [get_property $functional_pin arrival_max_rise] $cells]
+}
+close $out
+detailed_placement
 estimate_parasitics -placement
 report_clock_latency -clock clk -scenes func >> $reports/cts_latency.txt
 

@@ -114,6 +114,14 @@ set clock_root_gates {
 set clock_leaf_fanout 8
 set clock_max_skew 0.25
 
+# The spi clock mux takes clk from high up the tree, and spi_sclk through delay cells to about the same arrival.
+set clock_test_muxes {u_core.u_clocking.u_spi_clock_mux.u_cell}
+set clock_test_pin A1
+set clock_functional_pin A0
+set clock_mux_output X
+set clock_balance_cell sg13g2_dlygate4sd3_1
+set clock_balance_step 0.3
+
 # The tree builder picks its own buffer spacing. A set distance of 300 um or 600 um made the tree 0.6 or 0.2 ns later.
 
 # Each sram clock pin is hung on the register tree about 0.3 ns ahead of its port registers. That eases the read
