@@ -44,13 +44,17 @@ First review
 7   The energy unit and the cell total    serious   12-bit squarer operands after a      first synthesis
     are underestimated                              programmed shift; ``LANES`` set      (``synth-lanes4``,
                                                     from the first count                 ``synth-lanes3``)
-8   An 80 um channel cannot route an      serious   120 um channels, shared address and  first placed floorplan,
-    SRAM pair                                       control within a pair                global route to follow
+8   An 80 um channel cannot route an      serious   120 um channels, shared address and  ``route-9``: global route
+    SRAM pair                                       control within a pair                with no overflow, the
+                                                                                         channels' congestion
+                                                                                         picture
 9   Adding full-precision power and       minor     the statistics add the power         ``window``: sums return
     subtracting the decoded word leaves             decoded from the written word        exactly to zero W dumps
     errors in the sums                                                                   after the signal stops
-10  Hold into the SRAM inputs at the      minor     SRAM clock pins planned early;       clock tree run (open)
-    fast corner                                     hold cells budgeted
+10  Hold into the SRAM inputs at the      minor     SRAM clock pins planned early;       ``route-9``: clocks 0.16
+    fast corner                                     hold cells budgeted                  to 0.33 ns early, hold
+                                                                                         +0.005 ns, hold cells
+                                                                                         1.81%
 11  A history read of a parked or reset   minor     refused at once with ``ERROR``       ``lanes`` and ``resets``
     lane is never served
 12  The FIFO fills during                 minor     the read side drains; a full FIFO    ``fifo``: drain in reset
@@ -64,12 +68,15 @@ First review
 15  Strobes of gated units stay high      minor     gates open and close only between    ``lanes``: a freeze right
     behind a closed gate                            dumps                                after a dump, strobe
                                                                                          count
-16  Scan shift cannot reach the SPI       minor     in ``shift`` the SPI reset follows   scan shift simulation
-    flops while ``spi_cs_n`` holds them             ``rst_n`` only                       (open)
+16  Scan shift cannot reach the SPI       minor     in ``shift`` the SPI reset follows   ``make check-scan`` on
+    flops while ``spi_cs_n`` holds them             ``rst_n`` only                       the routed netlist, and
+                                                                                         ``resets``: ``rst_n`` in
+                                                                                         shift mode
 17  The output register to pin takes two  minor     the latency table has 13 cycles;     ``workload``:
     cycles                                          every output uses the 16 mA pad      ``false_lock_cycles``
-18  The clock trunk cannot pass under     minor     the clock pad sits west of the       clock tree run (open)
-    the south SRAM stack                            SRAM column
+18  The clock trunk cannot pass under     minor     the clock pad sits west of the       ``route-9``: trunk from
+    the south SRAM stack                            SRAM column                          the pad at x = 377 um,
+                                                                                         insertion 1.635 ns
 ==  ====================================  ========  ===================================  =======================
 
 Second review
