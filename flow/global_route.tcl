@@ -15,7 +15,11 @@ timing_summary $reports/global_route_before_repair.txt
 
 # repair on the global routes
 global_route -start_incremental
+# Buffers of the smallest drive are left out of this repair, because the detailed router takes some of their nets
+# round the srams at several times the global route's length, past the 300 fF that such a buffer may drive.
+set_dont_use $design_dont_use
 repair_design -slew_margin $design_margin -cap_margin $design_margin -max_wire_length $design_max_wire
+unset_dont_use $design_dont_use
 repair_timing -setup -setup_margin $setup_margin
 set before_hold [cell_area]
 repair_timing -hold -hold_margin $hold_margin

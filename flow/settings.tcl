@@ -148,6 +148,7 @@ set route_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 # wires are cut as well.
 set design_margin 25
 set design_max_wire 500
+set design_dont_use {sg13g2_buf_1}
 # Detailed routing goes ahead only while setup misses by less than this at global route, since extracted wires
 # usually read better than the global routes.
 set route_setup_floor -0.2
