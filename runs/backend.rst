@@ -75,12 +75,40 @@ added, which measured 43.0% and 19.1% on its own.
 The whole GDS with both fills has not been built end to end, and the sign-off's own DRC and LVS
 have not run on any GDS.
 
+The SPI inputs in shift mode
+----------------------------
+
+Run ``route-10`` (commit 6594f4a) stopped at the route stage's gate with shift hold -1.652 ns at
+``u_core.u_spi.shift[0]``.
+The new netlist gave a new tree, and the builder had hung the SPI clock mux's test input on a leaf
+four levels below the root, so the SPI flops were clocked 0.6 ns after the other registers in
+``shift`` (2.170 ns against the data's 0.333 ns).
+Hold delay for that at the fast corner costs three times as much at the slow corner, which the
+``func`` budget of the same inputs (about 2.0 ns after the falling edge of ``spi_sclk``) could not
+pay.
+
+Run ``route-12`` (commits 262048a and 78b2282) moves the mux's test input, after the tree is built, to the tree
+net where the mux output arrives earliest (the root net, 1.17 ns in place of 1.72 ns), and puts one
+delay cell ahead of its functional input so that ``spi_sclk`` arrives about as late as ``clk``.
+The SPI data changes on the falling edge, so the later sampling costs no ``func`` hold.
+Repair on the global routes no longer uses ``sg13g2_buf_1``, whose long nets round the SRAMs had
+loaded ten pins over 300 fF.
+
+=======  =======  ==========  =========
+Mode     Corner   Setup       Hold
+=======  =======  ==========  =========
+func     slow     +0.299 ns   +0.321 ns
+func     fast     +1.491 ns   +0.086 ns
+shift    slow     +8.633 ns   +0.321 ns
+shift    fast     +13.044 ns  +0.086 ns
+=======  =======  ==========  =========
+
+Electrical 19 of 19, clocks 16 of 16, constrained 19 of 19 and routing 6 of 6 pass; insertion
+1.832 ns, skew 0.374 ns, hold cells 1.59%, utilization 54.8%.
+The GDS of this layout with both fills, DRC, LVS and the rest of the sign-off have not run.
+
 Open
 ----
 
-- Since the reset bypass moved into kit multiplexers (commit 6594f4a) the route stage stops at its
-  timing gate: in ``shift`` the SPI inputs need about 1.6 ns of hold delay, because the ports are
-  timed from the ideal clock edge while the SPI flops' clock comes through the tree, and the same
-  delay then breaks the ``func`` setup budget of 2.5 ns after the falling edge of ``spi_sclk``.
 - The layout tool's repair after routing stopped with an internal error, so repair runs only on the
   global routes.

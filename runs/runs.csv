@@ -9,3 +9,4 @@ route-6,13e50fd,detailed route,0.023,0.0,0.005,0,0,,,sign-off timing and layout 
 drc-7,13e50fd,GDS,,,,,7058,,,kit deck main rules: 6144 off-grid pins inside the SRAM layouts and 914 bond-pad markers not counted by the sign-off
 route-9,f98247d,final,0.023,0.0,0.005,0,0,,921637,clean build; sign-off slack 42 of 42 electrical 19 of 19 routing 6 of 6
 route-10,6594f4a,global route,-1.272,,-1.652,0,,,,reset muxes in kit cells; shift hold at the SPI inputs unrepaired; stopped at the route gate
+route-12,78b2282,final,0.299,0.0,0.086,0,0,,,SPI mux test input moved up the tree; sign-off slack 39 of 39 electrical 19 of 19 clocks 16 of 16 routing 6 of 6
