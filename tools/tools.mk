@@ -31,3 +31,9 @@ flow-equivalence: $(FLOW_BUILD)/global_place.odb $(NETLIST)
 	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 \
 	  || { tail -30 equivalence.log; exit 1; }
 	@tail -3 $(EQUIVALENCE_DIR)/equivalence.log
+
+# the machine's tools that the flow and checks call; a missing one fails
+.PHONY: check-tools
+check-tools:
+	@missing=0; for tool in signoff $(firstword $(SYNTHESIS)) $(firstword $(LAYOUT)) $(EQUIVALENCE) poppy openroad verilator yosys; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; missing=1; }; done; exit $$missing
