@@ -12,7 +12,7 @@ SIGNOFF_CONFIG := signoff/cahaba.toml
 
 # the sign-off's function checks on the sources: lock, design.json, every bench run and the mutants
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 # constraints and taps on the placed layout of the checked flow
 signoff-early: $(FLOW_BUILD)/global_place.odb

@@ -59,6 +59,7 @@ package cahaba_bench_pkg;
     real clk_step;
     real adc_period;
     real adc_cycle;
+    int adc_fast_cycles;
     real adc_ppm;
     real spi_half;
     bit adc_running;
@@ -100,6 +101,7 @@ package cahaba_bench_pkg;
       void'($value$plusargs("adc_ppm=%f", adc_ppm));
       adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
       adc_cycle = adc_period;
+      adc_fast_cycles = 0;
       adc_running = 1;
 
       // every counter and flag from a known value, since a netlist run may fill the rest at random
@@ -1843,12 +1845,16 @@ package cahaba_bench_pkg;
       wait_dumps(1);
       while (!(predictor.model().samples_since_dump() >= 20))
         @(negedge pins.adc_clk);
+      // The clock generator makes the four short cycles itself, from the next rising edge on, and the bench
+      // waits by time: a class process waiting for each 3 ns edge of the pin missed some of them in the
+      // simulator's coverage build, which left adc_clk at 3 ns. The model breaks the stream 1 ns after the
+      // first short cycle starts, before the chip can see a step of 2 (two writes and two synchronizer edges later).
       @(posedge pins.adc_clk);
-      adc_period = 3.0;
-      repeat (4) @(posedge pins.adc_clk);
-      adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
+      adc_fast_cycles = 4;
+      #(adc_cycle + 1.0);
       predictor.stream_break();
       push_state($realtime);
+      #(4 * 3.0);
       wait_dumps(1);
       expect_status(STATUS_STREAM_BREAK | STATUS_OVERFLOW | STATUS_LOCKED, STATUS_STREAM_BREAK, "write pointer step of more than 1");
       expect_relock(80, "after a write pointer step of more than 1");

@@ -120,6 +120,10 @@ module cahaba_tb;
       while (!bench.adc_running)
         #1.0;
       bench.adc_cycle = bench.adc_period;
+      if (bench.adc_fast_cycles > 0) begin
+        bench.adc_cycle = 3.0;
+        bench.adc_fast_cycles--;
+      end
       adc_clk = 1;
       #(bench.adc_cycle / 2.0);
       adc_clk = 0;
