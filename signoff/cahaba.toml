@@ -94,3 +94,11 @@ reason = "resets are asserted asynchronously and released through a two-flop syn
 # the extra rules are left out as at a release of over 10,000 cells
 [decks]
 extra_rules = false
+
+# Power is taken over the workload's full-load window, in a run of the workload that leaves out its first part,
+# which saturates the lanes with samples every 33 ns, faster than the ADC clock that the func mode signs off.
+# adc_clk then runs 150 ppm slow throughout.
+[power]
+workload = "test=workload +adc_ppm=150 +saturate=0"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

@@ -1391,6 +1391,7 @@ package cahaba_bench_pkg;
 
     // sustained workload at the full adc rate
     task test_workload();
+      int saturate;
       int unsigned first;
       int unsigned second;
       int unsigned count;
@@ -1408,26 +1409,31 @@ package cahaba_bench_pkg;
       components[1] = tone(40.0, 10.0);
       dc_step = 14240;
 
-      // lanes saturated by samples faster than 27.4 Msps
+      // lanes saturated by samples faster than 27.4 Msps; +saturate=0 leaves this part out, so that the ADC clock
+      // keeps its own period through the whole run, as the power run needs
       bring_up(0);
       checking = 0;
-      adc_period = 33.0;
-      stream_on = 1;
-      #3000.0;
-      // both frames start on a core clock edge, 10000 cycles apart, so they sample the count at the same phase
-      @(posedge pins.clk);
-      fork
-        spi_read(ADDRESS_SAMPLE_COUNT, first);
-        repeat (10000) @(posedge pins.clk);
-      join
-      spi_read(ADDRESS_SAMPLE_COUNT, second);
-      figure("cycles_per_sample", $sformatf("%0.3f", 10000.0 / real'(second - first)));
-      if (second - first != 2000)
-        fail("throughput", $sformatf("%0d samples in 10000 core cycles with the lanes saturated", second - first));
-      stream_on = 0;
-      #500.0;
-      expect_status(STATUS_OVERFLOW, STATUS_OVERFLOW, "saturated lanes drop samples");
-      adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
+      saturate = 1;
+      void'($value$plusargs("saturate=%d", saturate));
+      if (saturate) begin
+        adc_period = 33.0;
+        stream_on = 1;
+        #3000.0;
+        // both frames start on a core clock edge, 10000 cycles apart, so they sample the count at the same phase
+        @(posedge pins.clk);
+        fork
+          spi_read(ADDRESS_SAMPLE_COUNT, first);
+          repeat (10000) @(posedge pins.clk);
+        join
+        spi_read(ADDRESS_SAMPLE_COUNT, second);
+        figure("cycles_per_sample", $sformatf("%0.3f", 10000.0 / real'(second - first)));
+        if (second - first != 2000)
+          fail("throughput", $sformatf("%0d samples in 10000 core cycles with the lanes saturated", second - first));
+        stream_on = 0;
+        #500.0;
+        expect_status(STATUS_OVERFLOW, STATUS_OVERFLOW, "saturated lanes drop samples");
+        adc_period = 40.716 * (1.0 + adc_ppm * 1.0e-6);
+      end
       write_control(CONTROL_DATAPATH_RESET);
       clear_status(32'hF2);
       source_tracked(200.0, 30.0, 0.1, 2);
