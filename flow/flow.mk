@@ -97,8 +97,37 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/global_route.odb $(call sums,flow/route.t
     $(call settings,route) $(FLOW_BACKEND)
 	$(call layout_stage,route,$<)
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(call sums,flow/final.tcl flow/fill.json) $(call settings,route) $(FLOW_BACKEND)
+# The open extractor reads each routed DEF as the sign-off does. A net whose wires it cannot join up from the DEF
+# is routed again by the ECO stage, and the final layout may have none.
+OPEN_EXTRACT = @mkdir -p $(FLOW_BUILD)/logs; \
+  DEF=$(FLOW_BUILD)/$(1).def SPEF=$(FLOW_BUILD)/$(1)_open.spef openroad -no_splash -exit flow/extract_check.tcl \
+    > $(FLOW_BUILD)/logs/$(1)_extract.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1)_extract.log; exit 1; }
+
+$(FLOW_BUILD)/route_split.txt: $(FLOW_BUILD)/route.odb $(call sums,flow/extract_check.tcl scripts/split_nets.py)
+	$(call OPEN_EXTRACT,route)
+	python3 scripts/split_nets.py $(FLOW_BUILD)/route_open.spef $@; test $$? -le 1
+
+export ECO_NETS := $(FLOW_BUILD)/route_split.txt
+$(FLOW_BUILD)/route_eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route_split.txt $(call sums,flow/eco.tcl) \
+    $(call settings,route) $(FLOW_BACKEND)
+	$(call layout_stage,eco,$<)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route_eco.odb $(call sums,flow/final.tcl flow/fill.json) $(call settings,route) $(FLOW_BACKEND)
 	$(call layout_stage,final,$<)
+
+$(FLOW_BUILD)/final_split.ok: $(FLOW_BUILD)/final.odb $(call sums,flow/extract_check.tcl scripts/split_nets.py)
+	$(call OPEN_EXTRACT,final)
+	python3 scripts/split_nets.py $(FLOW_BUILD)/final_open.spef $(FLOW_BUILD)/final_split.txt
+	@touch $@
+
+# the same check on a small SPEF with one net in two pieces
+.PHONY: check-split-fault
+check-split-fault:
+	@mkdir -p $(FLOW_BUILD)/faults
+	python3 scripts/split_nets.py tests/cases/split_net.spef $(FLOW_BUILD)/faults/split.txt \
+	  > $(FLOW_BUILD)/faults/split.log 2>&1; test $$? = 1
+	grep -q 'fault: 1 of 2 nets fall apart in the extraction: n_split' $(FLOW_BUILD)/faults/split.log
+	@echo "split_nets: the split net found"
 
 .PHONY: floorplan scan grid global_place place flow-report flow-image flow-ci check-floorplan check-floorplan-fault
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -133,7 +162,7 @@ KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM).gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
 
-$(FLOW_BUILD)/merged.gds: $(FLOW_BUILD)/final.odb $(call sums,flow/gds.py)
+$(FLOW_BUILD)/merged.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_split.ok $(call sums,flow/gds.py)
 	@mkdir -p $(FLOW_BUILD)/logs
 	TOP=$(TOP) DEF=$(FLOW_BUILD)/final.def GDS=$@ GDS_FILES="$(KIT_GDS)" LAYER_MAP=$(KLAYOUT_TECH)/tech/sg13g2.map \
 	  $(PYTHON_EXE) flow/gds.py > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
@@ -179,9 +208,10 @@ check-layout-faults: $(FLOW_BUILD)/final.odb
 	grep -q 'fault: .* of the rows hold no cell' $(FLOW_BUILD)/faults/check_utilization.log
 	@echo "layout checks: every fault found"
 
-.PHONY: cts global_route route final flow-images
+.PHONY: cts global_route route route_eco final flow-images
 flow-images: $(FLOW_BUILD)/channels_global_route.png $(FLOW_BUILD)/channels_final.png $(FLOW_BUILD)/final.png
 cts: $(FLOW_BUILD)/cts.odb
 global_route: $(FLOW_BUILD)/global_route.odb
 route: $(FLOW_BUILD)/route.odb
+route_eco: $(FLOW_BUILD)/route_eco.odb
 final: $(FLOW_BUILD)/final.odb
