@@ -921,14 +921,19 @@ package cahaba_bench_pkg;
 
     // control writes reach the model after the frame's last edge
     function void apply_control(int unsigned previous, int unsigned value);
+      bit park_after_dump;
       if ((!value[3] && previous[3]) || (value[2] && !previous[2]) || (value[13:8] & ~previous[13:8]) != 0 || (value[0] && !previous[0]))
         release_in_flight();
       if (value[0] && !previous[0]) begin
         predictor.set_datapath_reset(1);
         clear_expectations();
       end
-      if (value[13:8] != previous[13:8])
-        predictor.request_park(6'(value[13:8] & lane_mask()));
+      if (value[13:8] != previous[13:8]) begin
+        park_after_dump = stream_on && !value[0] && !previous[0] && predictor.model().samples_since_dump() > 8;
+        if (park_after_dump && (previous[13:8] & ~value[13:8] & lane_mask()) != 0)
+          fail("bench", "a lane unparked while samples flow, which the model does not follow");
+        predictor.request_park(6'(value[13:8] & lane_mask()), park_after_dump);
+      end
       if (value[3] != previous[3])
         predictor.set_permit(value[3]);
       if (value[2] != previous[2])
@@ -1166,7 +1171,7 @@ package cahaba_bench_pkg;
       cahaba_model m;
       m = predictor.model();
       if (predictor.count() <= 4 || target - model_dumps < 3 || model_dumps < 2 || !checking || hold_model || !stream_on
-          || m.in_reset || m.park[0])
+          || m.in_reset || m.park[0] || m.park_request[0])
         return;
       address = int'((model_dumps - 2) % 256);
       history_read(0, 1, address, word, status);
@@ -1299,7 +1304,7 @@ package cahaba_bench_pkg;
       cahaba_model m;
       m = predictor.model();
       for (int k = 0; k < lanes; k++)
-        if (!m.park[k]) begin
+        if (!m.park[k] && !m.park_request[k]) begin
           history_check(k, 0, int'(dump % 256), what);
           history_check(k, 1, int'(dump % 256), what);
         end
@@ -1310,7 +1315,7 @@ package cahaba_bench_pkg;
       cahaba_model m;
       m = predictor.model();
       for (int k = 0; k < lanes; k++) begin
-        if (m.park[k])
+        if (m.park[k] || m.park_request[k])
           continue;
         for (int d = 1; d <= depth; d++)
           if (model_dumps - d >= 0) begin
@@ -1950,6 +1955,7 @@ package cahaba_bench_pkg;
     // window statistics: every restart of the fill count, and exact return to zero
     task test_window();
       component_t next[4];
+      longint park_dump;
       setup_defaults();
       source_tracked(400.0, 30.0, 0.0, 1);
       setup.energy_shift = 5;
@@ -1979,6 +1985,7 @@ package cahaba_bench_pkg;
 
       // unparking a lane restarts them; the unpark lands between periods, with the stream stopped
       write_control_mid(32'h4 << 8);
+      park_dump = model_dumps;
       wait_dumps(4);
       expect_model_status("a lane parked");
       stop_at_boundary();
@@ -1987,6 +1994,8 @@ package cahaba_bench_pkg;
       expect_relock(80, "after unparking");
       wait_dumps(2);
       history_recent(1, "after unparking");
+      history_check(2, 0, int'(park_dump % 256), "the period in which the park was written");
+      history_check(2, 1, int'(park_dump % 256), "the period in which the park was written");
 
       // removed signal: the sums must reach exactly zero after W dumps
       stop_stream();
@@ -2149,6 +2158,7 @@ package cahaba_bench_pkg;
       component_t next[4];
       component_t saved[4];
       int park_lane;
+      longint park_dump;
       realtime write_time;
       setup_defaults();
       source_tracked(200.0, 30.0, 0.0, 1);
@@ -2160,8 +2170,10 @@ package cahaba_bench_pkg;
       write_control_mid(CONTROL_CMD_PERMIT);
       wait_dumps(4);
 
-      // a parked lane drops lock and refuses history reads
+      // A parked lane drops lock at once and refuses history reads. The park lands in the middle of a
+      // period, so the lane still completes that period and writes its words.
       write_control_mid(CONTROL_CMD_PERMIT | (1 << (8 + park_lane)));
+      park_dump = model_dumps;
       wait_dumps(2);
       settle();
       expect_model_status("a lane parked");
@@ -2188,6 +2200,8 @@ package cahaba_bench_pkg;
       start_stream();
       wait_dumps(2);
       history_recent(1, "first dumps after unparking");
+      history_check(park_lane, 0, int'(park_dump % 256), "the period in which the park was written");
+      history_check(park_lane, 1, int'(park_dump % 256), "the period in which the park was written");
       expect_relock(80, "after unparking");
 
       // frozen loops drop lock and stop steering

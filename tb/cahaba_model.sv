@@ -146,6 +146,7 @@ package cahaba_model_pkg;
     bit gate_value;
     bit [5:0] park;
     bit [5:0] park_request;
+    bit park_pending;
     bit in_reset = 1;
 
     // code and carrier
@@ -212,6 +213,7 @@ package cahaba_model_pkg;
       freeze = 0;
       park_request = 0;
       park = 0;
+      park_pending = 0;
       in_reset = 1;
       locked = 0;
       false_lock = 0;
@@ -323,6 +325,7 @@ package cahaba_model_pkg;
       have_previous = 0;
       previous_sign = 0;
       park = park_request;
+      park_pending = 0;
       log.delete();
       build_code();
     endfunction
@@ -617,7 +620,7 @@ package cahaba_model_pkg;
           result.lost = 1;
           result.lost_false = !sideband_ok || !error_ok;
         end
-      end else if (good && !flag && park == 0 && !freeze) begin
+      end else if (good && !flag && park == 0 && park_request == 0 && !freeze) begin
         result.declared = 1;
       end
       if (result.declared) begin
@@ -678,6 +681,12 @@ package cahaba_model_pkg;
           clear_accumulators(k);
       dumps++;
       log.push_back(result);
+
+      // a park written while samples flow reaches the lanes once this dump's work is done
+      if (park_pending) begin
+        apply_park(park_request);
+        park_pending = 0;
+      end
       if (log.size() > LOG_DEPTH)
         void'(log.pop_front());
     endfunction
@@ -690,6 +699,7 @@ package cahaba_model_pkg;
         end
     endfunction
 
+    // the lanes' gates and the energy and statistics units follow the park mask here
     function void apply_park(bit [5:0] mask);
       bit unparked;
       unparked = 0;
@@ -701,16 +711,23 @@ package cahaba_model_pkg;
       park = mask;
       if (unparked)
         restart_statistics();
-      if (park != 0 && locked) begin
+    endfunction
+
+    // The lock state machine reads the register at once. The lanes follow at once while no samples
+    // flow, and otherwise after the dump of the period in which the write lands.
+    function void request_park(bit [5:0] mask, bit after_dump);
+      park_request = mask;
+      if (mask != 0 && locked) begin
         locked = 0;
         bit_sync = 0;
         restart_statistics();
       end
-    endfunction
-
-    function void request_park(bit [5:0] mask);
-      park_request = mask;
-      apply_park(mask);
+      if (after_dump) begin
+        park_pending = 1;
+      end else begin
+        apply_park(mask);
+        park_pending = 0;
+      end
     endfunction
 
     // the register acts on lock and statistics at once, and the loops' gate after the next dump when
@@ -731,10 +748,15 @@ package cahaba_model_pkg;
       end
     endfunction
 
+    // a stopped stream also lets a waiting park reach the lanes
     function void stream_break();
       restart_statistics();
       locked = 0;
       bit_sync = 0;
+      if (park_pending) begin
+        apply_park(park_request);
+        park_pending = 0;
+      end
     endfunction
 
     // A break in the first samples after a dump restarts the statistics before that dump's words reach
@@ -1049,9 +1071,9 @@ package cahaba_model_pkg;
         candidates[i].set_freeze(value, gate_after_dump);
     endfunction
 
-    function void request_park(bit [5:0] mask);
+    function void request_park(bit [5:0] mask, bit after_dump);
       foreach (candidates[i])
-        candidates[i].request_park(mask);
+        candidates[i].request_park(mask, after_dump);
     endfunction
 
     function void stream_break();
