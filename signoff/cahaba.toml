@@ -99,6 +99,6 @@ extra_rules = false
 # which saturates the lanes with samples every 33 ns, faster than the ADC clock that the func mode signs off.
 # adc_clk then runs 150 ppm slow throughout.
 [power]
-workload = "test=workload +adc_ppm=150 +saturate=0"
+workload = "test=workload,adc_ppm=150 +saturate=0"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
