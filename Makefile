@@ -10,7 +10,7 @@ include tb/bench.mk
 
 SIGNOFF_CONFIG := signoff/cahaba.toml
 
-# the sign-off's function checks on the sources: lock, design.json, every bench run and the mutants
+# the sign-off's function checks on the sources: lock, design.json, every bench run, coverage and the mutants
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
@@ -18,7 +18,7 @@ signoff-bench:
 signoff-early: $(FLOW_BUILD)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.def --out build/signoff/early
 
-ci: signoff-bench flow-ci flow-equivalence signoff-early check-floorplan check-floorplan-fault
+ci: signoff-bench flow-ci flow-equivalence signoff-early check-floorplan check-floorplan-fault check-split-fault
 
 # the whole sign-off from a clean checkout: the layout to GDS, every check of the command, then the project's own checks
 .PHONY: signoff

@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan,
-and a second set of cases was raised later from the same two documents.
+The plan was reviewed before design work from the requirements and the plan alone, and a second
+set of cases was raised later from the same two documents.
 Each row gives the failing case, its severity, the fix that the specification now carries, and
 the testbench run (``+test=NAME``) or flow run that covers it.
 Runs are named as in the run table (``runs/runs.csv``).

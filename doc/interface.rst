@@ -180,6 +180,8 @@ History read and a dump write on one address   the dump write goes first. The re
 History read and the prefetch read             the prefetch goes first, the history read
                                                waits one cycle
 History read of a parked lane or in reset      refused at once with ``ERROR``
+History read of the dump that an unparked      all-zero words: the lane sat out that period
+lane sat out
 SPI write of ``CMD_PERMIT`` and a false-lock   ``cmd_enable`` stays low until the state machine
 drop                                           declares lock again, whatever the write's cycle
 ``adc_valid`` during ``capture_reset``         ignored: nothing is written or counted

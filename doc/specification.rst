@@ -440,6 +440,8 @@ cycles, and otherwise in the window from 24 cycles after a period's last sample 
 next period's last sample, so never while a dump is in flight.
 Unparking a lane clears its accumulators and offset phases, and its first dump counts after a full
 integration period.
+A lane unparked while samples flow sits out the period that is running and writes an all-zero word
+at that period's dump, so its first accumulated word comes with the next dump.
 
 Modes
 ~~~~~
