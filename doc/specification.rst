@@ -519,3 +519,11 @@ FIFO depth                             8 words, for a 3-cycle crossing plus a 5-
 Stream gap threshold                   8 cycles, between 7 (normal step) and 10 (one lost sample)
 False-lock latency                     13 cycles of the 20 allowed
 =====================================  =============================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6594f4a, the last commit that changed ``rtl/``.
+The whole sign-off of run ``signoff-1`` passed every check on it but the mutant count, which the
+testbench, not the RTL, must raise.
+A later RTL change needs a reason from a report, a review or a failing test.

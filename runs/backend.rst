@@ -72,8 +72,9 @@ other rules           0
 Density with the project's metal fill in the core passes every metal rule.
 Activ (31.5%) and GatPoly (12.1%) stay under their minimum until the kit's Activ and poly fill is
 added, which measured 43.0% and 19.1% on its own.
-The whole GDS with both fills has not been built end to end, and the sign-off's own DRC and LVS
-have not run on any GDS.
+The GDS of run ``route-13`` carries both fills and the seal ring, and passes the sign-off's DRC,
+density included, and LVS in run ``signoff-1`` (``runs/signoff-1.rst``). The kit's fill of Activ and
+poly took 47 minutes of the GDS's 49.
 
 The SPI inputs in shift mode
 ----------------------------
@@ -105,7 +106,8 @@ shift    fast     +13.044 ns  +0.086 ns
 
 Electrical 19 of 19, clocks 16 of 16, constrained 19 of 19 and routing 6 of 6 pass; insertion
 1.832 ns, skew 0.374 ns, hold cells 1.59%, utilization 54.8%.
-The GDS of this layout with both fills, DRC, LVS and the rest of the sign-off have not run.
+Run ``route-13`` (commit 676556e) adds the ECO stage that routes again the one net that the open
+extractor could not follow from the DEF, and the whole sign-off ran on it as ``signoff-1``.
 
 Open
 ----

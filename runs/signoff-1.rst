@@ -1,0 +1,87 @@
+First whole sign-off
+====================
+
+Run ``signoff-1``: ``signoff run signoff/cahaba.toml -j 8 --record`` on commit 098f194, over the
+layout of run ``route-13`` (the routed database of ``route-12`` after the ECO stage, filled and
+sealed).
+The verdict is ``SIGNOFF OPEN``: 28 checks pass, the mutant check is the one open item, and
+``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` have nothing to judge.
+The run took 48 minutes, most of it in DRC (the front-end, back-end and density rules in 11, 15 and 24 minutes, side by side)
+and LVS.
+
+.. image:: images/route13-final.png
+   :width: 320
+
+The layout of ``route-13`` with the supply mesh left out, drawn by ``flow/image.tcl``.
+
+The ECO stage (route-13)
+------------------------
+
+A first pass of the layout checks on ``route-12``'s final DEF failed ``parasitics`` on one net:
+
+::
+
+   FAIL  parasitics   0 of 3 items passed, 211 s
+           fail slow_1p08V_125C: 1 of 48342 loaded nets have no or partial parasitics (unrouted or open?): net40519
+
+The net (a repair inverter driving five inverters) was routed without an open, and the layout
+tool's own extraction joined it, but the open extractor, reading the DEF, left the driver's via
+with no resistor to the trunk on Metal2.
+The flow now extracts ``route.def`` with the open extractor, lists every net whose resistor network
+falls apart (``scripts/split_nets.py``), and the stage ``eco`` removes those nets' wires and routes
+them again.
+The final DEF is checked the same way before the GDS merge.
+On this layout the ECO rerouted the one net in 8 s, and no net of the final DEF falls apart.
+Timing and area did not move.
+
+Results
+-------
+
+::
+
+   PASS  bench        14 of 14 items passed, 53 s
+   PASS  coverage     3 of 3 items passed, 188 s
+   PASS  parasitics   3 of 3 items passed, 253 s
+   PASS  slack        39 of 39 items passed, 261 s
+   PASS  power        5 of 5 items passed, 1023 s
+   PASS  gatesim      18 of 18 items passed, 1350 s
+   PASS  ir           2 of 2 items passed, 1351 s
+   PASS  routing      6 of 6 items passed, 1376 s
+   OPEN  mutants      1 of 2 items passed, 2027 s
+   PASS  lvs          23 of 23 items passed, 2708 s
+   PASS  drc          3 of 3 items passed, 2880 s
+   SIGNOFF OPEN cahaba (not signed off): 28 passed; open: mutants
+
+====================================  ===================================================
+Figure                                Value
+====================================  ===================================================
+Setup slack, slow corner              +0.299 ns (``spi_mosi`` to the SPI command register)
+Hold slack, fast corner               +0.086 ns
+Power, full-load window               94.0 mW (typical corner, workload at +150 ppm)
+Static IR drop                        0.54% on VDD, 0.41% on VSS, fed at the supply pads
+Coverage                              99.5% of lines, 99.6% of branches
+Mutants                               24 of 30 over all modules, 19 of 20 in control logic
+Gate-level runs                       nine runs on both netlists from three random starts
+                                      and from all ones
+LVS                                   146,449 instances, 53,690 nets and 62 ports compared
+DRC                                   591 rules and density; 914 bond-pad markers
+                                      (``Pad.fR``) inside the kit's pads, not counted
+====================================  ===================================================
+
+The project's own checks on the same layout: insertion delay 1.832 ns and skew 0.374 ns
+(``check_clock``), hold cells 1.59% of cell area, utilization 54.8%, scan shift through chains of
+4,087 and 4,088 flops on the routed netlist, the four-state reset, idle power 7.8% of full load
+(7.08 of 90.57 mW), and strap and via current at most 44% of the technology's DC limit (Metal1 on
+VDD), read from this run's current files.
+
+Open and not checked
+--------------------
+
+- Mutants: the six survivors over all modules change no output under any functional input that
+  was found; the reasoning is in ``signoff/pending``. The bar of 26 is not met.
+- The kit's extra DRC rules were not run (``[decks] extra_rules = false``, as at a release over
+  10,000 cells).
+- Inside the kit's SRAM and pad layouts the deck checks nothing, as the sign-off treats them as
+  black boxes.
+- The rtl check proved 7,854 of 8,178 registers' next states and compared the rest over 64 random
+  runs of 20,000 cycles.
