@@ -189,8 +189,8 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export RCX_RULES
 CHECK := openroad -no_splash -exit
 .PHONY: check-layout check-layout-faults
-check-layout: $(FLOW_BUILD)/final.odb
-	DEF=$(FLOW_BUILD)/final.def $(CHECK) scripts/check_clock.tcl
+check-layout: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_split.ok
+	DEF=$(FLOW_BUILD)/final.def SPEF=$(FLOW_BUILD)/final_open.spef $(CHECK) scripts/check_clock.tcl
 	DEF=$(FLOW_BUILD)/final.def $(CHECK) scripts/check_hold_area.tcl
 	DEF=$(FLOW_BUILD)/final.def $(CHECK) scripts/check_utilization.tcl
 
@@ -215,3 +215,31 @@ global_route: $(FLOW_BUILD)/global_route.odb
 route: $(FLOW_BUILD)/route.odb
 route_eco: $(FLOW_BUILD)/route_eco.odb
 final: $(FLOW_BUILD)/final.odb
+
+# hand-off views: the GDS, the netlist without physical cells, the open extractor's SPEF (nominal), both modes'
+# constraints, an abstract LEF of the die, a timing model of the func mode at each corner, the pad list and the
+# clock arrivals at the srams against their port registers
+HANDOFF := $(FLOW_BUILD)/handoff
+.PHONY: handoff
+handoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final_split.ok
+	@mkdir -p $(HANDOFF) $(FLOW_BUILD)/logs
+	cp $(FLOW_BUILD)/final.gds $(HANDOFF)/$(TOP).gds
+	cp $(FLOW_BUILD)/final.v $(HANDOFF)/$(TOP).v
+	cp $(FLOW_BUILD)/final_open.spef $(HANDOFF)/$(TOP).spef
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+	DEF=$(FLOW_BUILD)/final.def LEF=$(HANDOFF)/$(TOP).lef openroad -no_splash -exit flow/handoff_lef.tcl \
+	  > $(FLOW_BUILD)/logs/handoff_lef.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/handoff_lef.log; exit 1; }
+	for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(LIB_SLOW)";; typ) libs="$(LIB_TYPICAL)";; fast) libs="$(LIB_FAST)";; esac; \
+	  mkdir -p $(HANDOFF)/$$corner; \
+	  LIBS="$$libs" DEF=$(FLOW_BUILD)/final.def SPEF=$(FLOW_BUILD)/final_open.spef SDC=$(SDC_FUNC) \
+	    LIBRARY=$(TOP)_$$corner LIB=$(HANDOFF)/$$corner/$(TOP)_$$corner.lib openroad -no_splash -exit flow/handoff_lib.tcl \
+	    > $(FLOW_BUILD)/logs/handoff_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/handoff_$$corner.log; exit 1; }; \
+	  test -s $(HANDOFF)/$$corner/$(TOP)_$$corner.lib || { echo "handoff: no model at $$corner"; exit 1; }; \
+	done
+	DEF=$(FLOW_BUILD)/final.def REPORT=$(HANDOFF)/pads.txt $(CHECK) scripts/report_pads.tcl \
+	  > $(FLOW_BUILD)/logs/handoff_pads.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/handoff_pads.log; exit 1; }
+	DEF=$(FLOW_BUILD)/final.def SPEF=$(FLOW_BUILD)/final_open.spef REPORT=$(HANDOFF)/sram_clock.txt \
+	  $(CHECK) scripts/report_sram_clock.tcl > $(FLOW_BUILD)/logs/handoff_sram_clock.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/handoff_sram_clock.log; exit 1; }
+	@ls -l $(HANDOFF) $(HANDOFF)/*/*.lib

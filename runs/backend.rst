@@ -105,7 +105,8 @@ shift    fast     +13.044 ns  +0.086 ns
 =======  =======  ==========  =========
 
 Electrical 19 of 19, clocks 16 of 16, constrained 19 of 19 and routing 6 of 6 pass; insertion
-1.832 ns, skew 0.374 ns, hold cells 1.59%, utilization 54.8%.
+1.832 ns, skew 0.374 ns (extracted inside the check's session; 2.275 and 0.388 ns on the open
+extractor's SPEF, see ``runs/signoff-1.rst``), hold cells 1.59%, utilization 54.8%.
 Run ``route-13`` (commit 676556e) adds the ECO stage that routes again the one net that the open
 extractor could not follow from the DEF, and the whole sign-off ran on it as ``signoff-1``.
 

@@ -68,8 +68,8 @@ DRC                                   591 rules and density; 914 bond-pad marker
                                       (``Pad.fR``) inside the kit's pads, not counted
 ====================================  ===================================================
 
-The project's own checks on the same layout: insertion delay 1.832 ns and skew 0.374 ns
-(``check_clock``), hold cells 1.59% of cell area, utilization 54.8%, scan shift through chains of
+The project's own checks on the same layout: insertion delay 2.275 ns and skew 0.388 ns
+(``check_clock``, on the open extractor's SPEF of the final DEF), hold cells 1.59% of cell area, utilization 54.8%, scan shift through chains of
 4,087 and 4,088 flops on the routed netlist, the four-state reset, idle power 7.8% of full load
 (7.08 of 90.57 mW), and strap and via current at most 44% of the technology's DC limit (Metal1 on
 VDD), read from this run's current files.
@@ -85,3 +85,14 @@ Open and not checked
   black boxes.
 - The rtl check proved 7,854 of 8,178 registers' next states and compared the rest over 64 random
   runs of 20,000 cycles.
+
+Clock check and extraction
+--------------------------
+
+``check_clock`` first extracted the routed layout inside its own session and read an insertion
+delay of 1.832 ns and a skew of 0.374 ns, the figures given for ``route-12``.
+The same layout read back with the SPEF that the open extractor writes from the final DEF, as the
+sign-off reads its parasitics, gives later arrivals: 2.275 ns and 0.388 ns.
+The sign-off's own clock report agrees with the latter (the ``func`` port registers of ``clk`` at
+2.107 to 2.137 ns at the slow corner, against 2.220 ns for the mean of all flops here).
+The check now reads that SPEF; the cause of the difference inside one session was not found.

@@ -1,7 +1,8 @@
 # Holds the clock tree of a layout to the specification: insertion delay from the clk pad to every flop and sram
 # clock pin at most 3.5 ns, and their spread within 0.6 ns, both at the slow corner.
 # Usage: openroad -exit scripts/check_clock.tcl, with LEF_FILES, LIB_SLOW, SDC_FUNC, PLATFORM_DIR, RCX_RULES and DEF set;
-# it ends with status 1 on a fault. Routed nets are extracted, the others estimated from placement.
+# it ends with status 1 on a fault. With SPEF set its parasitics are read, as the sign-off reads the open extractor's
+# SPEF of the DEF; otherwise routed nets are extracted in the session, and the others estimated from placement.
 set max_insertion 3.5
 set max_skew 0.6
 
@@ -12,13 +13,19 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-set routed 0
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  set routed -1
+} else {
+  set routed 0
+}
 foreach net [[ord::get_db_block] getNets] {
+  if {$routed < 0} break
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
-if {$routed} {
+if {$routed > 0} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-} else {
+} elseif {$routed == 0} {
   estimate_parasitics -placement
 }
 
