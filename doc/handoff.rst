@@ -23,8 +23,8 @@ File                        Content
 
 The timing models were read back by OpenSTA without error.
 Because ``fwd_clk`` is a generated clock defined on its own output port, the model generator also
-wrote arcs of the outputs related to ``fwd_clk`` itself, and the reader warns about each of these
-six timing groups (timing group from output port).
+wrote two arcs of ``fwd_clk`` related to itself in each model, and the reader warns about each of
+these (timing group from output port).
 The arcs related to ``clk`` carry the outputs' timing; the others should be ignored.
 
 Pads
