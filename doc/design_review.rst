@@ -47,14 +47,16 @@ First review
 8   An 80 um channel cannot route an      serious   120 um channels, shared address and  ``route-9``: global route
     SRAM pair                                       control within a pair                with no overflow, the
                                                                                          channels' congestion
-                                                                                         picture
+                                                                                         picture; ``signoff-1``:
+                                                                                         routing and DRC pass
 9   Adding full-precision power and       minor     the statistics add the power         ``window``: sums return
     subtracting the decoded word leaves             decoded from the written word        exactly to zero W dumps
     errors in the sums                                                                   after the signal stops
-10  Hold into the SRAM inputs at the      minor     SRAM clock pins planned early;       ``route-9``: clocks 0.16
-    fast corner                                     hold cells budgeted                  to 0.33 ns early, hold
-                                                                                         +0.005 ns, hold cells
-                                                                                         1.81%
+10  Hold into the SRAM inputs at the      minor     SRAM clock pins planned early;       ``route-13``: clocks
+    fast corner                                     hold cells budgeted                  0.32 to 0.33 ns early,
+                                                                                         hold cells 1.59%;
+                                                                                         ``signoff-1``: hold
+                                                                                         +0.086 ns
 11  A history read of a parked or reset   minor     refused at once with ``ERROR``       ``lanes`` and ``resets``
     lane is never served
 12  The FIFO fills during                 minor     the read side drains; a full FIFO    ``fifo``: drain in reset
@@ -75,8 +77,9 @@ First review
 17  The output register to pin takes two  minor     the latency table has 13 cycles;     ``workload``:
     cycles                                          every output uses the 16 mA pad      ``false_lock_cycles``
 18  The clock trunk cannot pass under     minor     the clock pad sits west of the       ``route-9``: trunk from
-    the south SRAM stack                            SRAM column                          the pad at x = 377 um,
-                                                                                         insertion 1.635 ns
+    the south SRAM stack                            SRAM column                          the pad at x = 377 um;
+                                                                                         ``route-13``: insertion
+                                                                                         2.275 ns
 ==  ====================================  ========  ===================================  =======================
 
 Second review

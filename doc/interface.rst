@@ -147,7 +147,7 @@ Bit    Field                Access  Meaning
 3      ``STATS_VALID``      R       the window is full
 4      ``OVERFLOW``         W1C     a sample was dropped at a full FIFO
 5      ``STREAM_BREAK``     W1C     a stream break was seen, or ``CAPTURE_RESET`` was
-                                   written to 1
+                                    written to 1
 6      ``SIDEBAND_SEEN``    W1C     a dump's sideband comparison was set
 7      ``SLIP_SEEN``        W1C     a dump's code slip comparison was set
 =====  ===================  ======  ============================================================

@@ -39,29 +39,29 @@ command bits that the bit synchronizer recovers.
 Units
 -----
 
-=========================  ====================  =================  =========================================
-Unit                       Module                Clock              Function
-=========================  ====================  =================  =========================================
-Clocking and test control  ``cahaba_clocking``   all                reset synchronizers, domain resets, clock
-                                                                    gates, test muxes, forwarded clock
-                                                                    divider
-Input capture and FIFO     ``cahaba_capture``    ``adc_clk``,       capture registers, 8-word asynchronous
-                                                 ``clk``            FIFO, stream monitor
-PN generator               ``cahaba_pn_gen``     ``clk``            code NCO, LFSR, early, prompt and late
-                                                                    chips, period end
-Carrier NCO and fan-out    ``cahaba_nco``        ``clk``            slot schedule, sample register, carrier
-                                                                    NCO, broadcast register
-Doppler lane (``LANES``)   ``cahaba_lane``       lane gate          five hypotheses, accumulators, dump
-                                                                    register, block scaler, SRAM port
-Energy and discriminator   ``cahaba_energy``     energy gate        squares, per-dump comparison, loop
-                                                                    errors
-Loop filters               ``cahaba_loops``      loop gate          carrier and code loop filters, steering
-Lock statistics            ``cahaba_lock_stats`` statistics gate    windowed sums, fill count, window test
-Lock state machine         ``cahaba_lock_fsm``   ``clk``            lock state, bit synchronizer, forwarded
-                                                                    output registers
-SPI slave                  ``cahaba_spi``        ``spi_sclk``       frame shifter, held frame, MISO
-Register file              ``cahaba_regs``       ``clk``            registers, history read control
-=========================  ====================  =================  =========================================
+=========================  ======================  =================  =========================================
+Unit                       Module                  Clock              Function
+=========================  ======================  =================  =========================================
+Clocking and test control  ``cahaba_clocking``     all                reset synchronizers, domain resets, clock
+                                                                      gates, test muxes, forwarded clock
+                                                                      divider
+Input capture and FIFO     ``cahaba_capture``      ``adc_clk``,       capture registers, 8-word asynchronous
+                                                   ``clk``            FIFO, stream monitor
+PN generator               ``cahaba_pn_gen``       ``clk``            code NCO, LFSR, early, prompt and late
+                                                                      chips, period end
+Carrier NCO and fan-out    ``cahaba_nco``          ``clk``            slot schedule, sample register, carrier
+                                                                      NCO, broadcast register
+Doppler lane (``LANES``)   ``cahaba_lane``         lane gate          five hypotheses, accumulators, dump
+                                                                      register, block scaler, SRAM port
+Energy and discriminator   ``cahaba_energy``       energy gate        squares, per-dump comparison, loop
+                                                                      errors
+Loop filters               ``cahaba_loops``        loop gate          carrier and code loop filters, steering
+Lock statistics            ``cahaba_lock_stats``   statistics gate    windowed sums, fill count, window test
+Lock state machine         ``cahaba_lock_fsm``     ``clk``            lock state, bit synchronizer, forwarded
+                                                                      output registers
+SPI slave                  ``cahaba_spi``          ``spi_sclk``       frame shifter, held frame, MISO
+Register file              ``cahaba_regs``         ``clk``            registers, history read control
+=========================  ======================  =================  =========================================
 
 ``LANES`` is a parameter of ``cahaba_core``, from 3 to 6, set from the first synthesis to come
 nearest the 31,000 cells of the requirements.
