@@ -10,17 +10,17 @@ die is set by the 26 west pads rather than by the core.
 The six SRAMs stand in a column flush with the east core edge, each lane's pair mirrored about its
 120 um channel.
 
-==========================================  ============
-Figure                                      Value
-==========================================  ============
-Cells after synthesis                       34,768
-Cells placed (with repair buffers)          40,194
-Utilization (cells and SRAMs over the core)  52.8%
-Scan chains                                 4,087 and 4,088 flops
-Setup, ``func``, slow corner, ideal clocks  +0.048 ns
-Setup, ``shift``, slow corner               +8.775 ns
-TNS in both modes                           0
-==========================================  ============
+============================================  ============
+Figure                                        Value
+============================================  ============
+Cells after synthesis                         34,768
+Cells placed (with repair buffers)            40,194
+Utilization (cells and SRAMs over the core)    52.8%
+Scan chains                                   4,087 and 4,088 flops
+Setup, ``func``, slow corner, ideal clocks    +0.048 ns
+Setup, ``shift``, slow corner                 +8.775 ns
+TNS in both modes                             0
+============================================  ============
 
 The target was a slack no worse than -0.365 ns in ``func`` (5% of the period) and met in ``shift``.
 
