@@ -12,3 +12,4 @@ route-10,6594f4a,global route,-1.272,,-1.652,0,,,,reset muxes in kit cells; shif
 route-12,78b2282,final,0.299,0.0,0.086,0,0,,,SPI mux test input moved up the tree; sign-off slack 39 of 39 electrical 19 of 19 clocks 16 of 16 routing 6 of 6
 route-13,676556e,final,0.299,0.0,0.086,0,0,,914946,ECO stage reroutes net40519 that the open extractor split; whole GDS with seal ring and both fills
 signoff-1,098f194,sign-off,0.299,0.0,0.086,0,0,,914946,whole sign-off on route-13: 28 checks pass; open: mutants 24 of 30; drc 3 of 3 lvs 23 of 23 ir 0.54% power 94.0 mW
+signoff-2,c50fcff,sign-off,0.299,0.0,0.086,0,0,,914946,make signoff from a clean checkout: final DEF equal to route-13; 29 checks pass incl. record 23 of 23; open: mutants 24 of 30; own checks clean

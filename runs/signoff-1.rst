@@ -74,6 +74,30 @@ The project's own checks on the same layout: insertion delay 2.275 ns and skew 0
 (7.08 of 90.57 mW), and strap and via current at most 44% of the technology's DC limit (Metal1 on
 VDD), read from this run's current files.
 
+Rebuild from a clean checkout (signoff-2)
+-----------------------------------------
+
+``make signoff`` in a fresh clone of commit c50fcff rebuilt the chip from synthesis to the filled,
+sealed GDS and ran the whole sign-off and the project's own checks, in about 1 hour 40 minutes.
+The synthesized netlist and the final DEF were byte for byte those of ``route-13``, and the verdict
+the same, now with the ``record`` check holding the main figures to ``runs/signoff.csv``:
+
+::
+
+   PASS  lvs          23 of 23 items passed, 1856 s
+   PASS  drc          3 of 3 items passed, 1956 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF OPEN cahaba (not signed off): 29 passed; open: mutants
+
+The own checks of that commit (clock with its in-session extraction, hold cells, utilization,
+reset, scan, power and strap current) all ended clean.
+
+The sign-off also reports a figure ``clock_skew_ns`` of 0.666 ns, against the 0.388 ns of the
+project's clock check, which takes the spread of the late arrivals at every flop and SRAM clock pin
+of ``clk`` at the slow corner.
+The sign-off states no limit on that figure and does not define it further; its port-register skew
+is 0.03 ns in ``func`` and 0.58 ns in ``shift`` (limits 0.5 and 1.2 ns).
+
 Open and not checked
 --------------------
 
