@@ -493,10 +493,16 @@ The clock pad sits on the south edge west of the SRAM column.
 The tree runs a trunk north through the western strip to a root near the centre of the sinks.
 The lane gates and the other unit gates sit at that root, and each gated branch is balanced to
 the ungated one.
-Insertion delay from the pad to any flop or SRAM clock pin must stay under 3.5 ns and skew under
+Every clock tree (``clk``, ``adc_clk`` and ``spi_sclk``) is held to two targets in both modes at all
+three corners: insertion delay from the clock pad to any register clock pin at most 3.5 ns, and
+the spread of its register arrivals (latest minus earliest, late arrivals with the derate) within
 0.6 ns.
+In ``shift`` mode the test clock muxes put every register on ``clk``, so the SPI and ADC branches
+count in the spread of ``clk`` there.
 Each SRAM's clock pin is planned up to 0.5 ns earlier than its port registers, which helps the
 read path's setup and the inputs' hold.
+The SRAM pins are therefore left out of the spread, and each must arrive no later than the latest
+register of its clock and at most 0.5 ns before the earliest.
 
 The power grid has a core ring on TopMetal1 and TopMetal2, a mesh of TopMetal2 (horizontal) and
 TopMetal1 (vertical) straps, and Metal1 followpins.

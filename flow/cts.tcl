@@ -148,19 +148,51 @@ foreach sram $srams {
 close $out
 
 # The builder hangs a test clock mux on a leaf like a register, so the domain behind it adds its own branch on top
-# of the full insertion in scan mode, and every input port into that domain then needs as much hold delay again.
-# The mux's test input goes up the tree to the net on which its output arrives earliest.
+# of the full insertion in scan mode: its registers come late, and every input port into the domain needs as much
+# hold delay again. Taken from the root, the domain comes as early, and the spread of clk in shift mode is lost.
+# The mux's test input goes to the highest net up the tree on which the domain's registers still arrive within
+# clock_test_skew of the other registers of clk. While the nets are compared, the mux's functional arc is disabled,
+# so that each register's arrival is that of clk.
+proc clock_range {pins} {
+  set earliest 1e9
+  set latest -1e9
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return [list $earliest $latest]
+}
 set out [open $reports/cts_test_clocks.txt w]
-puts $out [format "%-44s %9s %9s %6s" mux leaf moved levels]
+puts $out [format "%-44s %6s %9s %9s %9s %9s" mux levels domain_min domain_max others spread]
 foreach name $clock_test_muxes {
   set mux [$block findInst $name]
   set mux_term [$mux findITerm $clock_test_pin]
-  set mux_out [get_pins $name/$clock_mux_output]
+  set_mode func
+  set functional_clock [get_property [get_pins $name/$clock_functional_pin] clocks]
+  set domain [all_registers -clock $functional_clock -clock_pins]
+  set domain_names [lmap pin $domain { get_full_name $pin }]
+  set others {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_full_name $pin] ni $domain_names && ![string match */$sram_clock_pin [get_full_name $pin]]} { lappend others $pin }
+  }
+  set_disable_timing -from $clock_functional_pin -to $clock_mux_output [get_cells $name]
+  lassign [clock_range $others] others_min others_max
+
   set net [$mux_term getNet]
-  set leaf [get_property $mux_out arrival_max_rise]
-  set best [list $net $leaf 0]
   set levels 0
-  while {$net ne $root_net} {
+  set candidates {}
+  while {1} {
+    if {$levels == 0 || [$net getITermCount] <= $clock_leaf_fanout} {
+      $mux_term disconnect
+      $mux_term connect $net
+      estimate_parasitics -placement
+      lassign [clock_range $domain] domain_min domain_max
+      set spread [expr {max($domain_max, $others_max) - min($domain_min, $others_min)}]
+      lappend candidates [list $net $levels $spread]
+      puts $out [format "%-44s %6d %9.3f %9.3f %9.3f %9.3f" $name $levels $domain_min $domain_max $others_max $spread]
+    }
+    if {$net eq $root_net} break
     set driver [driver_term $net]
     if {$driver eq "NULL"} break
     set input NULL
@@ -170,17 +202,24 @@ foreach name $clock_test_muxes {
     if {$input eq "NULL"} break
     set net [$input getNet]
     incr levels
-    if {[$net getITermCount] > $clock_leaf_fanout} continue
-    $mux_term disconnect
-    $mux_term connect $net
-    estimate_parasitics -placement
-    set arrival [get_property $mux_out arrival_max_rise]
-    if {$arrival < [lindex $best 1]} { set best [list $net $arrival $levels] }
   }
-  lassign $best net arrival levels
+
+  set best [lindex $candidates 0]
+  foreach candidate $candidates {
+    if {[lindex $candidate 2] <= $clock_test_skew} { set best $candidate }
+  }
+  if {[lindex $best 2] > $clock_test_skew} {
+    foreach candidate $candidates {
+      if {[lindex $candidate 2] < [lindex $best 2]} { set best $candidate }
+    }
+  }
+  lassign $best net levels spread
   $mux_term disconnect
   $mux_term connect $net
-  puts $out [format "%-44s %9.3f %9.3f %6d" $name $leaf $arrival $levels]
+  estimate_parasitics -placement
+  set_mode func
+  unset_disable_timing -from $clock_functional_pin -to $clock_mux_output [get_cells $name]
+  puts $out [format "%-44s chosen %d levels up, spread %.3f ns" $name $levels $spread]
 }
 
 # Scan mode times the ports from the ideal edge of clk, so hold repair delays each input by about the domain's

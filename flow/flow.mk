@@ -189,21 +189,37 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export RCX_RULES
 CHECK := openroad -no_splash -exit
 .PHONY: check-layout check-layout-faults
-check-layout: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_split.ok
-	DEF=$(FLOW_BUILD)/final.def SPEF=$(FLOW_BUILD)/final_open.spef $(CHECK) scripts/check_clock.tcl
+check-layout: check-clock
 	DEF=$(FLOW_BUILD)/final.def $(CHECK) scripts/check_hold_area.tcl
 	DEF=$(FLOW_BUILD)/final.def $(CHECK) scripts/check_utilization.tcl
+
+# every clock tree in both modes at the three corners, each in a session of its own, with the open extractor's SPEF
+CLOCK_REPORTS := $(FLOW_BUILD)/reports/clock
+.PHONY: check-clock
+check-clock: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_split.ok
+	@mkdir -p $(CLOCK_REPORTS)
+	@for mode in func shift; do for corner in slow typ fast; do echo $$mode $$corner; done; done | \
+	  xargs -P 3 -L 1 sh -c 'case $$1 in slow) libs="$(LIB_SLOW)";; typ) libs="$(LIB_TYPICAL)";; fast) libs="$(LIB_FAST)";; esac; \
+	    case $$0 in func) sdc=$(SDC_FUNC);; shift) sdc=$(SDC_SHIFT);; esac; \
+	    MODE=$$0 CORNER=$$1 LIBS="$$libs" SDC=$$sdc DEF=$(FLOW_BUILD)/final.def SPEF=$(FLOW_BUILD)/final_open.spef \
+	      $(CHECK) scripts/check_clock.tcl > $(CLOCK_REPORTS)/$$0_$$1.log 2>&1; echo $$? > $(CLOCK_REPORTS)/$$0_$$1.status'
+	@status=0; for mode in func shift; do for corner in slow typ fast; do \
+	  grep -E '^(func|shift) |fault:|sram ' $(CLOCK_REPORTS)/$${mode}_$$corner.log; \
+	  grep -q "^check_clock: $$mode $$corner: clean" $(CLOCK_REPORTS)/$${mode}_$$corner.log \
+	    && test "$$(cat $(CLOCK_REPORTS)/$${mode}_$$corner.status)" = 0 || { echo "clock check failed: $$mode $$corner"; status=1; }; \
+	done; done; exit $$status
 
 check-layout-faults: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(FLOW_BUILD)/faults
 	for case in clock hold_area utilization; do \
 	  DEF=$(FLOW_BUILD)/final.def FAULT_DEF=$(FLOW_BUILD)/faults/$$case.def $(CHECK) tests/cases/$${case}_fault.tcl \
 	    > $(FLOW_BUILD)/faults/$$case.log 2>&1 || exit 1; \
-	  DEF=$(FLOW_BUILD)/faults/$$case.def $(CHECK) scripts/check_$$case.tcl > $(FLOW_BUILD)/faults/check_$$case.log 2>&1; \
+	  MODE=func CORNER=slow LIBS="$(LIB_SLOW)" SDC=$(SDC_FUNC) DEF=$(FLOW_BUILD)/faults/$$case.def $(CHECK) scripts/check_$$case.tcl \
+	    > $(FLOW_BUILD)/faults/check_$$case.log 2>&1; \
 	  test $$? = 1 || { echo "check_$$case passed a layout with a fault"; exit 1; }; \
 	done
-	grep -q 'fault: insertion delay' $(FLOW_BUILD)/faults/check_clock.log
-	grep -q 'fault: skew' $(FLOW_BUILD)/faults/check_clock.log
+	grep -q 'fault: func slow clk insertion' $(FLOW_BUILD)/faults/check_clock.log
+	grep -q 'fault: func slow clk spread' $(FLOW_BUILD)/faults/check_clock.log
 	grep -q 'fault: hold cells take' $(FLOW_BUILD)/faults/check_hold_area.log
 	grep -q 'fault: .* of the rows hold no cell' $(FLOW_BUILD)/faults/check_utilization.log
 	@echo "layout checks: every fault found"

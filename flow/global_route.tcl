@@ -27,6 +27,18 @@ set hold_area [expr {[cell_area] - $before_hold}]
 detailed_placement
 global_route -end_incremental
 
+# The end of the incremental route takes nets round its overflow, and a net rerouted so can come out several times
+# longer than the repair saw it. A second round repairs those on their new routes.
+estimate_parasitics -global_routing
+timing_summary $reports/global_route_rerouted.txt
+global_route -start_incremental
+set_dont_use $design_dont_use
+repair_design -slew_margin $design_margin -cap_margin $design_margin -max_wire_length $design_max_wire
+unset_dont_use $design_dont_use
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+global_route -end_incremental
+
 # antennas
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_antennas

@@ -114,8 +114,10 @@ set clock_root_gates {
 set clock_leaf_fanout 8
 set clock_max_skew 0.25
 
-# The spi clock mux takes clk from high up the tree, and spi_sclk through delay cells to about the same arrival.
+# The spi clock mux takes clk from as high up the tree as the spread of clk in shift mode allows, and spi_sclk
+# through delay cells to about the same arrival.
 set clock_test_muxes {u_core.u_clocking.u_spi_clock_mux.u_cell}
+set clock_test_skew 0.3
 set clock_test_pin A1
 set clock_functional_pin A0
 set clock_mux_output X

@@ -1,90 +1,89 @@
-# Holds the clock tree of a layout to the specification: insertion delay from the clk pad to every flop and sram
-# clock pin at most 3.5 ns, and their spread within 0.6 ns, both at the slow corner.
-# Usage: openroad -exit scripts/check_clock.tcl, with LEF_FILES, LIB_SLOW, SDC_FUNC, PLATFORM_DIR, RCX_RULES and DEF set;
-# it ends with status 1 on a fault. With SPEF set its parasitics are read, as the sign-off reads the open extractor's
-# SPEF of the DEF; otherwise routed nets are extracted in the session, and the others estimated from placement.
+# Holds the clock trees of a layout to the specification in one mode at one corner: for each clock, insertion delay
+# from its pad to every register clock pin at most 3.5 ns and the spread of those arrivals within 0.6 ns. SRAM clock
+# pins are left out of the spread; each must arrive no later than the latest register of its clock and at most
+# 0.5 ns ahead of the earliest. Arrivals are the late ones, derate included.
+# Environment: LEF_FILES, LIBS, SDC, DEF, MODE and CORNER (labels), and SPEF, which is read for every corner as the
+# sign-off reads it; without SPEF routed nets are extracted in the session (RCX_RULES). Exit status 1 on a fault.
 set max_insertion 3.5
-set max_skew 0.6
+set max_spread 0.6
+set max_sram_lead 0.5
+set mode $::env(MODE)
+set corner $::env(CORNER)
 
 foreach lef $::env(LEF_FILES) { read_lef $lef }
-foreach lib $::env(LIB_SLOW) { read_liberty $lib }
+foreach lib $::env(LIBS) { read_liberty $lib }
 read_def $::env(DEF)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
-  set routed -1
 } else {
-  set routed 0
-}
-foreach net [[ord::get_db_block] getNets] {
-  if {$routed < 0} break
-  if {[$net getWire] ne "NULL"} { set routed 1; break }
-}
-if {$routed > 0} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-} elseif {$routed == 0} {
-  estimate_parasitics -placement
 }
 
-# Arrivals are the late ones with the constraints' derate, so that the spread compares like with like.
-set pins [all_registers -clock clk -clock_pins]
-set names [lmap pin $pins { get_full_name $pin }]
-foreach pin [get_pins -quiet */A_CLK] {
-  if {[get_full_name $pin] ni $names} { lappend pins $pin }
-}
-if {![llength $pins]} {
-  puts "check_clock: no clock pins on clk"
-  exit 1
-}
-set latest {0.0 {}}
-set earliest {1e9 {}}
-set srams 0
-foreach pin $pins {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival > 1e6} {
-    puts "fault: [get_full_name $pin] has no clock arrival"
-    exit 1
-  }
-  if {$arrival > [lindex $latest 0]} { set latest [list $arrival [get_full_name $pin]] }
-  if {$arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
-  if {[string match *A_CLK [get_full_name $pin]]} { incr srams }
-}
-set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-
-# each sram's arrival against the mean of the flops, for the hand-off note
-set flop_total 0.0
-set flop_count 0
-foreach pin $pins {
-  if {[string match *A_CLK [get_full_name $pin]]} continue
-  set flop_total [expr {$flop_total + [get_property $pin arrival_max_rise]}]
-  incr flop_count
-}
-set mean [expr {$flop_total / $flop_count}]
-puts [format "flops: mean arrival %.3f ns" $mean]
-foreach pin $pins {
-  if {![string match *A_CLK [get_full_name $pin]]} continue
-  set arrival [get_property $pin arrival_max_rise]
-  puts [format "sram %s: %.3f ns, %.3f ns from the flops' mean" [get_full_name $pin] $arrival [expr {$arrival - $mean}]]
-}
-puts [format "clock pins: %d, %d of them on srams" [llength $pins] $srams]
-puts [format "insertion %.3f ns at %s" {*}$latest]
-puts [format "earliest %.3f ns at %s" {*}$earliest]
-puts [format "skew %.3f ns" $skew]
+# clocks that reach registers in this mode
+set expected {clk adc_clk spi_sclk}
+if {$mode eq "shift"} { set expected {clk} }
 
 set faults 0
-if {[lindex $latest 0] > $max_insertion} {
-  puts [format "fault: insertion delay %.3f ns is over %.1f ns" [lindex $latest 0] $max_insertion]
+proc fault {message} {
+  global faults mode corner
+  puts "fault: $mode $corner $message"
   incr faults
 }
-if {$skew > $max_skew} {
-  puts [format "fault: skew %.3f ns is over %.1f ns" $skew $max_skew]
-  incr faults
+
+set defined [lsort [lmap clock [all_clocks] { get_property $clock name }]]
+foreach clock $expected {
+  if {$clock ni $defined} { fault "$clock is not defined" }
 }
+
+foreach clock $defined {
+  set registers {}
+  set srams {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match */A_CLK [get_full_name $pin]]} { lappend srams $pin } else { lappend registers $pin }
+  }
+  if {![llength $registers]} {
+    if {$clock in $expected} {
+      fault "$clock reaches no register"
+    } else {
+      puts [format "%-6s %-5s %-8s registers 0" $mode $corner $clock]
+    }
+    continue
+  }
+  if {$clock ni $expected} { fault "$clock reaches [llength $registers] registers" }
+
+  set earliest {1e9 {}}
+  set latest {-1e9 {}}
+  foreach pin $registers {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e6} {
+      fault "[get_full_name $pin] has no arrival of $clock"
+      continue
+    }
+    if {$arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
+    if {$arrival > [lindex $latest 0]} { set latest [list $arrival [get_full_name $pin]] }
+  }
+  set spread [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+  puts [format "%-6s %-5s %-8s registers %5d insertion %6.3f earliest %6.3f spread %6.3f srams %d" $mode $corner $clock \
+    [llength $registers] [lindex $latest 0] [lindex $earliest 0] $spread [llength $srams]]
+  puts [format "       latest at %s" [lindex $latest 1]]
+  puts [format "       earliest at %s" [lindex $earliest 1]]
+  if {[lindex $latest 0] > $max_insertion} { fault [format "%s insertion %.3f ns is over %.1f ns" $clock [lindex $latest 0] $max_insertion] }
+  if {$spread > $max_spread} { fault [format "%s spread %.3f ns is over %.1f ns" $clock $spread $max_spread] }
+
+  foreach pin $srams {
+    set arrival [get_property $pin arrival_max_rise]
+    set lead [expr {[lindex $earliest 0] - $arrival}]
+    puts [format "       sram %s %6.3f, %6.3f ahead of the earliest register" [get_full_name $pin] $arrival $lead]
+    if {$arrival > [lindex $latest 0]} { fault [format "%s arrives %.3f ns after the latest register" [get_full_name $pin] [expr {-$lead}]] }
+    if {$lead > $max_sram_lead} { fault [format "%s arrives %.3f ns ahead of the earliest register" [get_full_name $pin] $lead] }
+  }
+}
+
 if {$faults} {
-  puts "check_clock: $faults faults"
+  puts "check_clock: $mode $corner: $faults faults"
   exit 1
 }
-puts "check_clock: clean"
+puts "check_clock: $mode $corner: clean"
