@@ -4,6 +4,7 @@ THREADS ?= 8
 all: flow-ci
 
 include flow/flow.mk
+include flow/bond.mk
 include tools/tools.mk
 include scripts/checks.mk
 include tb/bench.mk
