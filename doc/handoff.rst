@@ -2,40 +2,117 @@ Hand-off
 ========
 
 ``make handoff`` writes the views of the routed chip into ``build/flow/handoff/`` from the final
-layout.
-The figures below are those of run ``route-13``.
+layout (``final.def``, ``final.v`` and ``final.gds``), so every view follows the layout when it is
+routed again.
+The corners are extracted, modelled and reported in sessions of their own, which ``make -j 3
+handoff`` runs side by side.
+The figures below are those of run ``route-13`` and will be restated from the release run.
 
-==========================  =====================================================================
-File                        Content
-==========================  =====================================================================
-``cahaba.gds``              the layout with seal ring and fill, top cell ``cahaba``
-``cahaba.v``                the netlist, without fill, bond pads, corners and pad fillers
-``cahaba.spef``             parasitics of the final DEF by the open extractor (nominal RC)
-``cahaba_func.sdc``,        the constraints of both modes
+==================================  ==============================================================
+File                                Content
+==================================  ==============================================================
+``cahaba.gds``                      the layout with seal ring and fill, top cell ``cahaba``
+``cahaba.v``                        the netlist, without fill, bond pads, corners and pad fillers
+``cahaba.lef``                      an abstract of the die, with every port on its bond pad
+``cahaba_func.sdc``,                the constraints of both modes
 ``cahaba_shift.sdc``
-``cahaba.lef``              an abstract of the die, with every port on its bond pad
-``slow/``, ``typ/``,        a timing model of the ``func`` mode at each corner, from the nominal
-``fast/cahaba_*.lib``       parasitics, with the board's driver and load left to the tables
-``pads.txt``                the pad list in ring order (``scripts/report_pads.tcl``)
-``sram_clock.txt``          clock arrival at each SRAM against its port registers
-                            (``scripts/report_sram_clock.tcl``)
-==========================  =====================================================================
+``cahaba_model.sdc``                the constraints from which the timing models are written
+``cahaba_slow.spef``,               parasitics of the final DEF at maximum, nominal and minimum RC
+``cahaba_typ.spef``,
+``cahaba_fast.spef``
+``cahaba_slow.lib``,                a timing model of the ``func`` mode at each corner, from that
+``cahaba_typ.lib``,                 corner's parasitics
+``cahaba_fast.lib``
+``sram_clock_slow.txt``,            clock arrival at each SRAM against its port registers at each
+``sram_clock_typ.txt``,             corner (``scripts/report_sram_clock.tcl``)
+``sram_clock_fast.txt``
+``pads.txt``                        the pad list in ring order (``scripts/report_pads.tcl``)
+==================================  ==============================================================
 
-The timing models were read back by OpenSTA without error.
-Because ``fwd_clk`` is a generated clock defined on its own output port, the model generator also
-wrote two arcs of ``fwd_clk`` related to itself in each model, and the reader warns about each of
-these (timing group from output port).
-The arcs related to ``clk`` carry the outputs' timing; the others should be ignored.
+Parasitics
+----------
+
+Each corner's SPEF is extracted from the final DEF by OpenROAD's extractor with the flow's rules,
+which are the PDK's calibrated OpenRCX set, and with each via's resistance from its cut layer in
+the technology LEF.
+The maximum RC takes the extracted capacitance 12% up and the minimum 12% down, with the same
+resistance at all three corners, which is how the sign-off reads its parasitics.
+On run ``route-13`` the slow corner's SPEF holds the same net capacitances as the sign-off's own, to
+within rounding (691.4 pF over all nets).
+The PDK also holds maximum, nominal and minimum rules made with open tools.
+These give about 2.8 times the capacitance of the calibrated set and about 0.6 ns more clock
+insertion delay at the slow corner, so they are not used.
+
+Timing models
+-------------
+
+Each model is written by ``write_timing_model`` in an OpenROAD session of its own, with only that
+corner's Liberty of the cells, pads and SRAM loaded and that corner's SPEF read.
+With several corners loaded, every model would take the slow corner's delays.
+The models are written from ``constraints/cahaba_model.sdc``, which holds the ``func`` mode's clocks,
+case analysis, port delays and exceptions with three differences:
+
+- ``fwd_clk`` is an output timed from ``clk``, like the data that it forwards, and not a generated
+  clock on its own port.
+- The board's driving cell and load are left out, because the tables are indexed by them.
+- There is no derate and no clock uncertainty, which the reader sets at its own level.
+
+Every forwarded output and ``fwd_clk`` itself have a rising-edge arc from ``clk``, tabulated from 1
+to 15 pF, so the board times its capture on ``fwd_clk`` from the two arcs.
+``spi_miso`` has its arc from ``spi_sclk``, the ADC and SPI inputs have setup and hold against their
+own clocks, ``rst_n`` has setup against ``clk`` and ``spi_sclk``, and each clock input carries its
+insertion delay.
+``scan_mode``, ``scan_en`` and ``scan_out`` have no arc, since the ``func`` mode holds the test pins
+low.
+The output delays of the model's constraints only mark the ports as timed, and the arcs do not
+depend on them.
+
+Reading the views back
+----------------------
+
+``make handoff`` ends with ``scripts/check_views.tcl``, which reads every view back in a session of
+its own:
+
+- each timing model alone in OpenSTA (``sta``),
+- the LEF in the layout tool, on top of the technology LEF,
+- the netlist in OpenSTA, linked with the PDK's Liberty of each corner and that corner's SPEF.
+
+The check fails on any warning or error of a reader, on a session that does not close its report or
+does not end within 10 minutes, on a driver with loads but no parasitics, on a net that the SPEF
+covers only in part, and on a port that the netlist, the LEF or a model has and another lacks.
+A driver without a load, or a port that runs straight into its pad cell under the bond pad, has no
+wire and is passed (5,344 drivers on run ``route-13``).
+``make check-views-fault`` runs the same check on a copy of the views with three faults
+(``tests/cases/views_fault.tcl``): the slow model's ``fwd_clk`` arc related to ``fwd_clk`` itself,
+the typical SPEF of another netlist, and a LEF pin on a layer that the technology lacks.
+It passes only when the check fails and reports each of them.
+
+=====================================  ======================================  ====================
+View                                   Models from the ``func`` constraints    Models from
+                                                                               ``cahaba_model.sdc``
+=====================================  ======================================  ====================
+Arcs of ``fwd_clk``                    two, related to ``fwd_clk`` itself      one, from ``clk``
+Warnings of OpenSTA, each model        two (timing group from output port)     none
+Read-back of LEF, netlist and SPEF     not run                                 no warning
+=====================================  ======================================  ====================
 
 Pads
 ----
 
 The 76 pads run 26 on the west edge, 14 on the north, 24 on the east and 12 on the south, with
 the 18 supply pads spread over all four edges.
-``runs/route13-pads.txt`` is the pad list of run ``route-13`` as ``make handoff`` wrote it: for
-each pad its number in ring order (west edge south to north, then north, east and south), side,
-centre, cell and the port or supply that it carries.
-The bond diagram depends on the package's lead frame and is not part of this hand-off.
+``scripts/report_pads.tcl`` writes the pad list (``pads.txt``) from the final DEF: for each pad its
+number in ring order (west edge south to north, then north, east and south), side, centre, cell,
+the port or supply that it carries, the port's direction in the netlist, and for an output the
+drive current that the cell's Liberty gives (16 mA for every output).
+``runs/route13-pads.txt`` is the pad list of run ``route-13``.
+
+``make bond``, which ``make handoff`` runs, bonds the pads to the leads of an assumed 80-lead
+ceramic flat pack and writes the bond diagram (``bond.png``) and the pad-to-lead list
+(``pad_leads.txt``).
+It fails when a wire breaks a bond rule.
+The package manual (Cahaba-LKD package and bond diagram) gives the assumed lead frame, the bond
+rules, the lead of every pad and the wire figures of run ``route-13``.
 
 SRAM clock pins
 ---------------
@@ -43,21 +120,34 @@ SRAM clock pins
 Each SRAM's clock pin is hung one or two levels up its port registers' branch of the tree, so that
 it takes the clock before the registers that launch its address, data and controls and the
 registers that capture its read data.
-At the slow corner in ``func`` mode, on the extracted layout of run ``route-13``
-(``runs/route13-sram-clock.txt``):
+The two SRAMs of a lane share a clock net.
+The arrivals are the late ones, with the sign-off's 5% derate, in ``func`` mode on the extracted
+final layout of run ``route-13``, each corner in a session of its own with its own SPEF.
+The registers' columns give the mean of the lane's launching and capturing registers, and the last
+column the SRAM's lead on the earliest and the latest of them.
 
-=====  ==========  ==========  ==========  ====================
-Lane   SRAM clock  Launching   Capturing   SRAM ahead of the
-       pin         registers   registers   registers
-=====  ==========  ==========  ==========  ====================
-0      1.887 ns    2.221 ns    2.222 ns    0.33 ns
-1      1.913 ns    2.238 ns    2.237 ns    0.32 ns
-2      1.933 ns    2.252 ns    2.257 ns    0.32 ns
-=====  ==========  ==========  ==========  ====================
+======  ====  ==========  ==========  ==========  ===============
+Corner  Lane  SRAM clock  Launching   Capturing   SRAM ahead
+              pin         registers   registers   of registers
+======  ====  ==========  ==========  ==========  ===============
+slow    0     1.932 ns    2.278 ns    2.275 ns    0.32 to 0.36 ns
+slow    1     1.961 ns    2.297 ns    2.292 ns    0.31 to 0.35 ns
+slow    2     1.983 ns    2.312 ns    2.314 ns    0.29 to 0.35 ns
+typ     0     1.235 ns    1.450 ns    1.446 ns    0.19 to 0.23 ns
+typ     1     1.252 ns    1.460 ns    1.455 ns    0.19 to 0.22 ns
+typ     2     1.286 ns    1.490 ns    1.492 ns    0.18 to 0.22 ns
+fast    0     0.826 ns    0.968 ns    0.964 ns    0.13 to 0.15 ns
+fast    1     0.838 ns    0.975 ns    0.971 ns    0.12 to 0.15 ns
+fast    2     0.878 ns    1.012 ns    1.014 ns    0.11 to 0.14 ns
+======  ====  ==========  ==========  ==========  ===============
 
-The two SRAMs of a lane share a clock net, and their registers' means differ by less than 7 ps.
-The early clock gives the read data, the SRAM's binding path, 0.32 ns more to reach its capture
-registers, and takes as much from the setup of address and data into the SRAM, which has more to
-spare.
+Every SRAM takes the clock 0.11 to 0.36 ns before all of its port registers, within the 0.5 ns that
+the specification plans.
+The early clock gives the read data, the SRAM's binding path, that much more time to reach its
+capture registers at the slow corner, and takes as much from the setup of address and data into the
+SRAM, which has more to spare.
+At the fast corner, where hold closes, the SRAM leads its latest capture register by at most
+0.15 ns, far less than the read data's clock-to-output there (at least 1.85 ns in the SRAM's
+Liberty).
 Hold is closed by hold cells at both ends, and the worst hold slack of the whole sign-off (run
 ``signoff-1``) is +0.086 ns at the fast corner.

@@ -232,30 +232,97 @@ route: $(FLOW_BUILD)/route.odb
 route_eco: $(FLOW_BUILD)/route_eco.odb
 final: $(FLOW_BUILD)/final.odb
 
-# hand-off views: the GDS, the netlist without physical cells, the open extractor's SPEF (nominal), both modes'
-# constraints, an abstract LEF of the die, a timing model of the func mode at each corner, the pad list and the
+# hand-off views: the GDS, the netlist without physical cells, an abstract LEF of the die, the constraints of both
+# modes and of the timing models, the pad list, and at each corner the SPEF, a timing model of the func mode and the
 # clock arrivals at the srams against their port registers
-HANDOFF := $(FLOW_BUILD)/handoff
-.PHONY: handoff
-handoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final_split.ok
-	@mkdir -p $(HANDOFF) $(FLOW_BUILD)/logs
-	cp $(FLOW_BUILD)/final.gds $(HANDOFF)/$(TOP).gds
-	cp $(FLOW_BUILD)/final.v $(HANDOFF)/$(TOP).v
-	cp $(FLOW_BUILD)/final_open.spef $(HANDOFF)/$(TOP).spef
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
-	DEF=$(FLOW_BUILD)/final.def LEF=$(HANDOFF)/$(TOP).lef openroad -no_splash -exit flow/handoff_lef.tcl \
-	  > $(FLOW_BUILD)/logs/handoff_lef.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/handoff_lef.log; exit 1; }
-	for corner in slow typ fast; do \
-	  case $$corner in slow) libs="$(LIB_SLOW)";; typ) libs="$(LIB_TYPICAL)";; fast) libs="$(LIB_FAST)";; esac; \
-	  mkdir -p $(HANDOFF)/$$corner; \
-	  LIBS="$$libs" DEF=$(FLOW_BUILD)/final.def SPEF=$(FLOW_BUILD)/final_open.spef SDC=$(SDC_FUNC) \
-	    LIBRARY=$(TOP)_$$corner LIB=$(HANDOFF)/$$corner/$(TOP)_$$corner.lib openroad -no_splash -exit flow/handoff_lib.tcl \
-	    > $(FLOW_BUILD)/logs/handoff_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/handoff_$$corner.log; exit 1; }; \
-	  test -s $(HANDOFF)/$$corner/$(TOP)_$$corner.lib || { echo "handoff: no model at $$corner"; exit 1; }; \
-	done
-	DEF=$(FLOW_BUILD)/final.def REPORT=$(HANDOFF)/pads.txt $(CHECK) scripts/report_pads.tcl \
-	  > $(FLOW_BUILD)/logs/handoff_pads.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/handoff_pads.log; exit 1; }
-	DEF=$(FLOW_BUILD)/final.def SPEF=$(FLOW_BUILD)/final_open.spef REPORT=$(HANDOFF)/sram_clock.txt \
-	  $(CHECK) scripts/report_sram_clock.tcl > $(FLOW_BUILD)/logs/handoff_sram_clock.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/logs/handoff_sram_clock.log; exit 1; }
-	@ls -l $(HANDOFF) $(HANDOFF)/*/*.lib
+HANDOFF ?= $(FLOW_BUILD)/handoff
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_SESSION := openroad -no_splash -threads 1 -exit
+SDC_MODEL := constraints/cahaba_model.sdc
+HANDOFF_LIBS_slow := $(LIB_SLOW)
+HANDOFF_LIBS_typ := $(LIB_TYPICAL)
+HANDOFF_LIBS_fast := $(LIB_FAST)
+
+# Parasitics as the sign-off reads them: one extraction with the flow's rules, which are the kit's calibrated set,
+# and its capacitance taken 12% up for the maximum RC (slow corner) and 12% down for the minimum (fast corner).
+# The kit's max, nom and min rules from the open extractor give about 2.8 times that capacitance and are not used.
+HANDOFF_CAPACITANCE_slow := 1.12
+HANDOFF_CAPACITANCE_typ := 1.0
+HANDOFF_CAPACITANCE_fast := 0.88
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .v .lef) $(addprefix $(HANDOFF)/,$(notdir $(SDC_FUNC) $(SDC_SHIFT) $(SDC_MODEL))) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF)/,$(TOP)_$(corner).spef $(TOP)_$(corner).lib))
+HANDOFF_NOTES := $(HANDOFF)/pads.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sram_clock_$(corner).txt)
+
+.PHONY: handoff check-views check-views-fault
+handoff: $(HANDOFF)/views.ok $(HANDOFF_NOTES) bond
+	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_NOTES)
+
+$(HANDOFF)/$(TOP).gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/final.v $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).lef: $(FLOW_BUILD)/final.odb flow/handoff_lef.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	DEF=$(FLOW_BUILD)/final.def LEF=$@.new $(HANDOFF_SESSION) flow/handoff_lef.tcl > $(HANDOFF_LOGS)/lef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/lef.log; exit 1; }
+	mv $@.new $@
+
+# Each corner is extracted, modelled and reported in sessions of its own. The three corners can run side by side
+# (make -j 3), one thread each.
+$(HANDOFF)/$(TOP)_%.spef: $(FLOW_BUILD)/final_split.ok flow/handoff_spef.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	CORNER=$* EXTRACTION_RULES=$(RCX_RULES) CAPACITANCE_SCALE=$(HANDOFF_CAPACITANCE_$*) DEF=$(FLOW_BUILD)/final.def SPEF=$@.new \
+	  $(HANDOFF_SESSION) flow/handoff_spef.tcl > $(HANDOFF_LOGS)/spef_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/spef_$*.log; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(SDC_MODEL) flow/handoff_lib.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	LIBS="$(HANDOFF_LIBS_$*)" DEF=$(FLOW_BUILD)/final.def SPEF=$< SDC=$(SDC_MODEL) LIBRARY=$(TOP)_$* LIB=$@.new \
+	  $(HANDOFF_SESSION) flow/handoff_lib.tcl > $(HANDOFF_LOGS)/lib_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/lib_$*.log; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF)/sram_clock_%.txt: $(HANDOFF)/$(TOP)_%.spef $(SDC_FUNC) scripts/report_sram_clock.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	CORNER=$* LIBS="$(HANDOFF_LIBS_$*)" DEF=$(FLOW_BUILD)/final.def SPEF=$< REPORT=$@.new \
+	  $(HANDOFF_SESSION) scripts/report_sram_clock.tcl > $(HANDOFF_LOGS)/sram_clock_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/sram_clock_$*.log; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF)/pads.txt: $(FLOW_BUILD)/final.odb scripts/report_pads.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	DEF=$(FLOW_BUILD)/final.def REPORT=$@ $(CHECK) scripts/report_pads.tcl > $(HANDOFF_LOGS)/pads.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/pads.log; exit 1; }
+
+# every view read back by the tools of its reader
+check_views = VIEWS=$(1) WORK=$(2) TOP=$(TOP) CORNERS="$(HANDOFF_CORNERS)" TECH_LEF=$(firstword $(LEF_FILES)) \
+  $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))") \
+  LAYOUT="$(LAYOUT)" STA="sta -no_splash -threads 1 -exit" TIMEOUT=600 tclsh scripts/check_views.tcl > $(3) 2>&1
+
+check-views $(HANDOFF)/views.ok: $(HANDOFF_VIEWS) scripts/check_views.tcl
+	@$(call check_views,$(HANDOFF),$(HANDOFF_LOGS)/check,$(HANDOFF_LOGS)/check_views.log); status=$$?; \
+	  grep -v '^spef_\|^lef:' $(HANDOFF_LOGS)/check_views.log; exit $$status
+	@touch $(HANDOFF)/views.ok
+
+# the same check on a copy of the views with a model arc related to its own pin, the typical SPEF taken from
+# another netlist and a LEF pin on a layer that the technology lacks
+check-views-fault: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF_LOGS)/fault
+	tclsh tests/cases/views_fault.tcl $(HANDOFF) $(HANDOFF_LOGS)/fault $(TOP)
+	@$(call check_views,$(HANDOFF_LOGS)/fault,$(HANDOFF_LOGS)/fault/check,$(HANDOFF_LOGS)/check_views_fault.log); \
+	  test $$? = 1 || { tail -20 $(HANDOFF_LOGS)/check_views_fault.log; echo "check_views passed views with faults"; exit 1; }
+	grep -m 1 'fault: lib_slow: .*timing group from output port' $(HANDOFF_LOGS)/check_views_fault.log
+	grep -m 1 'fault: spef_typ: .*not found' $(HANDOFF_LOGS)/check_views_fault.log
+	grep -m 1 'fault: lef: ' $(HANDOFF_LOGS)/check_views_fault.log
+	@echo "check_views: every fault found"
