@@ -209,6 +209,24 @@ check-clock: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_split.ok
 	    && test "$$(cat $(CLOCK_REPORTS)/$${mode}_$$corner.status)" = 0 || { echo "clock check failed: $$mode $$corner"; status=1; }; \
 	done; done; exit $$status
 
+# timed endpoints under each exception of both modes' constraints, on the final layout, and a case with one that covers nothing
+EXCEPTIONS_BUILD ?= $(FLOW_BUILD)/exceptions
+.PHONY: report-exceptions report-exceptions-fault
+report-exceptions: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(EXCEPTIONS_BUILD)
+	DEF=$(FLOW_BUILD)/final.def REPORT=$(EXCEPTIONS_BUILD)/exceptions.txt $(CHECK) scripts/report_exceptions.tcl \
+	  > $(EXCEPTIONS_BUILD)/exceptions.log 2>&1 || { tail -30 $(EXCEPTIONS_BUILD)/exceptions.log; exit 1; }
+	@cat $(EXCEPTIONS_BUILD)/exceptions.txt
+
+report-exceptions-fault: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(EXCEPTIONS_BUILD)/fault
+	DEF=$(FLOW_BUILD)/final.def SDC_FUNC=tests/cases/exceptions_fault.sdc REPORT=$(EXCEPTIONS_BUILD)/fault/exceptions.txt \
+	  $(CHECK) scripts/report_exceptions.tcl > $(EXCEPTIONS_BUILD)/fault/exceptions.log 2>&1; \
+	  test $$? = 1 || { echo "report_exceptions passed an exception that covers nothing"; exit 1; }
+	test $$(grep -c '^fault:' $(EXCEPTIONS_BUILD)/fault/exceptions.log) = 1
+	grep '^fault: tests/cases/exceptions_fault.sdc:15 set_false_path covers no endpoint in func' $(EXCEPTIONS_BUILD)/fault/exceptions.log
+	@echo "report_exceptions: the exception that covers nothing was found"
+
 check-layout-faults: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(FLOW_BUILD)/faults
 	for case in clock hold_area utilization; do \
@@ -256,7 +274,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .v .lef) $(addprefix $(HANDO
 HANDOFF_NOTES := $(HANDOFF)/pads.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sram_clock_$(corner).txt)
 
 .PHONY: handoff check-views check-views-fault
-handoff: $(HANDOFF)/views.ok $(HANDOFF_NOTES) bond
+handoff: $(HANDOFF)/views.ok $(HANDOFF_NOTES) bond report-exceptions
 	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_NOTES)
 
 $(HANDOFF)/$(TOP).gds: $(FLOW_BUILD)/final.gds
