@@ -69,7 +69,10 @@
       "+test=wrap",
       "+test=bitsync",
       "+test=lanes",
-      "+test=scaling"
+      "+test=scaling",
+      "+test=reset_slots",
+      "+test=park_slots",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,6 +63,7 @@ package cahaba_bench_pkg;
     real adc_ppm;
     real spi_half;
     bit adc_running;
+    bit clk_running;
     bit monitors_on;
     bit checking;
     bit pins_checking;
@@ -103,6 +104,7 @@ package cahaba_bench_pkg;
       adc_cycle = adc_period;
       adc_fast_cycles = 0;
       adc_running = 1;
+      clk_running = 1;
 
       // every counter and flag from a known value, since a netlist run may fill the rest at random
       errors = 0;
@@ -2332,6 +2334,335 @@ package cahaba_bench_pkg;
           end
     endtask
 
+    // outputs that rst_n clears at once
+    function void expect_outputs_reset(string what);
+      if (pins.cmd_enable !== 1'b0 || pins.stat_lock !== 1'b0 || pins.cmd_valid !== 1'b0 || pins.steer_strobe !== 1'b0
+          || pins.stat_false_lock !== 1'b0 || pins.stat_bit_sync !== 1'b0 || pins.scan_out !== 2'b00)
+        fail("rst_n", $sformatf("%s: forwarded outputs %h and scan_out %b not low", what, forwarded(), pins.scan_out));
+    endfunction
+
+    // stops clk low, pulses rst_n and starts the clock again only after the release
+    task reset_clock_stopped(string what);
+      monitors_on = 0;
+      checking = 0;
+      stream_on = 0;
+      clk_running = 0;
+      @(negedge pins.clk);
+      #(4.0 * clk_step);
+      pins.spi_cs_n = 1;
+      pins.rst_n = 0;
+      #20.0;
+      expect_outputs_reset({what, ", 20 ns into rst_n with clk stopped"});
+      #200.0;
+      pins.rst_n = 1;
+      #200.0;
+      expect_outputs_reset({what, ", rst_n released with clk stopped"});
+      clk_running = 1;
+      repeat (4) @(posedge pins.clk);
+      #1.0;
+    endtask
+
+    // the first frame after a reset, and registers that no clock gate loads
+    task expect_reset_registers(string what);
+      write_config(ADDRESS_CODE_SEED, 32'h2A5);
+      expect_register(ADDRESS_CODE_SEED, 32'hFFFF_FFFF, 32'h2A5, {what, ": first frame"});
+      expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h3, {what, ": CONTROL"});
+      expect_register(ADDRESS_STATUS, 32'hFFFF_FFFF, 32'h0, {what, ": STATUS"});
+      expect_register(ADDRESS_DUMP_COUNT, 32'hFFFF_FFFF, 32'h0, {what, ": DUMP_COUNT"});
+      expect_register(ADDRESS_HIST_STATUS, 32'hFFFF_FFFF, 32'h0, {what, ": HIST_STATUS"});
+      expect_register(ADDRESS_HIST_DATA_LO, 32'hFFFF_FFFF, 32'h0, {what, ": HIST_DATA_LO"});
+    endtask
+
+    // traffic from the code registers alone, for runs that need dumps but no lock
+    task start_traffic();
+      chip_reset();
+      predictor = new(lanes);
+      source_rate = setup.code_rate;
+      source_carrier = setup.carrier;
+      source_code(setup.code_length, setup.taps, setup.seed);
+      write_config(ADDRESS_CODE_LENGTH, setup.code_length);
+      write_config(ADDRESS_CODE_TAPS, setup.taps);
+      write_config(ADDRESS_CODE_SEED, setup.seed);
+      write_config(ADDRESS_CARRIER_FREQ, setup.carrier);
+      write_control(CONTROL_DATAPATH_RESET);
+      write_control(0);
+      checking = 1;
+      pins_checking = 1;
+      stream_on = 1;
+    endtask
+
+    // each reset alone in every cycle of a dump's sequence and of a history read, with the first access
+    // after it
+    task test_reset_slots();
+      realtime at;
+      longint unsigned word;
+      int unsigned status;
+      int unsigned previous;
+      string what;
+
+      setup_defaults();
+      source_tracked(200.0, 30.0, 0.0, 1);
+      dc_step = 14240;
+
+      // rst_n with clk stopped, from the dump register through the dump write and the prefetch
+      for (int offset = 0; offset <= 12; offset += 3) begin
+        start_traffic();
+        wait_dumps(2);
+        at = after_accumulation(recent[$].write_time, offset);
+        #(at - $realtime);
+        what = $sformatf("rst_n with clk stopped %0d cycles after a dump's last accumulation", offset);
+        reset_clock_stopped(what);
+        expect_reset_registers(what);
+      end
+
+      // rst_n while a history read of lane 2 waits or is served, with clk running and stopped
+      for (int offset = 0; offset < 12; offset++) begin
+        spi_write(ADDRESS_CONTROL, CONTROL_CAPTURE_RESET);
+        at = $realtime + 500.0 + 48.0 * 2.0 * spi_half;
+        what = $sformatf("rst_n %0d cycles after the edge 48 of a history request%s", offset % 6, offset < 6 ? "" : ", clk stopped");
+        fork
+          spi_write_at(ADDRESS_HIST_CTRL, (2 << 9) | (offset << 3), at);
+          begin
+            #(clk_edge_at(first_clk_edge_after(at) + offset % 6) + 1.0 - $realtime);
+            if (offset < 6) begin
+              monitors_on = 0;
+              pins.rst_n = 0;
+              #20.0;
+              expect_outputs_reset(what);
+              #200.0;
+              pins.rst_n = 1;
+              repeat (4) @(posedge pins.clk);
+              #1.0;
+            end else begin
+              reset_clock_stopped(what);
+            end
+          end
+        join
+        expect_register(ADDRESS_HIST_STATUS, 32'hFFFF_FFFF, 32'h0, {what, ": HIST_STATUS"});
+        expect_register(ADDRESS_HIST_DATA_LO, 32'hFFFF_FFFF, 32'h0, {what, ": HIST_DATA_LO"});
+        history_refused(2, {what, ": a read while the datapath is held"});
+      end
+
+      // datapath_reset alone, landing in each cycle of a dump's sequence; the first access after the
+      // release is a history read
+      bring_up();
+      for (int offset = -4; offset <= 14; offset += 3) begin
+        what = $sformatf("datapath_reset %0d cycles after a dump's last accumulation", offset);
+        note(what);
+        wait_dumps(1);
+        checking = 0;
+        at = after_accumulation(next_dump_write(), offset);
+        spi_write_at(ADDRESS_CONTROL, CONTROL_DATAPATH_RESET, at - cycles_ns(3));
+        previous = control;
+        control = CONTROL_DATAPATH_RESET;
+        apply_control(previous, control);
+        if (offset < 0) begin
+          expect_register(ADDRESS_DUMP_COUNT, 32'hFFFF_FFFF, 0, {what, ": DUMP_COUNT"});
+          history_refused(2, {what, ": a read while the datapath is held"});
+        end
+        release_datapath(0);
+        start_checking();
+        history_read(2, 0, 255, word, status);
+        if (status[2:0] != 3'b010)
+          fail("history", $sformatf("%s: read right after the release, HIST_STATUS 0x%08h", what, status));
+        wait_dumps(2);
+        history_check(2, 0, int'((model_dumps - 1) % 256), what);
+        history_check(1, 0, int'((model_dumps - 1) % 256), what);
+      end
+    endtask
+
+    // history reads that meet a dump write or a prefetch, parks and unparks landing in every slot, and
+    // frames cut at every edge
+    task test_park_slots();
+      longint unsigned word;
+      int unsigned status;
+      int unsigned previous;
+      int unsigned ignored;
+      int lane;
+      int memory;
+      int address;
+      longint park_dump;
+      string what;
+
+      setup_defaults();
+      source_tracked(200.0, 30.0, 0.0, 1);
+      dc_step = 14240;
+      bring_up();
+      wait_dumps(18);
+
+      // the request lands from before the dump register to after the prefetch, on the address that the
+      // dump writes or on the one that the prefetch reads
+      for (int offset = -6; offset <= 14; offset++) begin
+        wait_dumps(1);
+        lane = (offset & 1) ? 2 : 1;
+        memory = (offset >> 1) & 1;
+        address = ((offset + 6) % 4 < 2) ? int'(model_dumps % 256) : int'((model_dumps + 1 - 16) % 256);
+        what = $sformatf("history read of lane %0d landing %0d cycles after a dump's last accumulation", lane, offset);
+        spi_write_at(ADDRESS_HIST_CTRL, (lane << 9) | (memory << 8) | address, after_accumulation(next_dump_write(), offset));
+        spi_read(ADDRESS_HIST_STATUS, status);
+        spi_read(ADDRESS_HIST_DATA_LO, ignored);
+        word[31:0] = ignored;
+        spi_read(ADDRESS_HIST_DATA_HI, ignored);
+        word[63:32] = ignored;
+        history_verify(lane, memory, address, word, status, what);
+      end
+
+      // a park of lane 1 or 2 lands in each slot after a period's last sample, and the unpark lands in
+      // each slot after the last sample before a pause
+      for (int trial = 0; trial < 6; trial++) begin
+        lane = 1 + trial % 2;
+        what = $sformatf("lane %0d parked %0d cycles after a dump's last accumulation", lane, 2 * trial - 6);
+        note(what);
+        wait_dumps(1);
+        park_dump = model_dumps;
+        spi_write_at(ADDRESS_CONTROL, 1 << (8 + lane), after_accumulation(next_dump_write(), 2 * trial - 6));
+        previous = control;
+        control = 1 << (8 + lane);
+        apply_control(previous, control);
+        wait_dumps(2);
+        history_refused(lane, what);
+        history_check(3 - lane, 1, int'((model_dumps - 1) % 256), {what, ", the other lane"});
+
+        what = $sformatf("lane %0d unparked %0d cycles after the last accumulation before a pause", lane, 3 * trial);
+        note(what);
+        wait_dumps(1);
+        stop_after_dump = 1;
+        spi_write_at(ADDRESS_CONTROL, 0, after_accumulation(next_dump_write(), 3 * trial));
+        if (stream_on)
+          fail("bench", "the stream still runs after the unpark");
+        previous = control;
+        control = 0;
+        apply_control(previous, control);
+        #(3.0 * adc_period);
+        start_stream();
+        wait_dumps(2);
+        history_check(lane, 0, int'((model_dumps - 1) % 256), {what, ", first full period"});
+        history_check(lane, 1, int'((model_dumps - 2) % 256), {what, ", first full period"});
+        history_check(lane, trial % 2, int'(park_dump % 256), {what, ", the period in which the park was written"});
+      end
+
+      // frames cut short at every edge write nothing and read nothing, and the next frame works
+      for (int cut = 1; cut <= 47; cut++) begin
+        spi_frame(0, ADDRESS_MIN_POWER, 32'h200 + cut, ignored, cut);
+        spi_frame(1, ADDRESS_HIST_CTRL, 0, ignored, cut);
+      end
+      expect_register(ADDRESS_MIN_POWER, 32'hFFFF_FFFF, setup.min_power, "writes cut at every edge");
+      history_check(2, 0, int'((model_dumps - 1) % 256), "after frames cut at every edge");
+    endtask
+
+    // A frame in scan_mode, clocked by clk, starts at the first clk edge after scan_mode rises. spi_cs_n
+    // is high but for a pulse in the middle, which the SPI logic must ignore.
+    task scan_mode_frame(input bit read, input int address, input int unsigned data, output int unsigned result);
+      bit [47:0] frame;
+      real functional_step;
+      frame = {read, 7'(address), 8'h00, data};
+      result = 0;
+      monitors_on = 0;
+      stream_on = 0;
+      adc_running = 0;
+      #(3.0 * adc_period);
+      functional_step = clk_step;
+      @(negedge pins.clk);
+      pins.spi_cs_n = 1;
+      pins.spi_sclk = 0;
+      pins.spi_mosi = frame[47];
+      pins.scan_mode = 1;
+      clk_step = 20.0;
+      for (int spi_edge = 1; spi_edge <= 48; spi_edge++) begin
+        @(posedge pins.clk);
+        @(negedge pins.clk);
+        if (spi_edge < 16 && pins.spi_miso !== 1'b0)
+          fail("scan_mode", $sformatf("spi_miso high after edge %0d of a frame in scan_mode", spi_edge));
+        if (spi_edge >= 16 && spi_edge < 48)
+          result[47 - spi_edge] = pins.spi_miso;
+        if (spi_edge < 48)
+          pins.spi_mosi = frame[47 - spi_edge];
+        if (spi_edge == 20)
+          pins.spi_cs_n = 0;
+        if (spi_edge == 30)
+          pins.spi_cs_n = 1;
+      end
+      repeat (12) @(posedge pins.clk);
+      @(negedge pins.clk);
+      pins.scan_mode = 0;
+      clk_step = functional_step;
+      adc_running = 1;
+      #200.0;
+    endtask
+
+    // scan_mode driven at RTL with scan_en low, so that a netlist's chains hold their functional values:
+    // the test muxes put the SPI logic on clk, and every internal reset follows rst_n
+    task test_scan_mode();
+      realtime at;
+      real functional_step;
+      int unsigned value;
+      string what;
+
+      setup_defaults();
+      source_tracked(200.0, 30.0, 0.0, 1);
+      dc_step = 14240;
+
+      // a write and a read in scan_mode, each a frame of 48 clk edges with spi_cs_n high
+      chip_reset();
+      scan_mode_frame(0, ADDRESS_CODE_SEED, 32'h1C3, value);
+      expect_register(ADDRESS_CODE_SEED, 32'hFFFF_FFFF, 32'h1C3, "write in scan_mode with spi_cs_n high");
+      scan_mode_frame(1, ADDRESS_ID, 0, value);
+      if (value[31:8] != 24'hCA4B01)
+        fail("scan_mode", $sformatf("ID read in scan_mode with spi_cs_n high returns 0x%08h", value));
+      scan_mode_frame(1, ADDRESS_CODE_SEED, 0, value);
+      if (value != 32'h1C3)
+        fail("scan_mode", $sformatf("CODE_SEED read in scan_mode with spi_cs_n high returns 0x%08h", value));
+      write_config(ADDRESS_CODE_TAPS, 32'h3A);
+      expect_register(ADDRESS_CODE_TAPS, 32'hFFFF_FFFF, 32'h3A, "first frame after scan_mode");
+
+      // rst_n in scan_mode with clk stopped, from the dump register through the prefetch; clk starts again at
+      // the scan shift rate after the release
+      for (int offset = 1; offset <= 13; offset += 3) begin
+        start_traffic();
+        wait_dumps(2);
+        at = after_accumulation(recent[$].write_time, offset);
+        #(at - $realtime);
+        what = $sformatf("rst_n in scan_mode with clk stopped %0d cycles after a dump's last accumulation", offset);
+        monitors_on = 0;
+        checking = 0;
+        stream_on = 0;
+        clk_running = 0;
+        @(negedge pins.clk);
+        #(4.0 * clk_step);
+        adc_running = 0;
+        #(3.0 * adc_period);
+        pins.spi_cs_n = 1;
+        pins.scan_mode = 1;
+        #20.0;
+        pins.rst_n = 0;
+        #20.0;
+        expect_outputs_reset(what);
+        #100.0;
+        pins.rst_n = 1;
+        functional_step = clk_step;
+        clk_step = 20.0;
+        #100.0;
+        clk_running = 1;
+        repeat (20) @(posedge pins.clk);
+        @(negedge pins.clk);
+        pins.scan_mode = 0;
+        clk_step = functional_step;
+        adc_running = 1;
+        #200.0;
+        expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h3, {what, ": CONTROL"});
+        expect_register(ADDRESS_CODE_SEED, 32'hFFFF_FFFF, 32'h3FF, {what, ": CODE_SEED"});
+        expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, 32'h0, {what, ": SAMPLE_COUNT"});
+        expect_register(ADDRESS_DUMP_COUNT, 32'hFFFF_FFFF, 32'h0, {what, ": DUMP_COUNT"});
+        expect_register(ADDRESS_HIST_STATUS, 32'hFFFF_FFFF, 32'h0, {what, ": HIST_STATUS"});
+        expect_register(ADDRESS_STATUS, STATUS_LOCKED | STATUS_BIT_SYNC | STATUS_STATS_VALID, 32'h0, {what, ": STATUS"});
+      end
+
+      // a whole bring-up after the last of them
+      bring_up();
+      wait_dumps(3);
+      history_recent(1, "after rst_n in scan_mode");
+    endtask
+
     task run_test(string name);
       case (name)
         "workload": test_workload();
@@ -2343,6 +2674,9 @@ package cahaba_bench_pkg;
         "bitsync": test_bitsync();
         "lanes": test_lanes();
         "scaling": test_scaling();
+        "reset_slots": test_reset_slots();
+        "park_slots": test_park_slots();
+        "scan_mode": test_scan_mode();
         default: fail("bench", $sformatf("no test named %s", name));
       endcase
     endtask

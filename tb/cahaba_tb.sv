@@ -105,6 +105,8 @@ module cahaba_tb;
       #0.001;
     #(bench.clk_step);
     forever begin
+      while (!bench.clk_running)
+        #1.0;
       clk = 1;
       #(bench.clk_step);
       clk = 0;
