@@ -8,6 +8,7 @@ include flow/bond.mk
 include tools/tools.mk
 include scripts/checks.mk
 include tb/bench.mk
+include formal/formal.mk
 
 SIGNOFF_CONFIG := signoff/cahaba.toml
 
@@ -19,7 +20,7 @@ signoff-bench:
 signoff-early: $(FLOW_BUILD)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.def --out build/signoff/early
 
-ci: signoff-bench flow-ci flow-equivalence signoff-early check-floorplan check-floorplan-fault check-split-fault
+ci: signoff-bench flow-ci flow-equivalence signoff-early check-floorplan check-floorplan-fault check-split-fault check-formal
 
 # the whole sign-off from a clean checkout: the layout to GDS, every check of the command, then the project's own checks
 .PHONY: signoff

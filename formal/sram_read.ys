@@ -1,0 +1,2 @@
+script formal/lane_read.ys
+script formal/sram_read_prove.ys

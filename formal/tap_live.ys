@@ -1,0 +1,2 @@
+script formal/lane_read.ys
+script formal/tap_live_prove.ys
