@@ -52,11 +52,11 @@ First review
 9   Adding full-precision power and       minor     the statistics add the power         ``window``: sums return
     subtracting the decoded word leaves             decoded from the written word        exactly to zero W dumps
     errors in the sums                                                                   after the signal stops
-10  Hold into the SRAM inputs at the      minor     SRAM clock pins planned early;       ``route-13``: clocks
-    fast corner                                     hold cells budgeted                  0.32 to 0.33 ns early,
-                                                                                         hold cells 1.59%;
-                                                                                         ``signoff-1``: hold
-                                                                                         +0.086 ns
+10  Hold into the SRAM inputs at the      minor     SRAM clock pins planned early;       ``route-14``: clocks
+    fast corner                                     hold cells budgeted                  0.31 to 0.37 ns early
+                                                                                         (slow), hold cells
+                                                                                         1.56%; ``signoff-3``:
+                                                                                         hold +0.065 ns
 11  A history read of a parked or reset   minor     refused at once with ``ERROR``       ``lanes`` and ``resets``
     lane is never served
 12  The FIFO fills during                 minor     the read side drains; a full FIFO    ``fifo``: drain in reset
@@ -78,8 +78,9 @@ First review
     cycles                                          every output uses the 16 mA pad      ``false_lock_cycles``
 18  The clock trunk cannot pass under     minor     the clock pad sits west of the       ``route-9``: trunk from
     the south SRAM stack                            SRAM column                          the pad at x = 377 um;
-                                                                                         ``route-13``: insertion
-                                                                                         2.275 ns
+                                                                                         ``signoff-3``: insertion
+                                                                                         2.286 ns, spread
+                                                                                         0.310 ns at most
 ==  ====================================  ========  ===================================  =======================
 
 Second review
