@@ -6,7 +6,8 @@ layout (``final.def``, ``final.v`` and ``final.gds``), so every view follows the
 routed again.
 The corners are extracted, modelled and reported in sessions of their own, which ``make -j 3
 handoff`` runs side by side.
-The figures below are those of run ``route-13`` and will be restated from the release run.
+The figures below are those of run ``release-1``, ``make signoff`` and ``make handoff`` from a clean
+checkout of the release commit 518dcc8, on the layout of run ``route-14``.
 
 ==================================  ==============================================================
 File                                Content
@@ -37,7 +38,7 @@ which are the PDK's calibrated OpenRCX set, and with each via's resistance from 
 the technology LEF.
 The maximum RC takes the extracted capacitance 12% up and the minimum 12% down, with the same
 resistance at all three corners, which is how the sign-off reads its parasitics.
-On run ``route-13`` the slow corner's SPEF holds the same net capacitances as the sign-off's own, to
+On run ``route-13`` the slow corner's SPEF held the same net capacitances as the sign-off's own, to
 within rounding (691.4 pF over all nets).
 The PDK also holds maximum, nominal and minimum rules made with open tools.
 These give about 2.8 times the capacitance of the calibrated set and about 0.6 ns more clock
@@ -82,6 +83,7 @@ does not end within 10 minutes, on a driver with loads but no parasitics, on a n
 covers only in part, and on a port that the netlist, the LEF or a model has and another lacks.
 A driver without a load, or a port that runs straight into its pad cell under the bond pad, has no
 wire and is passed (5,344 drivers on run ``route-13``).
+On run ``release-1`` every view read back without a warning.
 ``make check-views-fault`` runs the same check on a copy of the views with three faults
 (``tests/cases/views_fault.tcl``): the slow model's ``fwd_clk`` arc related to ``fwd_clk`` itself,
 the typical SPEF of another netlist, and a LEF pin on a layer that the technology lacks.
@@ -105,14 +107,15 @@ the 18 supply pads spread over all four edges.
 number in ring order (west edge south to north, then north, east and south), side, centre, cell,
 the port or supply that it carries, the port's direction in the netlist, and for an output the
 drive current that the cell's Liberty gives (16 mA for every output).
-``runs/route13-pads.txt`` is the pad list of run ``route-13``.
+``runs/release1-pads.txt`` is the pad list of run ``release-1``.
 
 ``make bond``, which ``make handoff`` runs, bonds the pads to the leads of an assumed 80-lead
 ceramic flat pack and writes the bond diagram (``bond.png``) and the pad-to-lead list
 (``pad_leads.txt``).
 It fails when a wire breaks a bond rule.
 The package manual (Cahaba-LKD package and bond diagram) gives the assumed lead frame, the bond
-rules, the lead of every pad and the wire figures of run ``route-13``.
+rules, the lead of every pad and the wire figures (``runs/release1-pad-leads.txt`` for run
+``release-1``).
 
 SRAM clock pins
 ---------------
@@ -122,7 +125,8 @@ it takes the clock before the registers that launch its address, data and contro
 registers that capture its read data.
 The two SRAMs of a lane share a clock net.
 The arrivals are the late ones, with the sign-off's 5% derate, in ``func`` mode on the extracted
-final layout of run ``route-13``, each corner in a session of its own with its own SPEF.
+final layout of run ``release-1``, each corner in a session of its own with its own SPEF
+(``runs/release1-sram-clock.txt``).
 The registers' columns give the mean of the lane's launching and capturing registers, and the last
 column the SRAM's lead on the earliest and the latest of them.
 
@@ -130,18 +134,18 @@ column the SRAM's lead on the earliest and the latest of them.
 Corner  Lane  SRAM clock  Launching   Capturing   SRAM ahead
               pin         registers   registers   of registers
 ======  ====  ==========  ==========  ==========  ===============
-slow    0     1.932 ns    2.278 ns    2.275 ns    0.32 to 0.36 ns
-slow    1     1.961 ns    2.297 ns    2.292 ns    0.31 to 0.35 ns
-slow    2     1.983 ns    2.312 ns    2.314 ns    0.29 to 0.35 ns
-typ     0     1.235 ns    1.450 ns    1.446 ns    0.19 to 0.23 ns
-typ     1     1.252 ns    1.460 ns    1.455 ns    0.19 to 0.22 ns
-typ     2     1.286 ns    1.490 ns    1.492 ns    0.18 to 0.22 ns
-fast    0     0.826 ns    0.968 ns    0.964 ns    0.13 to 0.15 ns
-fast    1     0.838 ns    0.975 ns    0.971 ns    0.12 to 0.15 ns
-fast    2     0.878 ns    1.012 ns    1.014 ns    0.11 to 0.14 ns
+slow    0     1.964 ns    2.309 ns    2.308 ns    0.33 to 0.37 ns
+slow    1     1.985 ns    2.321 ns    2.318 ns    0.31 to 0.36 ns
+slow    2     1.949 ns    2.282 ns    2.282 ns    0.31 to 0.35 ns
+typ     0     1.265 ns    1.479 ns    1.477 ns    0.20 to 0.23 ns
+typ     1     1.277 ns    1.485 ns    1.482 ns    0.19 to 0.22 ns
+typ     2     1.259 ns    1.466 ns    1.467 ns    0.19 to 0.22 ns
+fast    0     0.852 ns    0.993 ns    0.990 ns    0.12 to 0.15 ns
+fast    1     0.860 ns    0.998 ns    0.994 ns    0.12 to 0.15 ns
+fast    2     0.853 ns    0.991 ns    0.992 ns    0.12 to 0.15 ns
 ======  ====  ==========  ==========  ==========  ===============
 
-Every SRAM takes the clock 0.11 to 0.36 ns before all of its port registers, within the 0.5 ns that
+Every SRAM takes the clock 0.12 to 0.37 ns before all of its port registers, within the 0.5 ns that
 the specification plans.
 The early clock gives the read data, the SRAM's binding path, that much more time to reach its
 capture registers at the slow corner, and takes as much from the setup of address and data into the
@@ -150,4 +154,4 @@ At the fast corner, where hold closes, the SRAM leads its latest capture registe
 0.15 ns, far less than the read data's clock-to-output there (at least 1.85 ns in the SRAM's
 Liberty).
 Hold is closed by hold cells at both ends, and the worst hold slack of the whole sign-off (run
-``signoff-1``) is +0.086 ns at the fast corner.
+``release-1``) is +0.065 ns at the fast corner.

@@ -9,8 +9,9 @@ with a clock at a quarter of the core rate.
 Every input is a ``sg13g2_IOPadIn`` and every output a ``sg13g2_IOPadOut16mA``, both on the I/O
 supply, and each output is timed into 10 pF.
 
-The figures below come from the whole sign-off of run ``signoff-1`` (commit 098f194) on the layout
-of run ``route-13``, unless a section names another source.
+The figures below come from the whole sign-off of run ``release-1`` (``make signoff`` from a clean
+checkout of the release commit 518dcc8) on the layout of run ``route-14``, unless a section names
+another source.
 Pads are numbered in ring order as in the pad list of the hand-off notes (Hand-off, Pads): the west
 edge from south to north (1 to 26), then the north edge from west to east (27 to 40), the east edge
 from north to south (41 to 64) and the south edge from east to west (65 to 76).
@@ -53,8 +54,8 @@ analysed.
 =====  =======  =========  ======================================
 Rail   Drop     Of 1.2 V   Worst point
 =====  =======  =========  ======================================
-VDD    6.48 mV  0.54%      a buffer at (748.9, 668.8) um
-VSS    4.96 mV  0.41%      a clock buffer at (731.8, 506.9) um
+VDD    6.49 mV  0.54%      a buffer at (748.9, 668.8) um
+VSS    5.03 mV  0.42%      a clock buffer at (731.8, 506.9) um
 =====  =======  =========  ======================================
 
 The specification allows 3% on each rail.
@@ -64,14 +65,14 @@ Strap and via current
 
 ``make check-current`` holds every segment of the sign-off's static analysis to the DC current
 density limit of the technology LEF.
-On the segment currents of run ``signoff-1`` the worst segment of each layer uses this share of its
+On the segment currents of run ``release-1`` the worst segment of each layer uses this share of its
 limit:
 
 =========================  ==============  ==============  ==============
 Layer                      VDD             VSS             Limit
 =========================  ==============  ==============  ==============
-Metal1 (followpins)        44.2%           30.2%           1 mA/um
-Metal2 to Metal4           2.2% at most    1.6% at most    2 mA/um
+Metal1 (followpins)        44.5%           30.4%           1 mA/um
+Metal2 to Metal4           2.3% at most    1.5% at most    2 mA/um
 Metal5 (SRAM grids)        3.6%            3.5%            2 mA/um
 TopMetal1                  6.6%            6.0%            15 mA/um
 TopMetal2                  3.8%            2.5%            16 mA/um
@@ -152,7 +153,7 @@ ADC inputs
 ``adc_i[9:0]``, ``adc_q[9:0]`` and ``adc_valid`` are sampled on the rising edge of ``adc_clk``.
 At the chip's pins they must change no earlier than 2 ns and no later than 18 ns after the rising
 edge of ``adc_clk``, board skew included.
-The sign-off meets this with 19.48 ns of setup margin at the slow corner (``adc_q[8]``) and 2.40 ns
+The sign-off meets this with 19.42 ns of setup margin at the slow corner (``adc_q[8]``) and 2.40 ns
 of hold margin at the fast corner (``adc_i[9]``).
 Their levels follow IOVDD, like those of every other input.
 
@@ -166,7 +167,7 @@ period.
 - The host changes ``spi_cs_n`` and ``spi_mosi`` after the falling edge of ``spi_sclk``, at most
   22.5 ns (45% of the period) after it.
   The chip samples them on the rising edge.
-  The sign-off meets this with 0.299 ns of setup margin at the slow corner (``spi_mosi`` into the
+  The sign-off meets this with 0.245 ns of setup margin at the slow corner (``spi_mosi`` into the
   command register), the smallest setup margin of the chip, so the 22.5 ns bound is firm.
 - The chip changes ``spi_miso`` after each rising edge, and the host samples it on the next rising
   edge with at most 22.5 ns of setup time and no hold time.
@@ -191,11 +192,11 @@ The receiver's setup time and the board skew between ``fwd_clk`` and the data mu
 =========================  ==============================  ==============================
 Check                      Margin beyond the constraint    Worst output, corner
 =========================  ==============================  ==============================
-Setup                      7.74 ns                         ``steer_data[2]``, slow
-Hold                       5.70 ns                         ``cmd_valid``, slow
+Setup                      7.69 ns                         ``steer_data[2]``, slow
+Hold                       5.69 ns                         ``cmd_data``, slow
 =========================  ==============================  ==============================
 
-A receiver with a hold time up to 5.70 ns, board skew included, is therefore also covered.
+A receiver with a hold time up to 5.69 ns, board skew included, is therefore also covered.
 Loads other than 10 pF were not analysed.
 
 Test pins
@@ -225,8 +226,8 @@ reaches every flop directly and the SPI logic ignores ``spi_cs_n``.
 The two chains hold 4,087 and 4,088 flops.
 The test inputs change at most 16 ns after the rising edge of ``clk``, and the host samples the
 outputs with at most 16 ns of setup time.
-The sign-off meets these at every corner, and the smallest margin is 0.16 ns of hold on
-``scan_in[1]`` at the fast corner.
+The sign-off meets these at every corner, and the smallest margin is 0.13 ns of hold on
+``scan_in[0]`` at the fast corner.
 
 Timing exceptions
 -----------------
@@ -239,7 +240,8 @@ A path exception counts the endpoints of the timed paths that it matches, with t
 exceptions lifted or all applied, a constant those of the paths from the pin that it holds, and a
 disabled arc those whose capturing clocks change when the arc is enabled, before the constants are
 set.
-``runs/route13-exceptions.txt`` is its report on the layout of run ``route-13``.
+``runs/route13-exceptions.txt`` is its report on the layout of run ``route-13``; on run
+``release-1`` it wrote the same counts.
 
 =====  ===========================================  =========  ==================================
 Mode   Exception                                    Endpoints  What it covers, and why

@@ -113,7 +113,9 @@ Joining them would save a lead on the north or south row, where leads are not sh
 Wires
 -----
 
-Each wire of run ``route-13``, as ``scripts/bond_diagram.py`` measured it on the run's final DEF:
+Each wire of run ``release-1``, as ``scripts/bond_diagram.py`` measured it on the run's final DEF
+(``runs/release1-pad-leads.txt``; run ``route-13`` gave the same figures, since the pads did not
+move):
 
 ============================  ==================  =====  ========  ==============
 Pads                          Leads               Wires  Longest   Smallest angle
@@ -139,7 +141,8 @@ this rule at the corner pads.
    :width: 640
 
    Bond diagram of run ``route-13``, drawn by ``scripts/bond_diagram.py`` from the run's final
-   DEF in the assumed lead frame. Free leads are grey.
+   DEF in the assumed lead frame; run ``release-1`` drew the same picture, byte for byte.
+   Free leads are grey.
 
 Pad-to-lead list
 ----------------
@@ -166,7 +169,7 @@ wire_um        wire length in plan view
 angle_deg      angle of the wire to the pad's edge
 =============  ================================================================================
 
-An excerpt from run ``route-13`` (leads 18 to 28, round the south-west corner), as
+An excerpt from run ``release-1`` (leads 18 to 28, round the south-west corner), as
 ``scripts/bond_diagram.py`` wrote it::
 
   lead pad  side       x_um    y_um  cell                  carries          direction drive   wire_um angle_deg
