@@ -22,7 +22,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top $::env(TOP) {*}$defines {*}$::env(RTL_FILES)
 
 # Units are built apart and written flat with their paths on every cell, so that placement finds each unit's
 # cells by name.

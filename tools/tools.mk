@@ -7,10 +7,10 @@ LAYOUT_HOOKS := tools/hooks
 .PHONY: synth
 synth: $(NETLIST)
 
-$(NETLIST): $(call sums,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl)
+$(NETLIST): $(call sums,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl) $(FLOW_SUMS)/defines.sha256
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	rm -rf $(FLOW_BUILD)/synth_stages
-	TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FUNC) STAGES_DIR=$(FLOW_BUILD)/synth_stages \
+	TOP=$(TOP) RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" SDC_FILE=$(SDC_FUNC) STAGES_DIR=$(FLOW_BUILD)/synth_stages \
 	  REPORT_DIR=$(FLOW_BUILD)/reports $(SYNTHESIS) tools/synth.tcl > $(FLOW_BUILD)/logs/synth.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/logs/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(FLOW_BUILD)/logs/synth.log
