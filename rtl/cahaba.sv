@@ -1,4 +1,8 @@
-module cahaba (
+`ifndef CAHABA_TOP
+`define CAHABA_TOP cahaba
+`endif
+
+module `CAHABA_TOP (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        adc_clk,

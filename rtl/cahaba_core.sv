@@ -1,5 +1,9 @@
+`ifndef CAHABA_LANES
+`define CAHABA_LANES 3
+`endif
+
 module cahaba_core #(
-  parameter int LANES = 3
+  parameter int LANES = `CAHABA_LANES
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -29,6 +29,30 @@ module cahaba_energy #(
 
   localparam int PAIRS = (LANES + 1) / 2;
 
+  // From four lanes on, the register file sits in the north band, over 1 mm from this unit, so the settings are
+  // taken into registers here first. They reset to the register file's own values.
+  logic [3:0] shift_setting;
+  logic [3:0] sideband_setting;
+  logic [3:0] slip_setting;
+
+  if (LANES > 3) begin : g_setting_stage
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shift_setting <= 4'd6;
+        sideband_setting <= 4'h8;
+        slip_setting <= 4'hC;
+      end else begin
+        shift_setting <= energy_shift;
+        sideband_setting <= sideband_ratio;
+        slip_setting <= slip_ratio;
+      end
+    end
+  end else begin : g_setting_direct
+    assign shift_setting = energy_shift;
+    assign sideband_setting = sideband_ratio;
+    assign slip_setting = slip_ratio;
+  end
+
   function automatic logic [11:0] scale(input logic [23:0] value, input logic [3:0] shift);
     logic [23:0] shifted;
     logic [12:0] high;
@@ -128,8 +152,8 @@ module cahaba_energy #(
       scaled_free <= 1'b0;
     end else begin
       for (int k = 0; k < LANES; k++) begin
-        scaled_i[k] <= scale(scale_in_i[k], energy_shift);
-        scaled_q[k] <= scale(scale_in_q[k], energy_shift);
+        scaled_i[k] <= scale(scale_in_i[k], shift_setting);
+        scaled_q[k] <= scale(scale_in_q[k], shift_setting);
       end
       scaled_valid <= dump_any;
       scaled_slot <= dump_slot_now;
@@ -194,8 +218,8 @@ module cahaba_energy #(
         sideband_limit <= '0;
         slip_limit <= '0;
       end else begin
-        sideband_limit <= {sideband_limit[26:0], 1'b0} + (sideband_ratio[ratio_bit] ? 28'(tracked_power) : 28'd0);
-        slip_limit <= {slip_limit[26:0], 1'b0} + (slip_ratio[ratio_bit] ? 28'(tracked_power) : 28'd0);
+        sideband_limit <= {sideband_limit[26:0], 1'b0} + (sideband_setting[ratio_bit] ? 28'(tracked_power) : 28'd0);
+        slip_limit <= {slip_limit[26:0], 1'b0} + (slip_setting[ratio_bit] ? 28'(tracked_power) : 28'd0);
       end
     end
   end
