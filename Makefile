@@ -1,5 +1,22 @@
 THREADS ?= 8
 
+# The three-lane chip is release 1.0 and builds by default. The four-lane derivative takes its top, its defines, its
+# own settings and build folders from its design file's values below.
+DESIGN ?= cahaba
+ifeq ($(DESIGN),cahaba4)
+TOP := cahaba4
+RTL_DEFINES := CAHABA_TOP=cahaba4 CAHABA_LANES=4
+FLOW_SETTINGS := flow/cahaba4.tcl
+FLOW_BUILD ?= build/cahaba4/flow
+BENCH_BUILD ?= build/cahaba4/tb
+CHECKS_BUILD ?= build/cahaba4/checks
+SIGNOFF_OUT := build/signoff/cahaba4
+else ifeq ($(DESIGN),cahaba)
+SIGNOFF_OUT := build/signoff
+else
+$(error DESIGN is cahaba or cahaba4, not $(DESIGN))
+endif
+
 .PHONY: all ci signoff-bench signoff-early
 all: flow-ci
 
@@ -10,20 +27,20 @@ include scripts/checks.mk
 include tb/bench.mk
 include formal/formal.mk
 
-SIGNOFF_CONFIG := signoff/cahaba.toml
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # the sign-off's function checks on the sources: lock, design.json, every bench run, coverage and the mutants
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/bench
 
 # constraints and taps on the placed layout of the checked flow
 signoff-early: $(FLOW_BUILD)/global_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.def --out $(SIGNOFF_OUT)/early
 
 ci: signoff-bench flow-ci flow-equivalence signoff-early check-floorplan check-floorplan-fault check-split-fault check-formal
 
 # the whole sign-off from a clean checkout: the layout to GDS, every check of the command, then the project's own checks
 .PHONY: signoff
 signoff: signoff-build
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/cahaba; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN); status=$$?; \
 	  $(MAKE) -k check-layout checks; exit $$(( status || $$? ))

@@ -192,36 +192,94 @@ proc make_region {name boxes prefixes} {
 set strip_right [expr {$column_x - $free_corridor}]
 set band_bottom [lindex $pair([expr {$south_lanes - 1}]) 1]
 set band_top [lindex $pair($south_lanes) 0]
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  lassign $pair($lane) pair_bottom pair_top
-  set channel_bottom [expr {$pair_bottom + $sram_height}]
-  set channel_top [expr {$channel_bottom + $sram_channel}]
-  set strip_bottom [expr {max($core_y, $pair_bottom - $sram_pair_gap / 2)}]
-  set strip_top [expr {min($core_top, $pair_top + $sram_pair_gap / 2)}]
-  if {$lane == $south_lanes - 1} { set strip_top $band_bottom }
-  if {$lane == $south_lanes} { set strip_bottom $band_top }
-  set channel [list $column_x $channel_bottom $core_right $channel_top]
-  if {$lane < $lanes - 1} {
-    make_region lane_$lane [list [list $core_x $strip_bottom $strip_right $strip_top] $channel] [list [format $lane_prefix $lane]]
-  } else {
-    lassign $spi_corner spi_width spi_height
-    set spi_right [expr {$core_x + $spi_width}]
-    set spi_bottom [expr {$core_top - $spi_height}]
-    make_region lane_$lane [list \
-      [list $spi_right $strip_bottom $strip_right $strip_top] \
-      [list $core_x $strip_bottom $spi_right $spi_bottom] $channel] [list [format $lane_prefix $lane]]
-    make_region spi [list [list $core_x $spi_bottom $spi_right $core_top]] [dict get $unit_regions spi]
+if {$lanes - $south_lanes < 2} {
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    lassign $pair($lane) pair_bottom pair_top
+    set channel_bottom [expr {$pair_bottom + $sram_height}]
+    set channel_top [expr {$channel_bottom + $sram_channel}]
+    set strip_bottom [expr {max($core_y, $pair_bottom - $sram_pair_gap / 2)}]
+    set strip_top [expr {min($core_top, $pair_top + $sram_pair_gap / 2)}]
+    if {$lane == $south_lanes - 1} { set strip_top $band_bottom }
+    if {$lane == $south_lanes} { set strip_bottom $band_top }
+    set channel [list $column_x $channel_bottom $core_right $channel_top]
+    if {$lane < $lanes - 1} {
+      make_region lane_$lane [list [list $core_x $strip_bottom $strip_right $strip_top] $channel] [list [format $lane_prefix $lane]]
+    } else {
+      lassign $spi_corner spi_width spi_height
+      set spi_right [expr {$core_x + $spi_width}]
+      set spi_bottom [expr {$core_top - $spi_height}]
+      make_region lane_$lane [list \
+        [list $spi_right $strip_bottom $strip_right $strip_top] \
+        [list $core_x $strip_bottom $spi_right $spi_bottom] $channel] [list [format $lane_prefix $lane]]
+      make_region spi [list [list $core_x $spi_bottom $spi_right $core_top]] [dict get $unit_regions spi]
+    }
   }
-}
 
-set capture_right [expr {$core_x + $capture_strip_share * ($strip_right - $core_x)}]
-set control_bottom [expr {$band_top - $control_band_share * ($band_top - $band_bottom)}]
-make_region capture [list [list $core_x $band_bottom $capture_right $control_bottom]] [dict get $unit_regions capture]
-make_region control [list [list $core_x $control_bottom $strip_right $band_top]] [dict get $unit_regions control]
-make_region gap [list \
-  [list $capture_right $band_bottom $strip_right $control_bottom] \
-  [list $column_x $band_bottom $core_right $control_bottom] \
-  [list $column_x $control_bottom $core_right $band_top]] [dict get $unit_regions gap]
+  set capture_right [expr {$core_x + $capture_strip_share * ($strip_right - $core_x)}]
+  set control_bottom [expr {$band_top - $control_band_share * ($band_top - $band_bottom)}]
+  make_region capture [list [list $core_x $band_bottom $capture_right $control_bottom]] [dict get $unit_regions capture]
+  make_region control [list [list $core_x $control_bottom $strip_right $band_top]] [dict get $unit_regions control]
+  make_region gap [list \
+    [list $capture_right $band_bottom $strip_right $control_bottom] \
+    [list $column_x $band_bottom $core_right $control_bottom] \
+    [list $column_x $control_bottom $core_right $band_top]] [dict get $unit_regions gap]
+} else {
+  # With two pairs in the north stack the top pair takes the whole north side. The spi logic, the register file and
+  # the lock state machine then get a band of their own along the north edge under their pads, and each lane a band
+  # of the western strip sized from its cells, the south stack's lanes from the south edge up and the north stack's
+  # from that band down. The middle of the strip is left to capture and the units of the gap.
+  proc unit_area {prefixes} {
+    global block scan_master scan_source_master
+    set scan_growth [expr {[master_area [find_master $scan_master]] - [master_area [find_master $scan_source_master]]}]
+    set area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![string match CORE* [$master getType]]} continue
+      foreach prefix $prefixes {
+        if {[string first $prefix [plain_name $inst]] == 0} {
+          set area [expr {$area + [master_area $master]}]
+          if {[$master getName] eq $scan_source_master} { set area [expr {$area + $scan_growth}] }
+          break
+        }
+      }
+    }
+    return $area
+  }
+
+  set strip_width [expr {$strip_right - $core_x}]
+  set north_prefixes [concat [dict get $unit_regions spi] [dict get $unit_regions control]]
+  set north_height [snap_up [expr {[unit_area $north_prefixes] / ($strip_width * $band_density)}] $row_height]
+  set north_bottom [expr {$core_top - $north_height}]
+  set spi_right [expr {$core_x + [lindex $spi_corner 0]}]
+  make_region spi [list [list $core_x $north_bottom $spi_right $core_top]] [dict get $unit_regions spi]
+  make_region control [list [list $spi_right $north_bottom $strip_right $core_top]] [dict get $unit_regions control]
+
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set height($lane) [snap_up [expr {[unit_area [list [format $lane_prefix $lane]]] / ($strip_width * $band_density)}] $row_height]
+    set channel_bottom [expr {[lindex $pair($lane) 0] + $sram_height}]
+    set channel($lane) [list $column_x $channel_bottom $core_right [expr {$channel_bottom + $sram_channel}]]
+  }
+  set middle_bottom $core_y
+  for {set lane 0} {$lane < $south_lanes} {incr lane} {
+    set strip [list $core_x $middle_bottom $strip_right [expr {$middle_bottom + $height($lane)}]]
+    make_region lane_$lane [list $strip $channel($lane)] [list [format $lane_prefix $lane]]
+    set middle_bottom [lindex $strip 3]
+  }
+  set middle_top $north_bottom
+  for {set lane [expr {$lanes - 1}]} {$lane >= $south_lanes} {incr lane -1} {
+    set strip [list $core_x [expr {$middle_top - $height($lane)}] $strip_right $middle_top]
+    make_region lane_$lane [list $strip $channel($lane)] [list [format $lane_prefix $lane]]
+    set middle_top [lindex $strip 1]
+  }
+  if {$middle_top - $middle_bottom < 2 * $row_height} { error "the lane bands leave no middle band" }
+  puts [format "bands: north %.1f um, middle %.1f to %.1f um" $north_height $middle_bottom $middle_top]
+
+  set capture_right [expr {$core_x + $capture_strip_share * $strip_width}]
+  make_region capture [list [list $core_x $middle_bottom $capture_right $middle_top]] [dict get $unit_regions capture]
+  make_region gap [list \
+    [list $capture_right $middle_bottom $strip_right $middle_top] \
+    [list $column_x $band_bottom $core_right $band_top]] [dict get $unit_regions gap]
+}
 
 run_hook floorplan
 save_stage floorplan

@@ -15,7 +15,7 @@ LIB_TYPICAL := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
-export FLOW_BUILD PLATFORM_DIR THREADS TOP LEF_FILES LIB_SLOW LIB_FAST SDC_FUNC SDC_SHIFT
+export FLOW_BUILD PLATFORM_DIR THREADS TOP LEF_FILES LIB_SLOW LIB_FAST SDC_FUNC SDC_SHIFT FLOW_SETTINGS
 export NETLIST := $(FLOW_BUILD)/synth.v
 
 # Stages rerun when the content of what they read changes, not its date. Each stage reads its own section of the settings.
@@ -23,9 +23,15 @@ FLOW_SUMS := $(FLOW_BUILD)/sums
 sums = $(patsubst %,$(FLOW_SUMS)/%.sha256,$(1))
 settings = $(FLOW_SUMS)/settings.$(1).sha256
 
-$(FLOW_SUMS)/settings.%.sha256: flow/settings.tcl FORCE
+$(FLOW_SUMS)/settings.%.sha256: flow/settings.tcl $(FLOW_SETTINGS) FORCE
 	@mkdir -p $(@D)
-	@awk -v stage='$*' '/^# (design|floorplan|scan|grid|place|cts|route|finish)$$/ { keep = ($$2 == stage) } keep' $< | sha256sum > $@.new
+	@awk -v stage='$*' '/^# (design|floorplan|scan|grid|place|cts|route|finish)$$/ { keep = ($$2 == stage) } keep' \
+	  flow/settings.tcl $(FLOW_SETTINGS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_SUMS)/defines.sha256: FORCE
+	@mkdir -p $(@D)
+	@echo '$(RTL_DEFINES)' | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_SUMS)/%.sha256: % FORCE
@@ -188,9 +194,13 @@ signoff-build: $(NETLIST) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export RCX_RULES
 CHECK := openroad -no_splash -exit
-.PHONY: check-layout check-layout-faults
-check-layout: check-clock
+.PHONY: check-layout check-layout-faults check-hold-area check-utilization
+check-layout: check-clock check-hold-area check-utilization
+
+check-hold-area: $(FLOW_BUILD)/final.odb
 	DEF=$(FLOW_BUILD)/final.def $(CHECK) scripts/check_hold_area.tcl
+
+check-utilization: $(FLOW_BUILD)/final.odb
 	DEF=$(FLOW_BUILD)/final.def $(CHECK) scripts/check_utilization.tcl
 
 # every clock tree in both modes at the three corners, each in a session of its own, with the open extractor's SPEF
@@ -202,7 +212,7 @@ check-clock: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_split.ok
 	  xargs -P 3 -L 1 sh -c 'case $$1 in slow) libs="$(LIB_SLOW)";; typ) libs="$(LIB_TYPICAL)";; fast) libs="$(LIB_FAST)";; esac; \
 	    case $$0 in func) sdc=$(SDC_FUNC);; shift) sdc=$(SDC_SHIFT);; esac; \
 	    MODE=$$0 CORNER=$$1 LIBS="$$libs" SDC=$$sdc DEF=$(FLOW_BUILD)/final.def SPEF=$(FLOW_BUILD)/final_open.spef \
-	      $(CHECK) scripts/check_clock.tcl > $(CLOCK_REPORTS)/$$0_$$1.log 2>&1; echo $$? > $(CLOCK_REPORTS)/$$0_$$1.status'
+	      openroad -no_splash -threads 1 -exit scripts/check_clock.tcl > $(CLOCK_REPORTS)/$$0_$$1.log 2>&1; echo $$? > $(CLOCK_REPORTS)/$$0_$$1.status'
 	@status=0; for mode in func shift; do for corner in slow typ fast; do \
 	  grep -E '^(func|shift) |fault:|sram ' $(CLOCK_REPORTS)/$${mode}_$$corner.log; \
 	  grep -q "^check_clock: $$mode $$corner: clean" $(CLOCK_REPORTS)/$${mode}_$$corner.log \
@@ -227,20 +237,37 @@ report-exceptions-fault: $(FLOW_BUILD)/final.odb
 	grep '^fault: tests/cases/exceptions_fault.sdc:15 set_false_path covers no endpoint in func' $(EXCEPTIONS_BUILD)/fault/exceptions.log
 	@echo "report_exceptions: the exception that covers nothing was found"
 
-check-layout-faults: $(FLOW_BUILD)/final.odb
-	@mkdir -p $(FLOW_BUILD)/faults
-	for case in clock hold_area utilization; do \
-	  DEF=$(FLOW_BUILD)/final.def FAULT_DEF=$(FLOW_BUILD)/faults/$$case.def $(CHECK) tests/cases/$${case}_fault.tcl \
-	    > $(FLOW_BUILD)/faults/$$case.log 2>&1 || exit 1; \
-	  MODE=func CORNER=slow LIBS="$(LIB_SLOW)" SDC=$(SDC_FUNC) DEF=$(FLOW_BUILD)/faults/$$case.def $(CHECK) scripts/check_$$case.tcl \
-	    > $(FLOW_BUILD)/faults/check_$$case.log 2>&1; \
-	  test $$? = 1 || { echo "check_$$case passed a layout with a fault"; exit 1; }; \
-	done
-	grep -q 'fault: func slow clk insertion' $(FLOW_BUILD)/faults/check_clock.log
-	grep -q 'fault: func slow clk spread' $(FLOW_BUILD)/faults/check_clock.log
-	grep -q 'fault: hold cells take' $(FLOW_BUILD)/faults/check_hold_area.log
-	grep -q 'fault: .* of the rows hold no cell' $(FLOW_BUILD)/faults/check_utilization.log
+# a copy of the final layout made by a fault case, then the check on it in func mode at the slow corner
+layout_fault = @mkdir -p $(FLOW_BUILD)/faults; \
+  DEF=$(FLOW_BUILD)/final.def FAULT_DEF=$(FLOW_BUILD)/faults/$(1).def $(CHECK) tests/cases/$(1)_fault.tcl \
+    > $(FLOW_BUILD)/faults/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/faults/$(1).log; exit 1; }; \
+  MODE=func CORNER=slow LIBS="$(LIB_SLOW)" SDC=$(SDC_FUNC) DEF=$(FLOW_BUILD)/faults/$(1).def $(CHECK) scripts/check_$(2).tcl \
+    > $(FLOW_BUILD)/faults/check_$(1).log 2>&1; \
+  test $$? = 1 || { echo "check_$(2) passed the layout of tests/cases/$(1)_fault.tcl"; exit 1; }
+
+.PHONY: check-clock-fault check-hold-area-fault check-utilization-fault
+check-layout-faults: check-clock-fault check-hold-area-fault check-utilization-fault
 	@echo "layout checks: every fault found"
+
+# a flop far behind the tree, and an sram clock pin far ahead of it with the registers' spread left as it is
+check-clock-fault: $(FLOW_BUILD)/final.odb
+	$(call layout_fault,clock,clock)
+	grep 'fault: func slow clk insertion' $(FLOW_BUILD)/faults/check_clock.log
+	grep 'fault: func slow clk spread' $(FLOW_BUILD)/faults/check_clock.log
+	$(call layout_fault,sram_clock,clock)
+	grep 'fault: func slow clk spread .* over registers and sram clock pins' $(FLOW_BUILD)/faults/check_sram_clock.log
+	test $$(grep -c '^fault:' $(FLOW_BUILD)/faults/check_sram_clock.log) = 1
+	awk '$$1 == "func" && $$3 == "clk" && $$4 == "registers" && $$11 <= 0.6 { within = 1 } END { exit !within }' \
+	  $(FLOW_BUILD)/faults/check_sram_clock.log
+	@echo "check_clock: both faults found"
+
+check-hold-area-fault: $(FLOW_BUILD)/final.odb
+	$(call layout_fault,hold_area,hold_area)
+	grep 'fault: hold cells take' $(FLOW_BUILD)/faults/check_hold_area.log
+
+check-utilization-fault: $(FLOW_BUILD)/final.odb
+	$(call layout_fault,utilization,utilization)
+	grep 'fault: .* of the rows hold no cell' $(FLOW_BUILD)/faults/check_utilization.log
 
 .PHONY: cts global_route route route_eco final flow-images
 flow-images: $(FLOW_BUILD)/channels_global_route.png $(FLOW_BUILD)/channels_final.png $(FLOW_BUILD)/final.png

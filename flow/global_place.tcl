@@ -11,7 +11,11 @@ source [file join [file dirname [info script]] stitch.tcl]
 
 # buffer trees and electrical repair, the scan enable's tree included
 estimate_parasitics -placement
-repair_design
+if {[info exists place_max_wire]} {
+  repair_design -max_wire_length $place_max_wire
+} else {
+  repair_design
+}
 
 run_hook global_place
 save_stage global_place

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
 
 # database
 if {[info exists ::env(FLOW_IN)]} {
