@@ -1,12 +1,10 @@
-# Holds the clock trees of a layout to the specification in one mode at one corner: for each clock, insertion delay
-# from its pad to every register clock pin at most 3.5 ns and the spread of those arrivals within 0.6 ns. SRAM clock
-# pins are left out of the spread; each must arrive no later than the latest register of its clock and at most
-# 0.5 ns ahead of the earliest. Arrivals are the late ones, derate included.
+# Holds each clock tree in one mode at one corner to the specification: insertion delay from the pad to every
+# register and sram clock pin at most 3.5 ns, and the spread of those arrivals, registers and sram clock pins
+# together, within 0.6 ns. Arrivals are the late ones, derate included.
 # Environment: LEF_FILES, LIBS, SDC, DEF, MODE and CORNER (labels), and SPEF, which is read for every corner as the
 # sign-off reads it; without SPEF routed nets are extracted in the session (RCX_RULES). Exit status 1 on a fault.
 set max_insertion 3.5
 set max_spread 0.6
-set max_sram_lead 0.5
 set mode $::env(MODE)
 set corner $::env(CORNER)
 
@@ -33,6 +31,22 @@ proc fault {message} {
   incr faults
 }
 
+# earliest and latest arrival over a list of clock pins, each as {time pin}
+proc extremes {clock pins} {
+  set earliest {1e9 {}}
+  set latest {-1e9 {}}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e6} {
+      fault "[get_full_name $pin] has no arrival of $clock"
+      continue
+    }
+    if {$arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
+    if {$arrival > [lindex $latest 0]} { set latest [list $arrival [get_full_name $pin]] }
+  }
+  list $earliest $latest
+}
+
 set defined [lsort [lmap clock [all_clocks] { get_property $clock name }]]
 foreach clock $expected {
   if {$clock ni $defined} { fault "$clock is not defined" }
@@ -54,31 +68,35 @@ foreach clock $defined {
   }
   if {$clock ni $expected} { fault "$clock reaches [llength $registers] registers" }
 
-  set earliest {1e9 {}}
-  set latest {-1e9 {}}
-  foreach pin $registers {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || abs($arrival) > 1e6} {
-      fault "[get_full_name $pin] has no arrival of $clock"
-      continue
+  set label [format "%-6s %-5s %-8s" $mode $corner $clock]
+  lassign [extremes $clock $registers] earliest latest
+  puts [format "%s registers %5d earliest %6.3f latest %6.3f spread %6.3f" $label [llength $registers] \
+    [lindex $earliest 0] [lindex $latest 0] [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
+
+  # The sram pins are planned ahead of the registers, so their lead on the earliest register is reported.
+  if {[llength $srams]} {
+    lassign [extremes $clock $srams] sram_earliest sram_latest
+    puts [format "%s srams     %5d earliest %6.3f latest %6.3f ahead  %6.3f" $label [llength $srams] \
+      [lindex $sram_earliest 0] [lindex $sram_latest 0] [expr {[lindex $earliest 0] - [lindex $sram_earliest 0]}]]
+    foreach pair [list $sram_earliest $sram_latest] {
+      if {[lindex $pair 0] < [lindex $earliest 0]} { set earliest $pair }
+      if {[lindex $pair 0] > [lindex $latest 0]} { set latest $pair }
     }
-    if {$arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
-    if {$arrival > [lindex $latest 0]} { set latest [list $arrival [get_full_name $pin]] }
+  } else {
+    puts [format "%s srams     %5d" $label 0]
   }
+
   set spread [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-  puts [format "%-6s %-5s %-8s registers %5d insertion %6.3f earliest %6.3f spread %6.3f srams %d" $mode $corner $clock \
-    [llength $registers] [lindex $latest 0] [lindex $earliest 0] $spread [llength $srams]]
+  puts [format "%s together  %5d earliest %6.3f latest %6.3f spread %6.3f insertion %6.3f" $label \
+    [expr {[llength $registers] + [llength $srams]}] [lindex $earliest 0] [lindex $latest 0] $spread [lindex $latest 0]]
   puts [format "       latest at %s" [lindex $latest 1]]
   puts [format "       earliest at %s" [lindex $earliest 1]]
-  if {[lindex $latest 0] > $max_insertion} { fault [format "%s insertion %.3f ns is over %.1f ns" $clock [lindex $latest 0] $max_insertion] }
-  if {$spread > $max_spread} { fault [format "%s spread %.3f ns is over %.1f ns" $clock $spread $max_spread] }
-
   foreach pin $srams {
-    set arrival [get_property $pin arrival_max_rise]
-    set lead [expr {[lindex $earliest 0] - $arrival}]
-    puts [format "       sram %s %6.3f, %6.3f ahead of the earliest register" [get_full_name $pin] $arrival $lead]
-    if {$arrival > [lindex $latest 0]} { fault [format "%s arrives %.3f ns after the latest register" [get_full_name $pin] [expr {-$lead}]] }
-    if {$lead > $max_sram_lead} { fault [format "%s arrives %.3f ns ahead of the earliest register" [get_full_name $pin] $lead] }
+    puts [format "       sram %s %6.3f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+  if {[lindex $latest 0] > $max_insertion} { fault [format "%s insertion %.3f ns is over %.1f ns" $clock [lindex $latest 0] $max_insertion] }
+  if {$spread > $max_spread} {
+    fault [format "%s spread %.3f ns over registers and sram clock pins is over %.1f ns" $clock $spread $max_spread]
   }
 }
 
