@@ -2,6 +2,8 @@
 # made from its Liberty files at build time, so no kit file is copied into the repository.
 
 BENCH_BUILD ?= build/tb
+BENCH_DEFINES ?=
+BENCH_JOBS ?= 4
 BENCH_TOP := cahaba_tb
 BENCH_FILES := tb/cahaba_model.sv tb/cahaba_pins.sv tb/cahaba_bench.sv tb/cahaba_tb.sv
 BENCH_RUNS := workload resets fifo false_locks window wrap bitsync lanes scaling reset_slots park_slots scan_mode
@@ -26,8 +28,8 @@ $(BENCH_BUILD)/cells/sg13g2_io.v:
 	yosys -q -p "read_liberty -ignore_miss_func $(BENCH_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib; write_verilog -noattr $@"
 
 $(BENCH_BUILD)/verilator/bench: $(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module $(BENCH_TOP) \
-	  -Mdir $(BENCH_BUILD)/verilator -o bench $(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS) > $(BENCH_BUILD)/verilator.log 2>&1 \
+	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $(addprefix -D,$(BENCH_DEFINES)) \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/verilator -o bench $(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS) > $(BENCH_BUILD)/verilator.log 2>&1 \
 	  || { tail -20 $(BENCH_BUILD)/verilator.log; exit 1; }
 
 # every run, each with its own log; a run passes on a BENCH PASS line and no error
@@ -47,7 +49,7 @@ bench-four-state: $(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS)
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  args="+test=$$run +period_ns=$(BENCH_PERIOD_NS)"; \
 	  case $$run in workload) args="$$args $(BENCH_ARGS_workload)";; esac; \
-	  $(call four_state_sim,-DFUNCTIONAL $(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS),$(BENCH_TOP),$$args) \
+	  $(call four_state_sim,-DFUNCTIONAL $(addprefix -D,$(BENCH_DEFINES)) $(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS),$(BENCH_TOP),$$args) \
 	    > $(BENCH_BUILD)/four_state_$$run.log 2>&1; \
 	  if grep -qx 'BENCH PASS' $(BENCH_BUILD)/four_state_$$run.log && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/four_state_$$run.log; \
 	  then echo "pass $$run"; else echo "FAIL $$run"; failed=1; fi; \

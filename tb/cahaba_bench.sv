@@ -117,6 +117,9 @@ package cahaba_bench_pkg;
       fast_marker = 0;
       stop_after_dump = 0;
       measuring = 0;
+      strobe_learning = 0;
+      alignment = -1;
+      clear_strobe_latencies();
       samples_sent = 0;
       model_dumps = 0;
       model_samples = 0;
@@ -149,7 +152,7 @@ package cahaba_bench_pkg;
       control = 32'h3;
       intended_gains = 32'h814;
       loop_gains = 32'h814;
-      lanes = 3;
+      lanes = LANES;
       source_position = 0;
       source_rate = 32'h2000_0000;
       source_carrier = 0;
@@ -226,6 +229,7 @@ package cahaba_bench_pkg;
         void'(drop_requests.pop_front());
         drop_label_now = drop_labels.pop_front();
         edge_first = clk_cycles;
+        drop_phase_now = int'((edge_first + FIRST_EDGE_CYCLES - fwd_rise_cycle) % 4);
         measuring = 1;
         if (pins.cmd_enable !== 1'b1) begin
           fail("false lock", $sformatf("cmd_enable already low when the false-lock dump's last sample was written (%s)", drop_label_now));
@@ -238,7 +242,13 @@ package cahaba_bench_pkg;
       measuring = 0;
       cycles = int'(clk_cycles - edge_first - FIRST_EDGE_CYCLES);
       drop_figures.push_back(cycles);
-      note($sformatf("false lock %s: cmd_enable low %0d core cycles after the earliest last accumulation", drop_label_now, cycles));
+      drop_phases.push_back(drop_phase_now);
+      if (alignment >= 0)
+        note($sformatf("false lock %s at phase %0d, %0d cycles in slot 0 wait: cmd_enable low %0d core cycles after the earliest last accumulation",
+                       drop_label_now, drop_phase_now, (alignment - int'((edge_first) % 20) + 20) % 5, cycles));
+      else
+        note($sformatf("false lock %s at phase %0d: cmd_enable low %0d core cycles after the earliest last accumulation",
+                       drop_label_now, drop_phase_now, cycles));
       if (pins.cmd_enable === 1'b1 || cycles > 20)
         fail("false lock", $sformatf("cmd_enable dropped %0d core cycles after the earliest last accumulation (%s), against 20", cycles, drop_label_now));
     endfunction
@@ -557,6 +567,7 @@ package cahaba_bench_pkg;
     typedef struct {
       int word;
       realtime seen;
+      longint cycle;
     } strobe_seen_t;
 
     typedef struct {
@@ -600,6 +611,9 @@ package cahaba_bench_pkg;
     string drop_labels[$];
     string drop_label = "";
     int drop_figures[$];
+    int drop_phases[$];
+    int alignment = -1;
+    int drop_phase_now;
     bit measuring;
     longint edge_first;
     string drop_label_now;
@@ -713,12 +727,73 @@ package cahaba_bench_pkg;
     endfunction
 
     function void steering_seen(int word);
-      seen_strobes.push_back('{word: word, seen: $realtime});
+      seen_strobes.push_back('{word: word, seen: $realtime, cycle: clk_cycles});
       dc_queue.push_back('{apply_at: samples_sent + dc_delay, word: word});
     endfunction
 
     function realtime cycles_ns(int cycles);
       return cycles * 2.0 * clk_step;
+    endfunction
+
+    // Strobe latencies by the residue, modulo 20 core cycles, of the first clk edge after the last sample's
+    // write. The slot counter repeats every 5 cycles and the launch phase every 4, so within one datapath
+    // release each residue always gives the same latency.
+    bit strobe_learning;
+    int strobe_latency[20];
+    bit strobe_conflict;
+
+    function void clear_strobe_latencies();
+      for (int r = 0; r < 20; r++)
+        strobe_latency[r] = -1;
+      strobe_conflict = 0;
+    endfunction
+
+    function void learn_strobe(realtime write_time, longint seen_cycle);
+      longint first;
+      int residue;
+      first = first_clk_edge_after(write_time);
+      residue = int'(first % 20);
+      if (strobe_latency[residue] >= 0 && strobe_latency[residue] != seen_cycle - first)
+        strobe_conflict = 1;
+      strobe_latency[residue] = int'(seen_cycle - first);
+    endfunction
+
+    // The wait for slot 0 is (c - r) mod 5 for residue r and the launch wait (k - r - wait) mod 4, to a
+    // constant. Returns the c that alone fits the latencies seen, or -1.
+    function int slot_alignment();
+      int found;
+      int seen;
+      int offset;
+      int slot_wait;
+      int predicted;
+      bit fits;
+      found = -1;
+      seen = 0;
+      for (int r = 0; r < 20; r++)
+        if (strobe_latency[r] >= 0)
+          seen++;
+      if (strobe_conflict || seen < 12)
+        return -1;
+      for (int c = 0; c < 5; c++)
+        for (int k = 0; k < 4; k++) begin
+          fits = 1;
+          offset = -1000;
+          for (int r = 0; r < 20; r++)
+            if (strobe_latency[r] >= 0) begin
+              slot_wait = (c - r + 20) % 5;
+              predicted = slot_wait + (k - r - slot_wait + 40) % 4;
+              if (offset == -1000)
+                offset = strobe_latency[r] - predicted;
+              else if (strobe_latency[r] - predicted != offset)
+                fits = 0;
+            end
+          if (fits) begin
+            if (found >= 0 && found != c)
+              return -1;
+            found = c;
+          end
+        end
+      return found;
     endfunction
 
     function void check_strobes();
@@ -746,6 +821,8 @@ package cahaba_bench_pkg;
         if (seen.seen < expected.write_time + cycles_ns(FIRST_EDGE_CYCLES) || seen.seen > expected.write_time + cycles_ns(EVENT_WINDOW_CYCLES))
           fail("steer timing", $sformatf("strobe %0d seen %0.1f ns after its last sample's write", dut_strobes, seen.seen - expected.write_time));
         strobes_checked++;
+        if (strobe_learning)
+          learn_strobe(expected.write_time, seen.cycle);
         if (!predictor.observe_steer(dut_strobes, seen.word, expected_word))
           fail("steer_data", $sformatf("steering word %0d is %0d, the model gives %0d", dut_strobes, seen.word, expected_word));
         dut_strobes++;
@@ -1053,7 +1130,7 @@ package cahaba_bench_pkg;
       control = 32'h3;
       intended_gains = 32'h814;
       loop_gains = 32'h814;
-      predictor = new(lanes >= 3 && lanes <= 6 ? lanes : 3);
+      predictor = new();
       timeline.delete();
       clear_expectations();
       model_lock_rises = 0;
@@ -1102,16 +1179,18 @@ package cahaba_bench_pkg;
     real offset_bins[30] = '{0, 5, -5, 10, -10, 15, -15, 3, -3, 7, -7, 9, -9, 11, -11, 13, -13, 17, -17, 19,
                              -19, 21, -21, 23, -23, 25, -25, 27, -27, 29};
 
-    task bring_up(bit start = 1);
+    // the lane count that ID reports must be the one that the build gives the model
+    task expect_id(string what);
       int unsigned id;
-      chip_reset();
       spi_read(ADDRESS_ID, id);
-      lanes = id[7:0];
-      if (id[31:8] != 24'hCA4B01 || lanes < 3 || lanes > 6) begin
-        fail("register", $sformatf("ID reads 0x%08h", id));
-        lanes = 4;
-      end
-      predictor = new(lanes);
+      if (id != (32'hCA4B_0100 | LANES))
+        fail("register", $sformatf("%s: ID reads 0x%08h, the build has %0d lanes", what, id, LANES));
+    endtask
+
+    task bring_up(bit start = 1);
+      chip_reset();
+      expect_id("bring-up");
+      predictor = new();
       source_rate = setup.code_rate;
       source_carrier = setup.carrier;
       source_code(setup.code_length, setup.taps, setup.seed);
@@ -1516,8 +1595,6 @@ package cahaba_bench_pkg;
       expect_status(STATUS_FALSE_LOCK | STATUS_SIDEBAND_SEEN | STATUS_LOCKED, STATUS_FALSE_LOCK | STATUS_SIDEBAND_SEEN, "sideband false lock");
       if (drop_figures.size() == 0)
         fail("false lock", "no false-lock drop was measured");
-      else
-        figure("false_lock_cycles", $sformatf("%0d", drop_figures[0]));
     endtask
 
     // each domain reset alone, in mid-traffic, and an access right after it
@@ -1537,9 +1614,7 @@ package cahaba_bench_pkg;
       chip_reset();
       write_config(ADDRESS_CODE_SEED, 32'h2A5);
       expect_register(ADDRESS_CODE_SEED, 32'hFFFF_FFFF, 32'h2A5, "first frame after rst_n");
-      spi_read(ADDRESS_ID, value);
-      lanes = value[7:0];
-      expect_register(ADDRESS_ID, 32'hFFFF_FF00, 32'hCA4B_0100, "ID");
+      expect_id("reset value");
       expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h3, "CONTROL reset");
       expect_register(ADDRESS_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS reset");
       expect_register(ADDRESS_CODE_LENGTH, 32'hFFFF_FFFF, 32'h3FF, "CODE_LENGTH reset");
@@ -1730,6 +1805,7 @@ package cahaba_bench_pkg;
       int unsigned count;
       int unsigned status;
       int unsigned sent_base;
+      longint gap_dump;
 
       setup_defaults();
       source_tracked(200.0, 30.0, 0.0, 1);
@@ -1759,8 +1835,10 @@ package cahaba_bench_pkg;
         @(negedge pins.adc_clk);
       skip_edge = adc_edge_count + 1;
       wait_dumps(1);
-      history_dump(model_dumps - 1, "a sample missing after the first of a period");
+      gap_dump = model_dumps - 1;
+      // the status first, since the history reads of every lane outlast the window of 16 dumps at four lanes
       expect_status(STATUS_STREAM_BREAK | STATUS_LOCKED, STATUS_STREAM_BREAK, "one missing sample");
+      history_dump(gap_dump, "a sample missing after the first of a period");
       expect_relock(80, "after a missing sample");
       clear_status(STATUS_STREAM_BREAK);
 
@@ -1877,23 +1955,53 @@ package cahaba_bench_pkg;
       expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, int'(model_samples), "SAMPLE_COUNT after the write pointer step");
     endtask
 
-    // false locks on a sideband, a harmonic and a code slip, each on a dump that ends a bit
-    task false_lock_trial(string kind, int write_cycle);
+    // Moves the running period's last sample so that the first clk edge after its write falls on the given
+    // residue modulo 20 core cycles, or keeps it for a residue below 0, and returns the residue. Each stretched
+    // ADC cycle is one core period longer (48 ns, within the gap threshold) and comes after the code
+    // correction has landed, so the model keeps its candidates.
+    task steer_residue(int residue, output int result);
+      real nominal;
+      int stretches;
+      while (!(predictor.model().samples_since_dump() >= 20))
+        @(negedge pins.adc_clk);
+      result = int'(first_clk_edge_after(next_dump_write()) % 20);
+      if (residue < 0 || residue == result)
+        return;
+      nominal = adc_period;
+      stretches = (residue + 20 - result) % 20;
+      @(posedge pins.adc_clk);
+      adc_period = nominal + 2.0 * clk_step;
+      repeat (stretches) @(posedge pins.adc_clk);
+      adc_period = nominal;
+
+      // the cycle that starts here is the last stretched one, which the prediction only sees once it ends
+      @(posedge pins.adc_clk);
+      @(negedge pins.adc_clk);
+      result = int'(first_clk_edge_after(next_dump_write()) % 20);
+      if (result != residue)
+        fail("bench", $sformatf("the last sample's write moved to residue %0d, not %0d", result, residue));
+    endtask
+
+    // false locks on a sideband, a harmonic, a code slip and a hypothesis of the last lane, each on a dump
+    // that ends a bit and at a chosen phase of fwd_clk
+    task false_lock_trial(string kind, int residue, int write_cycle, output int steered);
       component_t next[4];
       component_t saved[4];
       longint flag_dump;
       realtime write_time;
       realtime last_edge;
       int boundary;
-      int bits_before;
+      int target;
       dump_result_t result;
 
       saved = components;
       next = components;
+      target = 5 * (lanes - 1) + 3;
       case (kind)
         "sideband": next[2] = tone(300.0, 5.0);
         "harmonic": next[2] = tone(300.0, 15.0);
         "sideband below": next[2] = tone(300.0, -10.0);
+        "last lane": next[2] = tone(300.0, offset_bins[target]);
         default: next[0].delay = components[0].delay + (longint'(1) <<< 32);
       endcase
 
@@ -1908,6 +2016,7 @@ package cahaba_bench_pkg;
       switch_at_period(next, noise_sigma);
       wait_dumps(1);
       flag_dump = model_dumps;
+      steer_residue(residue, steered);
       write_time = next_dump_write();
 
       // the host writes its permission again in the cycles after the drop
@@ -1918,13 +2027,17 @@ package cahaba_bench_pkg;
       join
       if (!predictor.model().find_result(flag_dump, result) || !result.flag || !result.bit_done)
         fail("bench", $sformatf("%s: dump %0d is not a flagged dump that ends a bit", kind, flag_dump));
+      if (kind == "last lane" && (result.power_offset_index != target || 16 * result.power_offset_rest > result.power_tracked * setup.ratios[3:0]))
+        fail("bench", $sformatf("%s: dump %0d is not flagged by hypothesis %0d alone", kind, flag_dump, target));
       settle();
       case (kind)
-        "sideband", "harmonic", "sideband below":
-          expect_status(STATUS_FALSE_LOCK | STATUS_SIDEBAND_SEEN | STATUS_LOCKED, STATUS_FALSE_LOCK | STATUS_SIDEBAND_SEEN, kind);
-        default:
+        "code slip":
           expect_status(STATUS_FALSE_LOCK | STATUS_SLIP_SEEN | STATUS_LOCKED, STATUS_FALSE_LOCK | STATUS_SLIP_SEEN, kind);
+        default:
+          expect_status(STATUS_FALSE_LOCK | STATUS_SIDEBAND_SEEN | STATUS_LOCKED, STATUS_FALSE_LOCK | STATUS_SIDEBAND_SEEN, kind);
       endcase
+      if (kind == "last lane")
+        history_check(lanes - 1, 0, int'(flag_dump % 256), "the dump that a hypothesis of the last lane flagged");
       clear_status(STATUS_SIDEBAND_SEEN | STATUS_SLIP_SEEN);
       switch_at_period(saved, noise_sigma);
       expect_relock(120, $sformatf("after the %s false lock", kind));
@@ -1932,6 +2045,12 @@ package cahaba_bench_pkg;
     endtask
 
     task test_false_locks();
+      int worst[4];
+      int largest;
+      int first;
+      int steered;
+      string kinds[4] = '{"sideband", "harmonic", "code slip", "sideband below"};
+
       setup_defaults();
       setup.bit_log2 = 1;
 
@@ -1941,17 +2060,45 @@ package cahaba_bench_pkg;
       data_mode = 3;
       dc_step = 14240;
       bring_up();
+      clear_strobe_latencies();
+      strobe_learning = 1;
       wait_lock(80, "false locks");
       write_control_mid(CONTROL_CMD_PERMIT);
       wait_bit_sync(200, "false locks");
-      false_lock_trial("sideband", 6);
-      false_lock_trial("harmonic", 7);
-      clear_status(STATUS_FALSE_LOCK);
-      false_lock_trial("code slip", 8);
-      false_lock_trial("sideband below", 9);
+      strobe_learning = 0;
+
+      // The four trips fall on residues 5 cycles apart, so each waits the same for slot 0 and meets another
+      // phase of fwd_clk. Where the strobes gave the slot alignment, that wait is the longest, 4 cycles.
+      alignment = slot_alignment();
+      first = alignment < 0 ? -1 : (alignment + 1) % 5;
+      if (alignment < 0)
+        note("the steering strobes leave the slot alignment open, so the trips keep the first trip's wait for slot 0");
+      for (int k = 0; k < 4; k++) begin
+        if (k == 2)
+          clear_status(STATUS_FALSE_LOCK);
+        false_lock_trial(kinds[k], first < 0 ? -1 : (first + 5 * k) % 20, 6 + k, steered);
+        if (first < 0)
+          first = steered;
+      end
+      false_lock_trial("last lane", -1, 10, steered);
+
+      // the largest latency over the four phases of fwd_clk
+      worst = '{-1, -1, -1, -1};
       foreach (drop_figures[k])
-        if (drop_figures[k] > 20)
-          fail("false lock", $sformatf("false lock %0d took %0d core cycles", k, drop_figures[k]));
+        if (drop_figures[k] > worst[drop_phases[k]])
+          worst[drop_phases[k]] = drop_figures[k];
+      largest = -1;
+      for (int phase = 0; phase < 4; phase++) begin
+        if (worst[phase] < 0)
+          fail("false lock", $sformatf("no false lock was tripped at phase %0d of fwd_clk", phase));
+        else
+          note($sformatf("false lock at phase %0d: %0d core cycles at most", phase, worst[phase]));
+        if (worst[phase] > largest)
+          largest = worst[phase];
+      end
+      if (largest > 20)
+        fail("false lock", $sformatf("a false lock took %0d core cycles", largest));
+      figure("false_lock_cycles", $sformatf("%0d", largest));
     endtask
 
     // window statistics: every restart of the fill count, and exact return to zero
@@ -1985,8 +2132,8 @@ package cahaba_bench_pkg;
       write_config_mid(ADDRESS_WINDOW, 4);
       expect_relock(80, "window of 16 again");
 
-      // unparking a lane restarts them; the unpark lands between periods, with the stream stopped
-      write_control_mid(32'h4 << 8);
+      // unparking the last lane restarts them; the unpark lands between periods, with the stream stopped
+      write_control_mid(1 << (8 + lanes - 1));
       park_dump = model_dumps;
       wait_dumps(4);
       expect_model_status("a lane parked");
@@ -1996,8 +2143,8 @@ package cahaba_bench_pkg;
       expect_relock(80, "after unparking");
       wait_dumps(2);
       history_recent(1, "after unparking");
-      history_check(2, 0, int'(park_dump % 256), "the period in which the park was written");
-      history_check(2, 1, int'(park_dump % 256), "the period in which the park was written");
+      history_check(lanes - 1, 0, int'(park_dump % 256), "the period in which the park was written");
+      history_check(lanes - 1, 1, int'(park_dump % 256), "the period in which the park was written");
 
       // removed signal: the sums must reach exactly zero after W dumps
       stop_stream();
@@ -2376,7 +2523,7 @@ package cahaba_bench_pkg;
     // traffic from the code registers alone, for runs that need dumps but no lock
     task start_traffic();
       chip_reset();
-      predictor = new(lanes);
+      predictor = new();
       source_rate = setup.code_rate;
       source_carrier = setup.carrier;
       source_code(setup.code_length, setup.taps, setup.seed);
@@ -2398,6 +2545,7 @@ package cahaba_bench_pkg;
       longint unsigned word;
       int unsigned status;
       int unsigned previous;
+      int lane;
       string what;
 
       setup_defaults();
@@ -2415,16 +2563,18 @@ package cahaba_bench_pkg;
         expect_reset_registers(what);
       end
 
-      // rst_n while a history read of lane 2 waits or is served, with clk running and stopped
-      for (int offset = 0; offset < 12; offset++) begin
+      // rst_n while a history read of lane 2 or above waits or is served, with clk running and stopped
+      for (int offset = 0; offset < 12 * (lanes - 2); offset++) begin
+        lane = 2 + offset / 12;
         spi_write(ADDRESS_CONTROL, CONTROL_CAPTURE_RESET);
         at = $realtime + 500.0 + 48.0 * 2.0 * spi_half;
-        what = $sformatf("rst_n %0d cycles after the edge 48 of a history request%s", offset % 6, offset < 6 ? "" : ", clk stopped");
+        what = $sformatf("rst_n %0d cycles after the edge 48 of a history request to lane %0d%s", offset % 6, lane,
+                         offset % 12 < 6 ? "" : ", clk stopped");
         fork
-          spi_write_at(ADDRESS_HIST_CTRL, (2 << 9) | (offset << 3), at);
+          spi_write_at(ADDRESS_HIST_CTRL, (lane << 9) | ((offset % 12) << 3), at);
           begin
             #(clk_edge_at(first_clk_edge_after(at) + offset % 6) + 1.0 - $realtime);
-            if (offset < 6) begin
+            if (offset % 12 < 6) begin
               monitors_on = 0;
               pins.rst_n = 0;
               #20.0;
@@ -2440,7 +2590,7 @@ package cahaba_bench_pkg;
         join
         expect_register(ADDRESS_HIST_STATUS, 32'hFFFF_FFFF, 32'h0, {what, ": HIST_STATUS"});
         expect_register(ADDRESS_HIST_DATA_LO, 32'hFFFF_FFFF, 32'h0, {what, ": HIST_DATA_LO"});
-        history_refused(2, {what, ": a read while the datapath is held"});
+        history_refused(lane, {what, ": a read while the datapath is held"});
       end
 
       // datapath_reset alone, landing in each cycle of a dump's sequence; the first access after the
@@ -2458,16 +2608,16 @@ package cahaba_bench_pkg;
         apply_control(previous, control);
         if (offset < 0) begin
           expect_register(ADDRESS_DUMP_COUNT, 32'hFFFF_FFFF, 0, {what, ": DUMP_COUNT"});
-          history_refused(2, {what, ": a read while the datapath is held"});
+          history_refused(lanes - 1, {what, ": a read while the datapath is held"});
         end
         release_datapath(0);
         start_checking();
-        history_read(2, 0, 255, word, status);
+        history_read(lanes - 1, 0, 255, word, status);
         if (status[2:0] != 3'b010)
           fail("history", $sformatf("%s: read right after the release, HIST_STATUS 0x%08h", what, status));
         wait_dumps(2);
-        history_check(2, 0, int'((model_dumps - 1) % 256), what);
-        history_check(1, 0, int'((model_dumps - 1) % 256), what);
+        history_check(lanes - 1, 0, int'((model_dumps - 1) % 256), what);
+        history_check(lanes - 2, 0, int'((model_dumps - 1) % 256), what);
       end
     endtask
 
@@ -2481,6 +2631,8 @@ package cahaba_bench_pkg;
       int lane;
       int memory;
       int address;
+      int step;
+      int offset;
       longint park_dump;
       string what;
 
@@ -2490,13 +2642,14 @@ package cahaba_bench_pkg;
       bring_up();
       wait_dumps(18);
 
-      // the request lands from before the dump register to after the prefetch, on the address that the
-      // dump writes or on the one that the prefetch reads
-      for (int offset = -6; offset <= 14; offset++) begin
+      // The request lands from before the dump register to after the prefetch, on the address that the
+      // dump writes or on the one that the prefetch reads. Lanes 1 and up take turns, so that each sees
+      // both memories at both addresses and every slot.
+      for (offset = -6; offset <= 14; offset++) begin
         wait_dumps(1);
-        lane = (offset & 1) ? 2 : 1;
-        memory = (offset >> 1) & 1;
-        address = ((offset + 6) % 4 < 2) ? int'(model_dumps % 256) : int'((model_dumps + 1 - 16) % 256);
+        lane = 1 + (offset + 6) % (lanes - 1);
+        memory = (offset + 6) / (lanes - 1) % 2;
+        address = ((offset + 6) / (2 * (lanes - 1)) % 2 == 0) ? int'(model_dumps % 256) : int'((model_dumps + 1 - 16) % 256);
         what = $sformatf("history read of lane %0d landing %0d cycles after a dump's last accumulation", lane, offset);
         spi_write_at(ADDRESS_HIST_CTRL, (lane << 9) | (memory << 8) | address, after_accumulation(next_dump_write(), offset));
         spi_read(ADDRESS_HIST_STATUS, status);
@@ -2507,27 +2660,30 @@ package cahaba_bench_pkg;
         history_verify(lane, memory, address, word, status, what);
       end
 
-      // a park of lane 1 or 2 lands in each slot after a period's last sample, and the unpark lands in
-      // each slot after the last sample before a pause
-      for (int trial = 0; trial < 6; trial++) begin
-        lane = 1 + trial % 2;
-        what = $sformatf("lane %0d parked %0d cycles after a dump's last accumulation", lane, 2 * trial - 6);
+      // every lane from 1 up is parked in each slot after a period's last sample, and unparked in each
+      // slot after the last sample before a pause
+      for (int trial = 0; trial < 5 * (lanes - 1); trial++) begin
+        lane = 1 + trial % (lanes - 1);
+        step = trial / (lanes - 1);
+        offset = 2 * step - 6 + trial % (lanes - 1);
+        what = $sformatf("lane %0d parked %0d cycles after a dump's last accumulation", lane, offset);
         note(what);
         wait_dumps(1);
         park_dump = model_dumps;
-        spi_write_at(ADDRESS_CONTROL, 1 << (8 + lane), after_accumulation(next_dump_write(), 2 * trial - 6));
+        spi_write_at(ADDRESS_CONTROL, 1 << (8 + lane), after_accumulation(next_dump_write(), offset));
         previous = control;
         control = 1 << (8 + lane);
         apply_control(previous, control);
         wait_dumps(2);
         history_refused(lane, what);
-        history_check(3 - lane, 1, int'((model_dumps - 1) % 256), {what, ", the other lane"});
+        history_check(1 + lane % (lanes - 1), 1, int'((model_dumps - 1) % 256), {what, ", the next lane"});
 
-        what = $sformatf("lane %0d unparked %0d cycles after the last accumulation before a pause", lane, 3 * trial);
+        offset = 3 * step + trial % (lanes - 1);
+        what = $sformatf("lane %0d unparked %0d cycles after the last accumulation before a pause", lane, offset);
         note(what);
         wait_dumps(1);
         stop_after_dump = 1;
-        spi_write_at(ADDRESS_CONTROL, 0, after_accumulation(next_dump_write(), 3 * trial));
+        spi_write_at(ADDRESS_CONTROL, 0, after_accumulation(next_dump_write(), offset));
         if (stream_on)
           fail("bench", "the stream still runs after the unpark");
         previous = control;
@@ -2538,7 +2694,7 @@ package cahaba_bench_pkg;
         wait_dumps(2);
         history_check(lane, 0, int'((model_dumps - 1) % 256), {what, ", first full period"});
         history_check(lane, 1, int'((model_dumps - 2) % 256), {what, ", first full period"});
-        history_check(lane, trial % 2, int'(park_dump % 256), {what, ", the period in which the park was written"});
+        history_check(lane, step % 2, int'(park_dump % 256), {what, ", the period in which the park was written"});
       end
 
       // frames cut short at every edge write nothing and read nothing, and the next frame works
@@ -2547,7 +2703,7 @@ package cahaba_bench_pkg;
         spi_frame(1, ADDRESS_HIST_CTRL, 0, ignored, cut);
       end
       expect_register(ADDRESS_MIN_POWER, 32'hFFFF_FFFF, setup.min_power, "writes cut at every edge");
-      history_check(2, 0, int'((model_dumps - 1) % 256), "after frames cut at every edge");
+      history_check(lanes - 1, 0, int'((model_dumps - 1) % 256), "after frames cut at every edge");
     endtask
 
     // A frame in scan_mode, clocked by clk, starts at the first clk edge after scan_mode rises. spi_cs_n
@@ -2607,7 +2763,7 @@ package cahaba_bench_pkg;
       scan_mode_frame(0, ADDRESS_CODE_SEED, 32'h1C3, value);
       expect_register(ADDRESS_CODE_SEED, 32'hFFFF_FFFF, 32'h1C3, "write in scan_mode with spi_cs_n high");
       scan_mode_frame(1, ADDRESS_ID, 0, value);
-      if (value[31:8] != 24'hCA4B01)
+      if (value != (32'hCA4B_0100 | LANES))
         fail("scan_mode", $sformatf("ID read in scan_mode with spi_cs_n high returns 0x%08h", value));
       scan_mode_frame(1, ADDRESS_CODE_SEED, 0, value);
       if (value != 32'h1C3)

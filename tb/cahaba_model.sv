@@ -1,7 +1,11 @@
+`ifndef CAHABA_LANES
+`define CAHABA_LANES 3
+`endif
+
 package cahaba_model_pkg;
 
-  localparam int HYPOTHESES_MAX = 30;
-  localparam int LANES_MAX = 6;
+  localparam int LANES = `CAHABA_LANES;
+  localparam int HYPOTHESES = 5 * LANES;
   localparam int TAP_EARLY = 0;
   localparam int TAP_PROMPT = 1;
   localparam int TAP_LATE = 2;
@@ -111,6 +115,7 @@ package cahaba_model_pkg;
     longint power_late;
     longint power_offset_max;
     int power_offset_index;
+    longint power_offset_rest;
   } dump_result_t;
 
   typedef struct {
@@ -121,7 +126,7 @@ package cahaba_model_pkg;
   class cahaba_model;
 
     // registers
-    int lanes = 4;
+    int lanes = LANES;
     int unsigned code_length = 1023;
     int unsigned code_taps = 32'h9;
     int unsigned code_seed = 32'h3FF;
@@ -138,7 +143,7 @@ package cahaba_model_pkg;
     int kp = 4;
     int ki = 1;
     int code_gain = 8;
-    int unsigned offset_freq[HYPOTHESES_MAX];
+    int unsigned offset_freq[HYPOTHESES];
     bit permit;
     bit freeze;
     bit loops_frozen;
@@ -153,8 +158,8 @@ package cahaba_model_pkg;
     bit chips[1024];
     longint position;
     int unsigned carrier_phase;
-    int unsigned offset_phase[HYPOTHESES_MAX];
-    longint accumulator[HYPOTHESES_MAX][3][2];
+    int unsigned offset_phase[HYPOTHESES];
+    longint accumulator[HYPOTHESES][3][2];
 
     // code correction waiting for its sample
     bit correction_pending;
@@ -171,16 +176,16 @@ package cahaba_model_pkg;
     longint strobes;
 
     // memories: the newest and the previous word at each address
-    longint unsigned memory[LANES_MAX][2][256];
-    longint memory_dump[LANES_MAX][2][256];
-    longint unsigned memory_old[LANES_MAX][2][256];
-    longint memory_old_dump[LANES_MAX][2][256];
+    longint unsigned memory[LANES][2][256];
+    longint memory_dump[LANES][2][256];
+    longint unsigned memory_old[LANES][2][256];
+    longint memory_old_dump[LANES][2][256];
 
     // statistics, and what the last dump added to them
-    longint sum[HYPOTHESES_MAX];
+    longint sum[HYPOTHESES];
     longint sum_error;
     int fill;
-    longint added[HYPOTHESES_MAX];
+    longint added[HYPOTHESES];
     longint added_error;
     bit added_valid;
 
@@ -203,11 +208,10 @@ package cahaba_model_pkg;
 
     dump_result_t log[$];
 
-    function new(int lane_count = 4);
+    function new();
       if (!tables_built)
         build_tables();
-      lanes = lane_count;
-      for (int g = 0; g < HYPOTHESES_MAX; g++)
+      for (int g = 0; g < HYPOTHESES; g++)
         offset_freq[g] = 0;
       permit = 0;
       freeze = 0;
@@ -220,7 +224,7 @@ package cahaba_model_pkg;
       sideband_seen = 0;
       slip_seen = 0;
       lock_declarations = 0;
-      for (int k = 0; k < LANES_MAX; k++)
+      for (int k = 0; k < LANES; k++)
         for (int m = 0; m < 2; m++)
           for (int a = 0; a < 256; a++) begin
             memory_dump[k][m][a] = -1;
@@ -280,7 +284,7 @@ package cahaba_model_pkg;
     function void restart_statistics();
       fill = 0;
       sum_error = 0;
-      for (int g = 0; g < HYPOTHESES_MAX; g++)
+      for (int g = 0; g < HYPOTHESES; g++)
         sum[g] = 0;
     endfunction
 
@@ -297,7 +301,7 @@ package cahaba_model_pkg;
     function void datapath_reset();
       position = 0;
       carrier_phase = 0;
-      for (int k = 0; k < LANES_MAX; k++)
+      for (int k = 0; k < LANES; k++)
         clear_lane(k);
       correction_pending = 0;
       correction = 0;
@@ -446,13 +450,14 @@ package cahaba_model_pkg;
 
     function void dump_period(realtime write_time, output dump_result_t result);
       longint values[10];
-      longint unsigned prompt_words[LANES_MAX];
-      longint unsigned error_words[LANES_MAX];
-      longint unsigned retired_prompt[LANES_MAX];
-      longint unsigned retired_error[LANES_MAX];
-      longint power[HYPOTHESES_MAX];
+      longint unsigned prompt_words[LANES];
+      longint unsigned error_words[LANES];
+      longint unsigned retired_prompt[LANES];
+      longint unsigned retired_error[LANES];
+      longint power[HYPOTHESES];
       longint offset_max;
       int offset_index;
+      longint offset_rest;
       longint power_tracked;
       longint power_early;
       longint power_late;
@@ -524,6 +529,14 @@ package cahaba_model_pkg;
           end
         end
       end
+      // the strongest offset hypothesis but the largest, to tell a sideband seen in one hypothesis alone
+      offset_rest = 0;
+      for (int k = 0; k < lanes; k++)
+        for (int h = 0; h < 5; h++) begin
+          g = 5 * k + h;
+          if (!park[k] && g != 0 && g != offset_index && power[g] > offset_rest)
+            offset_rest = power[g];
+        end
       if (park[0]) begin
         power_tracked = 0;
         power_early = 0;
@@ -545,6 +558,7 @@ package cahaba_model_pkg;
       result.power_late = power_late;
       result.power_offset_max = offset_max;
       result.power_offset_index = offset_index;
+      result.power_offset_rest = offset_rest;
       result.sideband = sideband;
       result.slip = slip;
       result.flag = flag;
@@ -570,7 +584,7 @@ package cahaba_model_pkg;
       // window statistics
       added_valid = !freeze;
       added_error = 0;
-      for (int g = 0; g < HYPOTHESES_MAX; g++)
+      for (int g = 0; g < HYPOTHESES; g++)
         added[g] = 0;
       if (freeze) begin
         restart_statistics();
@@ -765,7 +779,7 @@ package cahaba_model_pkg;
       stream_break();
       if (!added_valid)
         return;
-      for (int g = 0; g < HYPOTHESES_MAX; g++)
+      for (int g = 0; g < HYPOTHESES; g++)
         sum[g] = added[g];
       sum_error = added_error;
       fill = 1;
@@ -899,9 +913,9 @@ package cahaba_model_pkg;
     longint learned_dump = -1;
     realtime slack = 82.0;
 
-    function new(int lane_count = 4);
+    function new();
       cahaba_model first;
-      first = new(lane_count);
+      first = new();
       candidates.push_back(first);
       overflowed = 0;
       learned = 0;

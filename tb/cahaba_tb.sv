@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef CAHABA_TOP
+`define CAHABA_TOP cahaba
+`endif
+
 module cahaba_tb;
   import cahaba_bench_pkg::*;
 
@@ -65,7 +69,7 @@ module cahaba_tb;
   always @(pins.scan_in)
     scan_in <= #0.001 pins.scan_in;
 
-  cahaba dut (
+  `CAHABA_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .adc_clk(adc_clk),
