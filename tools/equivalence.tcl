@@ -1,5 +1,5 @@
 # Writes an eqcheck job that proves a layout netlist equal to the rtl, in functional mode.
-# Usage: tclsh tools/equivalence.tcl NETLIST FOLDER, with TOP, RTL_FILES, LIBS, STAGES_DIR and THREADS set.
+# Usage: tclsh tools/equivalence.tcl NETLIST FOLDER, with TOP, RTL_FILES, LIBS, STAGES_DIR and THREADS set, and RTL_DEFINES if any.
 lassign $argv netlist folder
 set top $::env(TOP)
 set libs $::env(LIBS)
@@ -13,6 +13,9 @@ set inputs $folder/inputs
 # reference from the rtl
 set command [list gatesyn ref --top $top --all-boxes -o $inputs/reference.v --findings $inputs/reference.findings]
 foreach lib $libs { lappend command --lib $lib }
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) { lappend command -D $define }
+}
 exec {*}$command {*}$::env(RTL_FILES) >@ stdout 2>@ stderr
 
 # eqcheck reads pads as boxes, so a constant on a port stops at its pad. A copy of the netlist therefore holds the

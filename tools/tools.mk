@@ -26,7 +26,7 @@ EQUIVALENCE_DIR := $(FLOW_BUILD)/equivalence
 .PHONY: flow-equivalence
 flow-equivalence: $(FLOW_BUILD)/global_place.odb $(NETLIST)
 	rm -rf $(EQUIVALENCE_DIR)
-	TOP=$(TOP) RTL_FILES="$(RTL_FILES)" LIBS="$(LIB_SLOW)" STAGES_DIR=$(FLOW_BUILD)/synth_stages THREADS=$(THREADS) \
+	TOP=$(TOP) RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" LIBS="$(LIB_SLOW)" STAGES_DIR=$(FLOW_BUILD)/synth_stages THREADS=$(THREADS) \
 	  tclsh tools/equivalence.tcl $(FLOW_BUILD)/global_place.v $(EQUIVALENCE_DIR)
 	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 \
 	  || { tail -30 equivalence.log; exit 1; }
@@ -37,3 +37,7 @@ flow-equivalence: $(FLOW_BUILD)/global_place.odb $(NETLIST)
 check-tools:
 	@missing=0; for tool in signoff $(firstword $(SYNTHESIS)) $(firstword $(LAYOUT)) $(EQUIVALENCE) poppy openroad verilator yosys; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; missing=1; }; done; exit $$missing
+
+# one synthesized netlist against another, register by register, run in the real folder with the inputs below it
+netlist_equal = cd $$(realpath $(3)) && $(EQUIVALENCE) $(1) $(2) --top $(TOP) $(foreach lib,$(LIB_SLOW),--lib $(lib)) --paired \
+  --clock clk --clock adc_clk --clock spi_sclk --threads $(THREADS) --wall 1800 --report report.json > equal.log 2>&1
