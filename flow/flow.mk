@@ -371,3 +371,39 @@ check-views-fault: $(HANDOFF_VIEWS)
 	grep -m 1 'fault: spef_typ: .*not found' $(HANDOFF_LOGS)/check_views_fault.log
 	grep -m 1 'fault: lef: ' $(HANDOFF_LOGS)/check_views_fault.log
 	@echo "check_views: every fault found"
+
+# Release 1.0 rebuilt from its own commit beside a rebuild of this checkout's three-lane chip, both at the release
+# run's thread count: the synthesized netlists must be proven equal and the final DEFs must match byte for byte.
+RELEASE ?= 518dcc8
+RELEASE_BUILD := build/release
+RELEASE_THREADS := 8
+.PHONY: check-release check-release-fault
+check-release:
+	@test "$(TOP)" = cahaba || { echo "check-release compares the three-lane chip only"; exit 1; }
+	rm -rf $(RELEASE_BUILD) && mkdir -p $(RELEASE_BUILD)/source $(RELEASE_BUILD)/equal/inputs
+	git archive $(RELEASE) | tar -x -C $(RELEASE_BUILD)/source
+	$(MAKE) -C $(RELEASE_BUILD)/source final THREADS=$(RELEASE_THREADS) > $(RELEASE_BUILD)/release.log 2>&1 \
+	  || { tail -20 $(RELEASE_BUILD)/release.log; exit 1; }
+	$(MAKE) final FLOW_BUILD=$(RELEASE_BUILD)/current THREADS=$(RELEASE_THREADS) > $(RELEASE_BUILD)/current.log 2>&1 \
+	  || { tail -20 $(RELEASE_BUILD)/current.log; exit 1; }
+	cp $(RELEASE_BUILD)/source/build/flow/synth.v $(RELEASE_BUILD)/equal/inputs/release.v
+	cp $(RELEASE_BUILD)/current/synth.v $(RELEASE_BUILD)/equal/inputs/current.v
+	$(call netlist_equal,inputs/release.v,inputs/current.v,$(RELEASE_BUILD)/equal) \
+	  || { tail -20 $(RELEASE_BUILD)/equal/equal.log; echo "check-release: the netlists differ or the proof did not end"; exit 1; }
+	tail -3 $(RELEASE_BUILD)/equal/equal.log
+	cmp $(RELEASE_BUILD)/source/build/flow/final.def $(RELEASE_BUILD)/current/final.def \
+	  || { echo "check-release: the final DEFs differ"; exit 1; }
+	sha256sum $(RELEASE_BUILD)/source/build/flow/synth.v $(RELEASE_BUILD)/current/synth.v \
+	  $(RELEASE_BUILD)/source/build/flow/final.def $(RELEASE_BUILD)/current/final.def
+	@echo "check-release: the three-lane netlist is proven equal to release $(RELEASE)'s and its final DEF matches"
+
+# the same comparisons on copies with one gate changed and one placement moved, after check-release
+check-release-fault:
+	rm -rf $(RELEASE_BUILD)/fault && mkdir -p $(RELEASE_BUILD)/fault/inputs
+	cp $(RELEASE_BUILD)/equal/inputs/release.v $(RELEASE_BUILD)/fault/inputs/release.v
+	python3 tests/cases/release_fault.py $(RELEASE_BUILD)/equal/inputs/current.v $(RELEASE_BUILD)/fault/inputs/current.v \
+	  $(RELEASE_BUILD)/current/final.def $(RELEASE_BUILD)/fault/final.def
+	$(call netlist_equal,inputs/release.v,inputs/current.v,$(RELEASE_BUILD)/fault); \
+	  test $$? = 1 || { tail -20 $(RELEASE_BUILD)/fault/equal.log; echo "the netlist proof passed a changed gate"; exit 1; }
+	! cmp -s $(RELEASE_BUILD)/source/build/flow/final.def $(RELEASE_BUILD)/fault/final.def
+	@echo "check-release: the changed gate and the moved cell were found"
