@@ -62,7 +62,8 @@ check-scan: $(CHECK_CELLS) $(SCAN_NETLIST)
 	  if [ $$status = 0 ] && grep -q '^SCAN PASS' $(CHECKS_BUILD)/scan.log; then grep '^SCAN PASS' $(CHECKS_BUILD)/scan.log; \
 	  echo "check-scan: passed"; else tail -20 $(CHECKS_BUILD)/scan.log; echo "check-scan: FAILED"; exit 1; fi
 
-# a copy of the netlist with one link of chain 0 cut: the trace and the shift must both fail
+# a copy of the netlist with one link of chain 0 cut, where the trace and the shift must both fail, and one in which
+# chain 0 skips ten flops, which the trace must find unequal
 check-scan-fault: $(CHECK_CELLS) $(SCAN_NETLIST)
 	@mkdir -p $(CHECKS_BUILD)
 	python3 tests/cases/scan_fault.py $(SCAN_NETLIST) $(CHECKS_BUILD)/scan_fault.v $(CHECK_CELLS)
@@ -73,7 +74,11 @@ check-scan-fault: $(CHECK_CELLS) $(SCAN_NETLIST)
 	  test $$? = 1 || { echo "check-scan passed a cut chain"; exit 1; }
 	! grep -q '^SCAN PASS' $(CHECKS_BUILD)/scan_fault.log
 	grep -m 1 '^fault: chain 0 gives' $(CHECKS_BUILD)/scan_fault.log
-	@echo "check-scan: the cut chain was found"
+	python3 tests/cases/scan_fault.py --shorten 10 $(SCAN_NETLIST) $(CHECKS_BUILD)/scan_short.v $(CHECK_CELLS)
+	python3 scripts/scan_chains.py $(CHECKS_BUILD)/scan_short.v $(CHECK_CELLS) > $(CHECKS_BUILD)/scan_short_trace.log; \
+	  test $$? = 1 || { echo "the chain trace passed chains of unequal length"; exit 1; }
+	grep 'scan_chains: chains of .* flops differ by 1[01]$$' $(CHECKS_BUILD)/scan_short_trace.log
+	@echo "check-scan: the cut chain and the short chain were found"
 
 # idle against full-load standard-cell power: the workload's windows from its rtl run, then the same run on the
 # routed netlist with its nets dumped through a pipe into per-window activity, and power at the typical corner

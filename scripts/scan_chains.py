@@ -2,7 +2,7 @@
 """usage: scan_chains.py [--order N] NETLIST CELL_MODEL...
 
 Prints 'chain N LENGTH FIRST LAST POLARITY' for each chain from scan_in[N] to scan_out[N],
-or with --order the flops of chain N in shift order.
+or with --order the flops of chain N in shift order. The chains must be of equal length, within one flop.
 """
 import re
 import sys
@@ -143,17 +143,22 @@ def main():
         return 2
 
     faults = 0
+    lengths = []
     for chain, (result, fault) in trace_chains(arguments[0], arguments[1:]).items():
         if fault or not result[0]:
             print(f"scan_chains: chain {chain} {fault or 'holds no flop'}")
             faults += 1
             continue
         flops, inversions = result
+        lengths.append(len(flops))
         if order is None:
             polarity = "inverted" if inversions % 2 else "true"
             print(f"chain {chain} {len(flops)} {flops[0]} {flops[-1]} {polarity}")
         elif order == chain:
             print("\n".join(flops))
+    if not faults and max(lengths) - min(lengths) > 1:
+        print(f"scan_chains: chains of {' and '.join(map(str, lengths))} flops differ by {max(lengths) - min(lengths)}")
+        faults += 1
     return 1 if faults else 0
 
 
