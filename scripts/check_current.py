@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
-"""usage: check_current.py TECH_LEF GEOMETRY_DIR CURRENT_DIR
+"""usage: check_current.py [--def DEF] TECH_LEF GEOMETRY_DIR CURRENT_DIR
 
 Holds every supply segment of the sign-off's static analysis (CURRENT_DIR/NET.current.csv, in amperes) to the
 technology LEF's DCCURRENTDENSITY: mA per um of width on a routing layer, mA per cut on a cut layer.
 Widths and cut counts come from supply_geometry.tcl. Segments that lie on no special wire or via but inside a
 cell, sram or pad (or two that abut) are their pins, which are counted and left out. Ends with status 1 on a segment over its
-limit, and on anything that can't be judged.
+limit, and on anything that can't be judged. With --def, the sign-off run's report.json beside CURRENT_DIR must
+name a DEF of the same content as DEF, so that the currents are those of the layout judged here.
 """
 import csv
 import glob
+import hashlib
+import json
 import math
 import os
 import re
@@ -127,11 +130,36 @@ def via_cuts(vias, layer, x0, y0, x1, y1):
     return cuts
 
 
+def judged_layout(currents, layout):
+    # the sign-off run's inputs, each with its sha256, against the DEF that the geometry comes from
+    report = os.path.join(os.path.dirname(os.path.abspath(currents)), "report.json")
+    if not os.path.exists(report):
+        return f"no report.json beside {currents}, so the layout that its currents come from is unknown"
+    digest = hashlib.sha256(open(layout, "rb").read()).hexdigest()
+    judged = {name: value for name, value in json.load(open(report)).get("inputs", {}).items() if name.endswith(".def")}
+    if not judged:
+        return f"{report} names no DEF among its inputs"
+    if digest not in judged.values():
+        return (f"{layout} is not the layout of the currents in {currents}: that run read {', '.join(judged)} "
+                f"with another content")
+    return None
+
+
 def main():
-    if len(sys.argv) != 4:
+    arguments = sys.argv[1:]
+    layout = None
+    if arguments[:1] == ["--def"] and len(arguments) > 1:
+        layout = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 3:
         print(__doc__)
         return 2
-    lef, geometry, currents = sys.argv[1:]
+    lef, geometry, currents = arguments
+    if layout:
+        fault = judged_layout(currents, layout)
+        if fault:
+            print(f"check_current: {fault}")
+            return 1
     files = sorted(glob.glob(os.path.join(currents, "*.current.csv")))
     if not files:
         print(f"check_current: no NET.current.csv in {currents}. The files come from the ir check of a whole "

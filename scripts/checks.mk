@@ -1,6 +1,7 @@
 include tools/checks.mk
 
 CHECKS_BUILD ?= build/checks
+CHECK_THREADS ?= 4
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_BUILD ?= build/flow
@@ -138,10 +139,11 @@ check-power-fault: $(POWER_BUILD)/window.load.saif $(POWER_SPEF)
 
 # strap and via current against the technology LEF's DC limits, from the segment currents of a whole sign-off
 # run's static drop analysis, on the layout that it judged
-SIGNOFF_IR ?= build/signoff/cahaba/ir
+DESIGN ?= cahaba
+SIGNOFF_IR ?= build/signoff/$(DESIGN)/ir
 CURRENT_DEF ?= $(FLOW_BUILD)/final.def
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
-current_run = LEF_FILES="$(3)" DEF=$(1) GEOMETRY_DIR=$(2) openroad -no_splash -threads 4 -exit scripts/supply_geometry.tcl \
+current_run = LEF_FILES="$(3)" DEF=$(1) GEOMETRY_DIR=$(2) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/supply_geometry.tcl \
   > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
 check-current:
@@ -150,15 +152,11 @@ check-current:
 	  if [ -z "$$currents" ]; then \
 	    echo "check-current: no NET.current.csv in $(SIGNOFF_IR), which only the ir check of a whole sign-off run writes"; \
 	    exit 1; \
-	  fi; \
-	  if [ $(CURRENT_DEF) -nt $$currents ]; then \
-	    echo "check-current: $(CURRENT_DEF) is newer than the currents in $(SIGNOFF_IR)"; \
-	    exit 1; \
 	  fi
 	@$(call current_run,$(CURRENT_DEF),$(CHECKS_BUILD)/current/geometry,$(LEF_FILES))
-	python3 scripts/check_current.py $(TECH_LEF) $(CHECKS_BUILD)/current/geometry $(SIGNOFF_IR)
+	python3 scripts/check_current.py --def $(CURRENT_DEF) $(TECH_LEF) $(CHECKS_BUILD)/current/geometry $(SIGNOFF_IR)
 
-# a small strap and via with one segment over its limit
+# a small strap and via with one segment over its limit, and the same currents from a run on another layout
 check-current-fault:
 	@mkdir -p $(CHECKS_BUILD)/current_fault
 	@$(call current_run,tests/cases/current_fault.def,$(CHECKS_BUILD)/current_fault/geometry,$(TECH_LEF))
@@ -166,4 +164,11 @@ check-current-fault:
 	  > $(CHECKS_BUILD)/current_fault.log; test $$? = 1 || { echo "check-current passed a segment over its limit"; exit 1; }
 	test $$(grep -c '^fault:' $(CHECKS_BUILD)/current_fault.log) = 1
 	grep '^fault: VDD TopMetal2 (50.0, 50.0) to (80.0, 50.0) carries 20.000 mA/um' $(CHECKS_BUILD)/current_fault.log
-	@echo "check-current: the segment over its limit was found"
+	rm -rf $(CHECKS_BUILD)/current_other && mkdir -p $(CHECKS_BUILD)/current_other
+	cp -r tests/cases/current_fault $(CHECKS_BUILD)/current_other/ir
+	echo '{"inputs": {"other/final.def": "'$$(printf '0%.0s' $$(seq 64))'"}}' > $(CHECKS_BUILD)/current_other/report.json
+	python3 scripts/check_current.py --def tests/cases/current_fault.def $(TECH_LEF) $(CHECKS_BUILD)/current_fault/geometry \
+	  $(CHECKS_BUILD)/current_other/ir > $(CHECKS_BUILD)/current_other.log; \
+	  test $$? = 1 || { echo "check-current passed currents of another layout"; exit 1; }
+	grep '^check_current: tests/cases/current_fault.def is not the layout of the currents' $(CHECKS_BUILD)/current_other.log
+	@echo "check-current: the segment over its limit and the currents of another layout were found"
