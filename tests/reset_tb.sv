@@ -1,5 +1,12 @@
 `timescale 1ns/1ps
 
+`ifndef CAHABA_TOP
+`define CAHABA_TOP cahaba
+`endif
+`ifndef CAHABA_LANES
+`define CAHABA_LANES 3
+`endif
+
 module reset_tb;
 
   logic        clk = 1'b0;
@@ -26,7 +33,7 @@ module reset_tb;
   wire         stat_bit_sync;
   wire  [1:0]  scan_out;
 
-  cahaba dut (
+  `CAHABA_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .adc_clk(adc_clk),
@@ -169,8 +176,8 @@ module reset_tb;
     cycles(300);
 
     spi_read(ADDRESS_ID, value);
-    if (value[31:8] !== 24'hCA4B01)
-      $error("ID reads %h", value);
+    if (value !== {24'hCA4B01, 8'(`CAHABA_LANES)})
+      $error("ID reads %h, not the %0d lanes built", value, `CAHABA_LANES);
     spi_read(ADDRESS_CONTROL, value);
     if (value !== 32'h3)
       $error("CONTROL reads %h after reset", value);

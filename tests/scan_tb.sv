@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef CAHABA_TOP
+`define CAHABA_TOP cahaba
+`endif
+
 module scan_tb;
 
   logic        clk = 1'b0;
@@ -19,7 +23,7 @@ module scan_tb;
   wire         stat_false_lock;
   wire         stat_bit_sync;
 
-  cahaba dut (
+  `CAHABA_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .adc_clk(1'b0),
