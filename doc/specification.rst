@@ -3,16 +3,55 @@ Cahaba-LKD specification
 
 Cahaba-LKD sits between a spread-spectrum receiver's downconverter and its command decoder.
 It correlates the downconverted samples against the PN code for five carrier hypotheses in each
-of ``LANES`` Doppler lanes (fifteen at ``LANES`` = 3),
-steers the downconverter's NCO from the tracked hypothesis, and holds the command enable low
-whenever a sideband, a harmonic or a code slip has captured the loops.
+of ``LANES`` Doppler lanes, steers the downconverter's NCO from the tracked hypothesis, and holds
+the command enable low whenever a sideband, a harmonic or a code slip has captured the loops.
 The chip is flat, in IHP SG13G2, with a 76-pad ring.
 The core runs on one 137 MHz clock (``clk``, 7.299 ns).
 The ADC interface and the SPI interface run on their own clocks and cross into the core through
 synchronizers.
 
+Two products are built from the same RTL.
+``cahaba`` is release 1.0, with three lanes, and covers the tracked carrier and fourteen offsets.
+``cahaba4`` is the derivative with four lanes, the planned size, and covers the tracked carrier and
+all nineteen sideband and harmonic offsets.
+Both have the same clocks, modes, port budgets, package, pad ring, pinout and power limits.
+
 The ports, the SPI frame and the register map are given in the interface manual.
-This document gives the function, the pipeline and the physical plan.
+This document gives the function, the pipeline and the physical plan of both builds.
+
+Builds
+------
+
+=======================  ================================  ================================
+Item                     ``cahaba`` (release 1.0)          ``cahaba4``
+=======================  ================================  ================================
+Top module               ``cahaba``                        ``cahaba4``
+Defines                  none (defaults ``CAHABA_LANES``   ``CAHABA_TOP=cahaba4``,
+                         3, ``CAHABA_TOP`` ``cahaba``)     ``CAHABA_LANES=4``
+Lanes                    3                                 4
+Hypotheses               15                                20
+SRAMs                    6                                 8
+Offset words             14                                19
+Design file              ``design.json``                   ``designs/cahaba4.json``
+Flow settings            ``flow/settings.tcl``             the same, then ``flow/cahaba4.tcl``
+Make                     ``make TARGET``                   ``make TARGET DESIGN=cahaba4``
+Build folder             ``build/flow/``                   ``build/cahaba4/flow/``
+Sign-off configuration   ``signoff/cahaba.toml``           ``signoff/cahaba4.toml``
+=======================  ================================  ================================
+
+``CAHABA_LANES`` sets ``LANES`` in ``cahaba_core``, and ``CAHABA_TOP`` names the top module, so
+that no view of the derivative shares a cell or file name with the three-lane chip.
+The testbench and the reference model take the same defines from the design file.
+Besides the number of lanes, SRAMs and offset words, the lane count selects one piece of logic:
+from four lanes on the energy unit registers its three settings locally (see
+`The false-lock path`_).
+
+Release 1.0 is frozen.
+Every change made for the derivative must leave the three-lane synthesis equal to release 1.0's
+netlist and the three-lane final DEF byte-equal to release 1.0's, so that its database can be
+rebuilt for a later fix or ECO.
+Logic that only four lanes need is therefore selected by ``LANES``, and a flow setting that differs
+is set in ``flow/cahaba4.tcl``, which is read after the common settings.
 
 Data flow
 ---------
@@ -51,26 +90,53 @@ PN generator               ``cahaba_pn_gen``       ``clk``            code NCO, 
                                                                       chips, period end
 Carrier NCO and fan-out    ``cahaba_nco``          ``clk``            slot schedule, sample register, carrier
                                                                       NCO, broadcast register
-Doppler lane (``LANES``)   ``cahaba_lane``         lane gate          five hypotheses, accumulators, dump
-                                                                      register, block scaler, SRAM port
+Doppler lane (``LANES``)   ``cahaba_lane``         lane gate          fan-out register, five hypotheses,
+                                                                      accumulators, dump register, block
+                                                                      scaler, SRAM port
 Energy and discriminator   ``cahaba_energy``       energy gate        squares, per-dump comparison, loop
                                                                       errors
 Loop filters               ``cahaba_loops``        loop gate          carrier and code loop filters, steering
 Lock statistics            ``cahaba_lock_stats``   statistics gate    windowed sums, fill count, window test
-Lock state machine         ``cahaba_lock_fsm``     ``clk``            lock state, bit synchronizer, forwarded
-                                                                      output registers
+Lock state machine         ``cahaba_lock_fsm``     ``clk``            lock state, bit synchronizer, command,
+                                                                      status and steering output registers
 SPI slave                  ``cahaba_spi``          ``spi_sclk``       frame shifter, held frame, MISO
 Register file              ``cahaba_regs``         ``clk``            registers, history read control
 =========================  ======================  =================  =========================================
 
-``LANES`` is a parameter of ``cahaba_core``, from 3 to 6, set from the first synthesis to come
-nearest the 31,000 cells of the requirements.
-The first synthesis gave 43,005 cells at four lanes and 34,670 at three, so ``LANES`` is 3, with six
-SRAMs.
-Hypothesis g = 5k + h is slot h of lane k.
-Hypothesis 0 is the tracked carrier with zero offset, and the others take the offsets written over
-SPI.
+``LANES`` may be set from 3 to 6.
+The requirements ask for the count nearest 31,000 cells after the first synthesis, which gave
+34,670 cells at three lanes and 43,005 at four (area only), so release 1.0 has three lanes.
+The derivative takes the planned four.
 Every lane holds five hypotheses and two SRAMs, so the SRAM count is twice ``LANES``.
+
+Hypothesis map
+--------------
+
+Hypothesis g = 5k + h is slot h of lane k.
+Hypothesis 0 is the tracked carrier, with zero offset.
+Every other hypothesis takes the offset that the host writes into ``OFFSET_FREQ[g]`` at address
+0x20 + g, so the nineteen sideband and harmonic offsets of the requirements are hypotheses 1 to 19.
+
+====  ===========  ======  ======  ======  ======  ======================  ===============
+Lane  Slot 0       Slot 1  Slot 2  Slot 3  Slot 4  ``OFFSET_FREQ``         Built in
+====  ===========  ======  ======  ======  ======  ======================  ===============
+0     0 (tracked)  1       2       3       4       0x21 to 0x24            both
+1     5            6       7       8       9       0x25 to 0x29            both
+2     10           11      12      13      14      0x2A to 0x2E            both
+3     15           16      17      18      19      0x2F to 0x33            ``cahaba4`` only
+====  ===========  ======  ======  ======  ======  ======================  ===============
+
+The chip gives the order of the offsets no meaning, and the host chooses which offset goes in which
+word.
+``cahaba4`` covers all twenty hypotheses.
+``cahaba`` covers hypotheses 0 to 14, the tracked carrier and fourteen offsets, so the host must
+leave out five of the nineteen.
+A capture by an offset that no hypothesis holds is not seen by the sideband comparison, although
+the window test's power and early-minus-late limits still apply.
+At three lanes the addresses 0x2F to 0x33 hold no register (see the interface manual).
+
+Lane 0 holds the tracked hypothesis, so only its early and late dumps of slot 0 feed the code slip
+test, the code loop and the early-minus-late statistics.
 
 Sample schedule
 ---------------
@@ -144,7 +210,7 @@ The stages of one hypothesis are one cycle each:
 The offset phases and accumulators sit in five-deep rotating registers that step once per
 hypothesis, so no register is read and written in the same cycle.
 A cycle in which no sample was taken passes through the ring without adding.
-Slot 0's offset frequency is zero, and the frequencies of the other slots are the registers
+Hypothesis 0's offset frequency is zero, and that of every other hypothesis g is the register
 ``OFFSET_FREQ[g]``.
 Offset phases are cleared by ``datapath_reset`` and when the lane is unparked.
 
@@ -274,9 +340,17 @@ At each dump the energy unit takes the prompt I and Q of every lane's current sl
 right by ``ENERGY_SHIFT`` (arithmetic) and saturates them to 12 bits signed, and squares them in
 parallel.
 Let P_g be the resulting power of hypothesis g.
-The unit keeps the maximum of P_g over the offset hypotheses of unparked lanes.
-It then squares the tracked hypothesis's early and late values, scaled the same way, in the free
-cycle after slot 4, giving P_E and P_L.
+The unit keeps the maximum of P_g over the offset hypotheses of unparked lanes in two registered
+levels: the pair maximum takes the larger of lanes 0 and 1 and of lanes 2 and 3 (lane 2 alone at
+three lanes), and the running maximum takes the larger of both pairs and the maximum held from the
+dump's earlier slots.
+The running maximum has these four inputs up to six lanes, so a lane count above three adds no
+level.
+In the free cycle after slot 4 the squarers of lanes 0 and 1 square the tracked hypothesis's early
+and late values, scaled the same way, giving P_E and P_L, and their larger is registered beside the
+running maximum.
+The limits P_0 ``SIDEBAND_RATIO`` and P_0 ``SLIP_RATIO`` are built by shift and add, one ratio bit
+per slot over slots 1 to 4.
 
 Two comparisons follow, and their OR is the dump's false-lock flag:
 
@@ -292,18 +366,79 @@ leaves lock.
 The flag exists only for dumps in which lane 0, which holds the tracked hypothesis, takes part.
 The path has no arbiter, no SRAM access and no SPI access on it.
 
-=======================================================================  ======
-Step, from the cycle of the last slot's final accumulation               Cycles
-=======================================================================  ======
-Dump register of slot 4                                                  1
-Squares of slot 4                                                        2
-Early and late squares of slot 0, in the next squarer cycle              1
-Maximum and comparisons, registered                                      2
-Lock state machine                                                       1
-Wait for the next launch phase of the forwarded clock                    up to 4
-Output register to pin (clock insertion, flop and 16 mA pad into 10 pF)  2
-Total, against 20                                                        13
-=======================================================================  ======
+From four lanes on the register file sits in the north band, over 1 mm from the energy unit, so
+the unit takes ``ENERGY_SHIFT``, ``SIDEBAND_RATIO`` and ``SLIP_RATIO`` into registers of its own
+(``g_setting_stage``, 12 flops that reset to the register file's reset values) and uses a written
+value one cycle later than at three lanes.
+These registers hold settings and lie on no path from a dump, so they add no cycle to the drop.
+
+Latency to the pin
+~~~~~~~~~~~~~~~~~~
+
+The table traces the drop of ``cmd_enable`` register by register from the last accumulation of the
+dump's last sample, which is edge 0.
+The names are those of the synthesized netlist below ``u_core`` and hold for both builds
+(``build/flow/synth.v`` and ``build/cahaba4/flow/synth.v``), where synthesis flattens each vector
+into bits and appends the cell kind (``power[0]$_DFF_PN0_``).
+The lane's accumulator ring is six vectors of five 24-bit positions, so position 3 of prompt I is
+``ring[312]`` to ``ring[335]`` and of prompt Q ``ring[432]`` to ``ring[455]``.
+
+================================  ===========================================  =========  ===========
+Stage                             Registers                                    Cycles     Edge
+================================  ===========================================  =========  ===========
+Last slot's final accumulation    ``g_lane[k].u_lane.ring``, position 4                   0
+Dump register                     ``g_lane[k].u_lane.ring``, position 3,       1          1
+                                  and ``dump_valid``
+Scaling by ``ENERGY_SHIFT``       ``u_energy.scaled_i``, ``scaled_q``,         1          2
+                                  ``scaled_valid``
+Squares                           ``u_energy.power``, ``power_valid``          1          3
+Pair maximum                      ``u_energy.pair_max``, ``pair_last``         1          4
+Running maximum                   ``u_energy.offset_max``, ``offset_done``,    1          5
+                                  and ``early_late_max`` beside them
+Comparisons                       ``u_energy.flag_sideband``, ``flag_slip``,   1          6
+                                  ``flag_valid``
+Lock state machine                ``u_lock_fsm.locked``                        1          7
+Wait for the launch phase         ``u_clocking.launch_reg``, high one cycle    0 to 3
+                                  in four
+Pin register                      ``u_lock_fsm.cmd_enable``, loads             1          8 to 11
+                                  ``locked`` AND ``CMD_PERMIT`` at launch
+Output pad                        ``u_pad_cmd_enable.u_cell``                  under 1    pin settles
+                                  (``sg13g2_IOPadOut16mA``), no register                  before
+                                                                                          9 to 12
+================================  ===========================================  =========  ===========
+
+Both builds have exactly these stages.
+Four lanes add no register stage on the path: they widen the scaling and squarer stages by one
+lane (from 72 to 96 flops each), the pair maximum compares lanes 2 and 3 where three lanes pass
+lane 2 through, and the pair maximum (48 flops) and running maximum (24 flops) are the same in
+both netlists.
+
+The lock state machine leaves lock at edge 7, and the pin register loads at the first launch edge
+from edge 8 on, so the latency depends on the phase of ``fwd_clk`` at which the false lock is seen.
+The output pad follows within the next cycle: about 7 ns at the slow corner (2.3 ns of clock
+insertion, the register, and 4.2 ns for the 16 mA pad into 10 pF).
+
+The testbench counts from the earliest edge at which the last accumulation can fall (edge 13 of
+`Latency from the ADC`_) to the load of the pin register, since its pads have no delay.
+The sample that ends a period may wait up to 4 cycles for slot 0, which moves edge 0 by as much.
+
+==================================================  =============  =============
+Count, in core cycles                               ``cahaba``     ``cahaba4``
+==================================================  =============  =============
+Wait for slot 0, before the last accumulation       0 to 4         0 to 4
+Last accumulation to lock state machine             7              7
+Wait for the launch phase and pin register load     1 to 4         1 to 4
+Testbench figure, largest over the four phases      15             15
+Output pad to the pin                               under 1        under 1
+Worst case at the pin, against 20                   16             16
+==================================================  =============  =============
+
+The testbench trips a false lock at each of the four phases of ``fwd_clk``, with the longest wait
+for slot 0, and reports the largest latency as ``false_lock_cycles``, which must not exceed 20.
+By the table it is 15 in both builds, 12 to 15 by phase.
+A single false lock at one phase can read up to three cycles short of this, as release 1.0's
+figure of 14 did.
+Each register stage that a later change adds on the path adds one cycle, and 4 cycles remain.
 
 The bit synchronizer holds the bit that dump n completes until dump n's registered flag arrives.
 A set flag suppresses it, so the bit from the dump that reveals a false lock never leaves the chip.
@@ -473,42 +608,104 @@ A scan shift simulation flushes a pattern through both chains on the routed netl
 Floorplan
 ---------
 
-The core is a 3:2 rectangle with its long edges west and east, sized at 52% utilization of standard
-cells and SRAMs from the first synthesis.
+The core is a 3:2 rectangle with its long edges west and east, sized at 52% utilization of the
+standard cells, with the growth of every flop into a scan flop, and the SRAMs from the first
+synthesis.
+Where the pads of an edge need a longer core edge, the core is widened at the same aspect.
 The pad ring sits 140 um inside the die edge (bond pad and seal ring), and the core ring leaves
-about 50 um inside the pads.
+about 50 um inside the pads, so the core lies 370 um inside the die on every side.
 
 The SRAMs form a column flush with the east core edge, a south stack for lanes 0 and 1 and a north
-stack for lane 2.
+stack for the others.
 Within a lane's pair the lower SRAM is mirrored (MX), so that both pin edges face one 120 um
 channel, which holds the SRAM port registers and their hold cells.
-The lanes fill the western strip, lane 0 at the south, each beside its own SRAM pair.
-The capture FIFO, the PN generator and the carrier NCO sit at the middle of the western strip
-beside the ADC pads, with one fan-out register stage at each lane.
-The energy unit, the loop filters and the lock statistics fill the east gap between the stacks.
-The SPI logic, the register file, the lock state machine and the command and status registers sit
-toward the north pads.
+A pair is 357.6 um tall (two SRAMs of 784.48 by 118.78 um and the channel).
+Two pairs in one stack stand 20 um apart, back to back, and that gap holds no cells, so a stack of
+two pairs is 735.1 um tall.
+A 40 um corridor west of the column belongs to no unit and keeps rows free for cells of no unit
+and for buffers added later.
+The energy unit, the loop filters and the lock statistics take the gap between the stacks, where
+the lanes' dumps meet and the steering pads are closest.
+The capture FIFO, the PN generator and the carrier NCO sit in the middle of the western strip
+beside the ADC pads.
+Each lane's fan-out register is part of the lane, so it is placed with the lane.
 
-The clock pad sits on the south edge west of the SRAM column.
+Placement is guided by region constraints, which ``flow/floorplan.tcl`` derives from the lane count,
+the cells of each unit and the instance names.
+Every macro and pad is placed by a query on its name.
+
+Three lanes
+~~~~~~~~~~~
+
+The south stack holds lanes 0 and 1 and the north stack lane 2, which leaves 918.3 um between
+them.
+Each lane takes the western strip (513.8 um wide) beside its own pair, together with its channel.
+The band between the stacks holds the register file and the lock state machine in its upper 40%,
+across the strip, the capture FIFO, the PN generator and the carrier NCO in the west half of the
+rest, and the gap units in its east half and beside the column.
+The SPI logic takes a 300 by 120 um corner at the north-west of lane 2's strip, under its pads,
+because ``spi_cs_n`` resets it within the last few ns before a clock edge.
+
+Four lanes
+~~~~~~~~~~
+
+Each stack holds two pairs, lanes 0 and 1 at the south and lanes 2 and 3 at the north, so the top
+pair and the northern lane would otherwise take the whole north side.
+A band along the north edge of the western strip (689.9 um wide) holds the SPI logic, the register
+file and the lock state machine, which also holds the command and status registers, near their
+pads.
+Its height is the area of their cells at 60% density (283.5 um at the first synthesis), and the
+SPI logic takes its western 300 um.
+Each lane takes a band of the strip whose height is the area of its cells at 60% density (about
+397 um at the first synthesis), lanes 0 and 1 from the south edge up and lanes 3 and 2 from the
+north band down, each together with its own channel.
+The band that remains in the middle of the strip (400.7 um at the first synthesis) holds the
+capture FIFO, the PN generator and the carrier NCO in its west half, beside the ADC pads, and the
+gap units in its east half.
+The gap units also take the 801.6 um between the stacks.
+The northern lanes' bands lie about 340 um south of their pairs, below the north band.
+The configuration words cross over 1 mm from the north band to the gap and the capture strip, so
+placement buffers every wire longer than 400 um.
+
+Clock tree
+~~~~~~~~~~
+
+The clock pad sits on the south edge west of the SRAM column (at most 640 um from the core's west
+edge), because the south stack blocks buffering and vertical routing above the middle of that edge.
+It lies 377 um from that edge at three lanes and 432 um at four.
 The tree runs a trunk north through the western strip to a root near the centre of the sinks.
 The lane gates and the other unit gates sit at that root, and each gated branch is balanced to
 the ungated one.
-Every clock tree (``clk``, ``adc_clk`` and ``spi_sclk``) is held to two targets in both modes at all
-three corners: insertion delay from the clock pad to any register clock pin at most 3.5 ns, and
-the spread of its register arrivals (latest minus earliest, late arrivals with the derate) within
-0.6 ns.
+
+Every clock tree (``clk``, ``adc_clk`` and ``spi_sclk``) is held, in both modes at all three corners
+and in both builds, to two limits over its registers and its SRAM clock pins together:
+
+- insertion delay from the clock pad to every register and SRAM clock pin at most 3.5 ns;
+- spread of those arrivals (latest minus earliest, late arrivals with the derate) at most 0.6 ns.
+
 In ``shift`` mode the test clock muxes put every register on ``clk``, so the SPI and ADC branches
 count in the spread of ``clk`` there.
-Each SRAM's clock pin is planned up to 0.5 ns earlier than its port registers, which helps the
-read path's setup and the inputs' hold.
-The SRAM pins are therefore left out of the spread, and each must arrive no later than the latest
-register of its clock and at most 0.5 ns before the earliest.
+
+Each SRAM's clock pin is planned ahead of its port registers, which helps the read path's setup
+into the capture flops and hold into the macro's inputs.
+Because the SRAM pins count in the spread, a pin's lead over the earliest register of its tree is
+bounded by 0.6 ns less the registers' own spread, and hold into the SRAM inputs beyond what that
+lead gives is closed with hold cells.
+The flow hangs each SRAM pin on the tree 0.3 ns ahead of its port registers (``sram_clock_lead``),
+which stays within the bound while the registers spread by no more than 0.3 ns, the case where the
+port registers are the tree's earliest.
+The read data keeps its hold margin while the SRAM clock leads the capture flops by less than the
+fast-corner clock-to-output (about 1.85 ns) less the flops' hold, far beyond this bound.
+
+Power grid
+~~~~~~~~~~
 
 The power grid has a core ring on TopMetal1 and TopMetal2, a mesh of TopMetal2 (horizontal) and
 TopMetal1 (vertical) straps, and Metal1 followpins.
 The SRAMs block Metal1 to Metal4, so each gets Metal5 straps across its Metal4 supply pins, tied
 up to TopMetal1.
 Signals route on Metal1 to Metal5.
+The four core supply pads stay the grid's only sources in both builds.
 
 Sizes and margins
 -----------------
@@ -523,13 +720,45 @@ Dump word                              s = 3 to 18 covers 24-bit values with 6-b
 Window sums                            50 bits, for 256 powers of at most 2^41
 FIFO depth                             8 words, for a 3-cycle crossing plus a 5-cycle slot wait
 Stream gap threshold                   8 cycles, between 7 (normal step) and 10 (one lost sample)
-False-lock latency                     13 cycles of the 20 allowed
+False-lock latency                     15 cycles to the pin register, 16 at the pin, of the 20
+                                       allowed, in both builds
+Clock spread                           0.6 ns over registers and SRAM clock pins, with a planned
+                                       SRAM lead of 0.3 ns
 =====================================  =============================================================
+
+The physical sizes below come from the synthesis and floorplan of each build.
+The figures of ``cahaba4`` are those of its first synthesis and placement, and its outline joins
+its locked limits at its RTL freeze.
+
+=====================================  ===========================  ===========================
+Figure                                 ``cahaba``                   ``cahaba4``
+=====================================  ===========================  ===========================
+Cells after synthesis                  34,819                       44,589
+Registers after synthesis              8,175                        10,470
+Cell area, with scan growth            681,158 + 133,494 um2        872,115 + 170,971 um2
+SRAM area                              559,083 um2 (6)              745,444 um2 (8)
+Core                                   1,338.2 by 2,011.0 um, set   1,514.4 by 2,271.8 um
+                                       by the 26 west pads
+Die                                    2,079 by 2,752 um            2,255 by 3,013 um
+                                       (5,721,408 um2)              (6,794,315 um2)
+Utilization at the floorplan           51.0%                        52.0%
+Utilization after placement            52.8%                        55.0%
+Stacks, south and north                735.1 and 357.6 um           735.1 and 735.1 um
+Gap between the stacks                 918.3 um                     801.6 um
+Western strip                          513.8 um                     689.9 um
+=====================================  ===========================  ===========================
+
+Release 1.0's sign-off counts its synthesized cells as 34,795, and its utilization after routing is
+54.8%.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6594f4a, the last commit that changed ``rtl/``.
+Release 1.0's RTL is frozen at commit 6594f4a, the last commit that changed ``rtl/`` before the
+release.
 The whole sign-off of run ``signoff-1`` passed every check on it but the mutant count, which the
 testbench, not the RTL, must raise.
+The derivative's RTL changes (the top and lane count from defines, and the energy unit's setting
+stage in commit 81a85c7) must leave the three-lane synthesis equal to release 1.0's netlist.
+The derivative's RTL freeze has not yet been declared.
 A later RTL change needs a reason from a report, a review or a failing test.
