@@ -2,6 +2,9 @@ Cahaba-LKD interface
 ====================
 
 The chip has 58 signal pads and 18 supply pads.
+Both builds, ``cahaba`` (three lanes) and ``cahaba4`` (four lanes), have the same ports, pads, edges
+and pad order, so the board and the package see one pinout.
+They differ at the ports only in the register map's lane-dependent fields below.
 Every input enters through ``sg13g2_IOPadIn`` and every output leaves through
 ``sg13g2_IOPadOut16mA``, which drives the 10 pF board load.
 Configuration and status pass over SPI, and the command stream leaves on the forwarded outputs.
@@ -71,6 +74,9 @@ edge, so bit 31 of the read data is driven after edge 16 and sampled at edge 17.
 The read data is the register's value at some cycle between edge 8 and edge 16, so it is
 stable and complete when its first bit is sampled.
 A write takes effect within 4 core cycles after edge 48.
+In ``cahaba4`` the energy unit registers ``ENERGY_SHIFT`` and the ``SIDEBAND_RATIO`` and
+``SLIP_RATIO`` fields once more, so it uses a written value one core cycle after the register file
+holds it.
 A frame cut short by ``spi_cs_n`` high before edge 48 writes nothing, and a read has no side
 effect, so a cut read is harmless.
 ``spi_cs_n`` must be high while ``rst_n`` is released, and must stay high for at least 100 ns
@@ -86,7 +92,8 @@ Fields not listed read 0.
 =======  ==================  ======  ===========  =============================================
 Addr     Name                Access  Reset        Fields
 =======  ==================  ======  ===========  =============================================
-0x00     ``ID``              R       0xCA4B01nn   nn = ``LANES``
+0x00     ``ID``              R       0xCA4B01nn   nn = ``LANES``: 0xCA4B0103 in ``cahaba``,
+                                                  0xCA4B0104 in ``cahaba4``
 0x01     ``CONTROL``         RW      0x00000003   see below
 0x02     ``STATUS``          R/W1C   0x00000000   see below
 0x03     ``CODE_LENGTH``     RW      0x000003FF   [9:0] chips per integration period, 15 to 1023
@@ -113,10 +120,25 @@ Addr     Name                Access  Reset        Fields
                                                   [15:8] ``DUMP_COUNT`` bits 7 to 0 at service
 0x15     ``HIST_DATA_LO``    R       0x00000000   bits 31 to 0 of the word read
 0x16     ``HIST_DATA_HI``    R       0x00000000   bits 63 to 32 of the word read
-0x20+g   ``OFFSET_FREQ[g]``  RW      0x00000000   offset NCO step of hypothesis g, 1 to
-                                                  5 ``LANES`` - 1. 0x20 reads 0
+0x20+g   ``OFFSET_FREQ[g]``  RW      0x00000000   offset NCO step per sample of hypothesis g
+                                                  (2^32 = one turn), g = 1 to 5 ``LANES`` - 1
 =======  ==================  ======  ===========  =============================================
 
+Hypothesis g is slot g mod 5 of lane g / 5 (see the specification's hypothesis map).
+The offset words depend on the build:
+
+=============  ===============  ===================  ================================
+Build          Offset words     Addresses            No register (read 0, writes
+                                                     ignored)
+=============  ===============  ===================  ================================
+``cahaba``     14, g = 1 to 14  0x21 to 0x2E         0x20, and 0x2F to 0x33
+``cahaba4``    19, g = 1 to 19  0x21 to 0x33         0x20
+=============  ===============  ===================  ================================
+
+The tracked hypothesis (g = 0) has no offset word, so 0x20 reads 0 and ignores writes in both
+builds.
+In ``cahaba`` the addresses of the five offsets that it lacks (0x2F to 0x33) behave as any other
+unmapped address: a write changes nothing and a read returns 0.
 A write of ``WINDOW`` below 4 sets 4, and above 8 sets 8.
 A write of ``BIT_LOG2`` above 4 sets 4.
 A write of ``CODE_LENGTH`` below 15 sets 15.
@@ -132,7 +154,9 @@ Bits     Field                Reset  Meaning
 1        ``CAPTURE_RESET``    1      holds the capture logic and both sides of the FIFO
 2        ``LOOP_FREEZE``      0      freezes both loops and stops steering
 3        ``CMD_PERMIT``       0      the host's permission for ``cmd_enable``
-13:8     ``LANE_PARK``        0      bit 8 + k parks lane k. Bits of absent lanes read 0
+13:8     ``LANE_PARK``        0      bit 8 + k parks lane k. Bits of absent lanes read 0 and
+                                     ignore writes (bits 11 to 13 in ``cahaba``, 12 and 13 in
+                                     ``cahaba4``)
 =======  ===================  =====  =============================================================
 
 ``STATUS``
@@ -161,9 +185,9 @@ A write of ``HIST_CTRL`` starts a read of one word of one lane's prompt or error
 ``BUSY`` is set and ``DONE`` cleared at once.
 The read is served in the first cycle in which the lane's SRAM port is free, at most 4 cycles
 later, and the word appears in ``HIST_DATA_LO`` and ``HIST_DATA_HI`` with ``DONE`` set.
-A read of a parked lane, of an absent lane or while ``DATAPATH_RESET`` is held is refused at once
-with ``DONE`` and ``ERROR`` set and the data registers unchanged, so no request waits on a stopped
-clock.
+A read of a parked lane, of an absent lane (3 to 7 in ``cahaba``, 4 to 7 in ``cahaba4``) or while
+``DATAPATH_RESET`` is held is refused at once with ``DONE`` and ``ERROR`` set and the data registers
+unchanged, so no request waits on a stopped clock.
 A later request clears ``ERROR``.
 
 Where requests meet
