@@ -3,6 +3,8 @@ Design review
 
 The plan was reviewed before design work from the requirements and the plan alone, and a second
 set of cases was raised later from the same two documents.
+The plan of the four-lane derivative ``cahaba4`` was reviewed once more, from the requirements and
+the whole plan, for faults across the derivative and the released three-lane chip.
 Each row gives the failing case, its severity, the fix that the specification now carries, and
 the testbench run (``+test=NAME``) or flow run that covers it.
 Runs are named as in the run table (``runs/runs.csv``).
@@ -74,8 +76,10 @@ First review
     flops while ``spi_cs_n`` holds them             ``rst_n`` only                       the routed netlist, and
                                                                                          ``resets``: ``rst_n`` in
                                                                                          shift mode
-17  The output register to pin takes two  minor     the latency table has 13 cycles;     ``workload``:
-    cycles                                          every output uses the 16 mA pad      ``false_lock_cycles``
+17  The output register to pin takes two  minor     the latency table counts the pin     ``false_locks``:
+    cycles                                          register and the pad (under one      ``false_lock_cycles``
+                                                    cycle) apart; every output uses the  at the four phases
+                                                    16 mA pad
 18  The clock trunk cannot pass under     minor     the clock pad sits west of the       ``route-9``: trunk from
     the south SRAM stack                            SRAM column                          the pad at x = 377 um;
                                                                                          ``signoff-3``: insertion
@@ -106,4 +110,55 @@ Second review
     open, so the correction may be                  and the correction goes only to the  downconverter follows
     applied twice                                   downconverter                        ``steer_data`` after a
                                                                                          delay
+==  ====================================  ========  ===================================  =======================
+
+Four-lane derivative
+--------------------
+
+Rows 19 to 23 continue the first review's numbering.
+
+==  ====================================  ========  ===================================  =======================
+#   Failing case                          Severity  Fix                                  Test or run
+==  ====================================  ========  ===================================  =======================
+19  A register stage made for four lanes  serious   release 1.0 stays as built. Logic    ``cahaba3-equal``:
+    in the common RTL would rebuild                 that only four lanes need is         ``make check-release``
+    release 1.0: at least 144 flops                 selected by ``LANES`` (the energy    proves the three-lane
+    (about 7,000 um2) against 592 um2               unit's setting stage), and the       netlist equal to
+    left under its locked outline, a new            derivative's own flow settings sit   release 1.0's and
+    placement and hold margin, and no               in ``flow/cahaba4.tcl``              compares the final DEFs
+    database for a later ECO of 1.0                                                      byte for byte
+20  The latency table summed to 13        serious   the table is traced register by      ``false_locks`` in both
+    cycles against 14 measured, one                 register from both netlists: 7       builds: a false lock at
+    false lock at one phase can read                stages to the lock state machine, a  each of the four phases
+    three cycles short, and a stage                 launch wait of 0 to 3 and the pin    of ``fwd_clk``, the
+    added at four lanes could take the              register, and a wait for slot 0 of   largest as
+    worst case to 16 to 19 of 20                    up to 4, so 15 cycles to the pin     ``false_lock_cycles``,
+                                                    register and 16 at the pin in both   against 20
+                                                    builds. Four lanes add no stage.
+                                                    The old table left out the slot
+                                                    wait, took the pair maximum for a
+                                                    cycle of early and late squares,
+                                                    and counted the pad as a second
+                                                    cycle
+21  The outline estimate scaled the flow  minor     the outline is set from the          ``cahaba4-synth`` and
+    netlist by the area-only ratio                  derivative's own first synthesis     ``cahaba4-place``
+    (1.240, not 1.282) and took 715 um              and floorplan (44,589 cells, core
+    stacks with no clearance, so the                1,514.4 by 2,271.8 um at 52.0%),
+    core came out at 3.44 mm2 instead of            with 735.1 um stacks and an 801.6
+    about 3.50 mm2                                  um gap
+22  The northern lane and the SPI logic   minor     a band along the north edge holds    ``cahaba4-place``, with
+    claim the same north-west corner: at            the SPI logic, the register file     the SPI input paths in
+    four lanes the top SRAM pair and                and the lock state machine with the  its record, and
+    lane 3 take the whole north side,               command and status registers, sized  ``cahaba4-route-1``
+    and the SPI input is release 1.0's              from their cells. The lanes take
+    worst path (+0.245 ns)                          bands sized from their cells, and
+                                                    the energy unit registers its
+                                                    settings locally
+23  An SRAM clock pin 0.5 ns ahead of     minor     the spread is taken over each        ``make check-clock`` in
+    port registers at the early end of a            tree's registers and SRAM clock      both builds, per tree,
+    0.31 ns spread makes 0.81 ns of                 pins together. The SRAM lead is      mode and corner. On
+    spread                                          bounded by 0.6 ns less the           release 1.0's final
+                                                    registers' spread and planned at     layout: 0.384 ns
+                                                    0.3 ns, and the rest of the inputs'  (``clk``, slow corner,
+                                                    hold is closed with hold cells       both modes)
 ==  ====================================  ========  ===================================  =======================
