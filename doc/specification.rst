@@ -344,8 +344,8 @@ The unit keeps the maximum of P_g over the offset hypotheses of unparked lanes i
 levels: the pair maximum takes the larger of lanes 0 and 1 and of lanes 2 and 3 (lane 2 alone at
 three lanes), and the running maximum takes the larger of both pairs and the maximum held from the
 dump's earlier slots.
-The running maximum has these four inputs up to six lanes, so a lane count above three adds no
-level.
+The running maximum compares four inputs (up to three pairs and the held maximum), so up to six
+lanes need no further level.
 In the free cycle after slot 4 the squarers of lanes 0 and 1 square the tracked hypothesis's early
 and late values, scaled the same way, giving P_E and P_L, and their larger is registered beside the
 running maximum.
@@ -663,9 +663,9 @@ The band that remains in the middle of the strip (400.7 um at the first synthesi
 capture FIFO, the PN generator and the carrier NCO in its west half, beside the ADC pads, and the
 gap units in its east half.
 The gap units also take the 801.6 um between the stacks.
-The northern lanes' bands lie about 340 um south of their pairs, below the north band.
+The northern lanes' bands lie 280 to 340 um south of their pairs, below the north band.
 The configuration words cross over 1 mm from the north band to the gap and the capture strip, so
-placement buffers every wire longer than 400 um.
+the electrical repair after global placement buffers every wire longer than 400 um.
 
 Clock tree
 ~~~~~~~~~~
