@@ -642,18 +642,19 @@ them.
 Each lane takes the western strip (513.8 um wide) beside its own pair, together with its channel.
 The band between the stacks holds the register file and the lock state machine in its upper 40%,
 across the strip, the capture FIFO, the PN generator and the carrier NCO in the west half of the
-rest, and the gap units in its east half and beside the column.
+rest, and the gap units in its east half and between the stacks.
 The SPI logic takes a 300 by 120 um corner at the north-west of lane 2's strip, under its pads,
 because ``spi_cs_n`` resets it within the last few ns before a clock edge.
 
 Four lanes
 ~~~~~~~~~~
 
-Each stack holds two pairs, lanes 0 and 1 at the south and lanes 2 and 3 at the north, so the top
-pair and the northern lane would otherwise take the whole north side.
-A band along the north edge of the western strip (689.9 um wide) holds the SPI logic, the register
-file and the lock state machine, which also holds the command and status registers, near their
-pads.
+Each stack holds two pairs, lanes 0 and 1 at the south and lanes 2 and 3 at the north, 801.6 um
+apart.
+With a lane beside the top pair the north side would leave no room for the units that serve the
+north pads, so a band along the north edge of the western strip (689.9 um wide) holds the SPI
+logic, the register file and the lock state machine, which also holds the command and status
+registers.
 Its height is the area of their cells at 60% density (283.5 um at the first synthesis), and the
 SPI logic takes its western 300 um.
 Each lane takes a band of the strip whose height is the area of its cells at 60% density (about
@@ -662,7 +663,7 @@ north band down, each together with its own channel.
 The band that remains in the middle of the strip (400.7 um at the first synthesis) holds the
 capture FIFO, the PN generator and the carrier NCO in its west half, beside the ADC pads, and the
 gap units in its east half.
-The gap units also take the 801.6 um between the stacks.
+The gap units also take the space between the stacks.
 The northern lanes' bands lie 280 to 340 um south of their pairs, below the north band.
 The configuration words cross over 1 mm from the north band to the gap and the capture strip, so
 the electrical repair after global placement buffers every wire longer than 400 um.
