@@ -6,6 +6,7 @@ DESIGN ?= cahaba
 ifeq ($(DESIGN),cahaba4)
 TOP := cahaba4
 RTL_DEFINES := CAHABA_TOP=cahaba4 CAHABA_LANES=4
+BENCH_DEFINES := $(RTL_DEFINES)
 FLOW_SETTINGS := flow/cahaba4.tcl
 FLOW_BUILD ?= build/cahaba4/flow
 BENCH_BUILD ?= build/cahaba4/tb

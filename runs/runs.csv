@@ -16,3 +16,5 @@ signoff-2,c50fcff,sign-off,0.299,0.0,0.086,0,0,,914946,make signoff from a clean
 route-14,125f088,final,0.245,0.0,0.065,0,0,,914354,SPI test clock mux one level below its leaf: shift spread at slow 0.666 -> 0.316 ns (sign-off arrivals); second repair round after the incremental global route
 signoff-3,125f088,sign-off,0.245,0.0,0.065,0,0,,914354,make signoff from a clean checkout on route-14: 29 checks pass incl. goals (die outline) and record 23 of 23; open: mutants 24 of 30; clock_skew_ns 0.316; own checks clean
 release-1,518dcc8,release,0.245,0.0,0.065,0,0,,914354,make signoff from a clean checkout: SIGNOFF OPEN 29 pass (mutants open; 24 of 30 / 20 of 20); --release: SIGNOFF FAIL on mutants alone; own checks clean; make handoff read back clean
+cahaba4-synth,81a85c7,synthesis,,,,,,44589,2711761,four lanes: 10470 registers; first synthesis of the 1.0 RTL at four lanes 44610 cells
+cahaba4-place,2a658ab,detailed placement,-0.218,-0.3,,,,52243,1145687,four lanes with the north band and the energy unit's setting registers; without them -0.721 ns; limit -0.365
