@@ -389,8 +389,8 @@ check-release:
 	cp $(RELEASE_BUILD)/source/build/flow/synth.v $(RELEASE_BUILD)/equal/inputs/release.v
 	cp $(RELEASE_BUILD)/current/synth.v $(RELEASE_BUILD)/equal/inputs/current.v
 	$(call netlist_equal,inputs/release.v,inputs/current.v,$(RELEASE_BUILD)/equal) \
-	  || { tail -20 $(RELEASE_BUILD)/equal/equal.log; echo "check-release: the netlists differ or the proof did not end"; exit 1; }
-	tail -3 $(RELEASE_BUILD)/equal/equal.log
+	  || { tail -20 $$(realpath $(RELEASE_BUILD))/equal/equal.log; echo "check-release: the netlists differ or the proof did not end"; exit 1; }
+	grep -h 'Verdict' $(RELEASE_BUILD)/equal/equal.log
 	cmp $(RELEASE_BUILD)/source/build/flow/final.def $(RELEASE_BUILD)/current/final.def \
 	  || { echo "check-release: the final DEFs differ"; exit 1; }
 	sha256sum $(RELEASE_BUILD)/source/build/flow/synth.v $(RELEASE_BUILD)/current/synth.v \
@@ -404,6 +404,7 @@ check-release-fault:
 	python3 tests/cases/release_fault.py $(RELEASE_BUILD)/equal/inputs/current.v $(RELEASE_BUILD)/fault/inputs/current.v \
 	  $(RELEASE_BUILD)/current/final.def $(RELEASE_BUILD)/fault/final.def
 	$(call netlist_equal,inputs/release.v,inputs/current.v,$(RELEASE_BUILD)/fault); \
-	  test $$? = 1 || { tail -20 $(RELEASE_BUILD)/fault/equal.log; echo "the netlist proof passed a changed gate"; exit 1; }
+	  test $$? = 1 || { tail -20 $$(realpath $(RELEASE_BUILD))/fault/equal.log; echo "the netlist proof passed a changed gate"; exit 1; }
+	grep -h 'Verdict' $(RELEASE_BUILD)/fault/equal.log
 	! cmp -s $(RELEASE_BUILD)/source/build/flow/final.def $(RELEASE_BUILD)/fault/final.def
 	@echo "check-release: the changed gate and the moved cell were found"
