@@ -1,7 +1,7 @@
 # Holds standard-cell power in the workload's idle window to at most 15 % of that in its full-load window, at
-# the typical corner, from each window's activity of every pin (LOAD_SAIF, IDLE_SAIF under SAIF_SCOPE).
-# Usage: openroad -exit scripts/check_power.tcl, with LEF_FILES, LIB_TYPICAL, NETLIST, SPEF, SDC_FUNC and the
-# SAIF files set; it ends with status 1 on a fault. Pads and srams are not standard cells and are left out.
+# the typical corner, from each window's activity of every pin (LOAD_SAIF, IDLE_SAIF under SAIF_SCOPE). The idle
+# window must have every lane parked and the loops frozen, as the rtl run of the workload records them (MODES_LOG,
+# with the windows in FIGURES). Pads and srams are not standard cells and are left out. Exit status 1 on a fault.
 set max_idle_percent [expr {[info exists ::env(MAX_IDLE_PERCENT)] ? $::env(MAX_IDLE_PERCENT) : 15.0}]
 set min_annotated_percent 95.0
 
@@ -55,10 +55,53 @@ puts [format "%-14s %12.3f %12.3f" "cells" [expr {1e3 * $load}] [expr {1e3 * $id
 puts [format "%-14s %11.1f%% %11.1f%%" "pins annotated" $load_annotated $idle_annotated]
 
 set faults 0
+proc fault {message} {
+  global faults
+  puts "fault: $message"
+  incr faults
+}
+
+# idle window against the park mask and loop freeze in force at its end
+set figures {}
+set channel [open $::env(FIGURES)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^FIGURE (\S+) (\S+)} $line -> name value]} { dict set figures $name $value }
+}
+close $channel
+foreach name {idle_start_ns idle_end_ns} {
+  if {![dict exists $figures $name]} {
+    puts "check_power: $::env(FIGURES) gives no $name"
+    exit 1
+  }
+}
+set idle_start [dict get $figures idle_start_ns]
+set idle_end [dict get $figures idle_end_ns]
+set state {}
+set channel [open $::env(MODES_LOG)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^power_idle: (\S+) ns lanes (\d+) parked (\S+) frozen (\S+)$} $line -> time lanes parked frozen] && $time <= $idle_end} {
+    set state [list $time $lanes $parked $frozen]
+  }
+}
+close $channel
+if {![llength $state]} {
+  puts "check_power: $::env(MODES_LOG) records no park mask before $idle_end ns"
+  exit 1
+}
+lassign $state since lanes parked frozen
+puts [format "idle window %.1f to %.1f ns: lanes %s parked of %d, loops frozen %s, since %.1f ns" $idle_start $idle_end $parked $lanes $frozen $since]
+
+# The park reaches the core a few cycles after the write that starts the window.
+set max_settle_ns 100.0
+if {$parked ne [string repeat 1 $lanes]} { fault "lanes $parked of $lanes are parked in the idle window, not all" }
+if {$frozen ne "1"} { fault "the loops are not frozen in the idle window (freeze $frozen)" }
+if {$since > $idle_start + $max_settle_ns} {
+  fault [format "the idle modes settle %.1f ns into the idle window, over %.0f ns" [expr {$since - $idle_start}] $max_settle_ns]
+}
+
 foreach {name share} [list load $load_annotated idle $idle_annotated] {
   if {$share < $min_annotated_percent} {
-    puts [format "fault: the %s window gives the activity of %.1f %% of the pins, under %.0f %%" $name $share $min_annotated_percent]
-    incr faults
+    fault [format "the %s window gives the activity of %.1f %% of the pins, under %.0f %%" $name $share $min_annotated_percent]
   }
 }
 if {$load <= 0.0} {
@@ -68,8 +111,7 @@ if {$load <= 0.0} {
 set idle_percent [expr {100.0 * $idle / $load}]
 puts [format "idle %.3f mW is %.1f %% of full load %.3f mW (limit %.1f %%)" [expr {1e3 * $idle}] $idle_percent [expr {1e3 * $load}] $max_idle_percent]
 if {$idle_percent > $max_idle_percent} {
-  puts [format "fault: idle standard-cell power is %.1f %% of full load, over %.1f %%" $idle_percent $max_idle_percent]
-  incr faults
+  fault [format "idle standard-cell power is %.1f %% of full load, over %.1f %%" $idle_percent $max_idle_percent]
 }
 if {$faults} {
   puts "check_power: $faults faults"

@@ -91,7 +91,8 @@ POWER_ARGS := +test=workload +period_ns=7.299
 POWER_SCOPE := cahaba_tb/dut
 power_check = LEF_FILES="$(LEF_FILES)" LIB_TYPICAL="$(LIB_TYPICAL)" NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) \
   SDC_FUNC=$(SDC_FUNC) TOP=$(TOP) SAIF_SCOPE=$(POWER_SCOPE) LOAD_SAIF=$(1)/window.load.saif IDLE_SAIF=$(1)/window.idle.saif \
-  openroad -no_splash -threads 4 -exit scripts/check_power.tcl > $(2) 2>&1; status=$$?; \
+  FIGURES=$(1)/rtl.figures MODES_LOG=$(1)/rtl.log \
+  openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/check_power.tcl > $(2) 2>&1; status=$$?; \
   grep -v '^\[\(INFO\|WARNING\)' $(2); exit $$status
 
 $(POWER_BUILD)/vcd_windows: scripts/vcd_windows.cpp
@@ -99,9 +100,9 @@ $(POWER_BUILD)/vcd_windows: scripts/vcd_windows.cpp
 	g++ -O2 -std=c++17 -o $@ $<
 
 $(POWER_BUILD)/window.load.saif: $(POWER_BUILD)/vcd_windows $(CHECK_CELLS) $(CHECK_RTL) $(POWER_NETLIST) $(POWER_BENCH) \
-    tests/power_dump.sv scripts/activity_saif.py
-	@echo "check-power: the workload on the rtl, for its windows"
-	@$(call check_sim,$(POWER_BENCH) $(CHECK_RTL) $(CHECK_CELLS) $(CHECK_SRAM),cahaba_tb,$(POWER_ARGS)) \
+    tests/power_dump.sv tests/power_idle.sv scripts/activity_saif.py
+	@echo "check-power: the workload on the rtl, for its windows and the idle window's park mask"
+	@$(call check_sim,$(POWER_BENCH) tests/power_idle.sv $(CHECK_RTL) $(CHECK_CELLS) $(CHECK_SRAM),cahaba_tb power_idle,$(POWER_ARGS)) \
 	  > $(POWER_BUILD)/rtl.log 2>&1 || { tail -20 $(POWER_BUILD)/rtl.log; exit 1; }
 	@grep '^FIGURE' $(POWER_BUILD)/rtl.log | sort > $(POWER_BUILD)/rtl.figures; \
 	  for name in load_start_ns load_end_ns idle_start_ns idle_end_ns; do \
@@ -129,13 +130,14 @@ $(POWER_BUILD)/window.load.saif: $(POWER_BUILD)/vcd_windows $(CHECK_CELLS) $(CHE
 check-power: $(POWER_BUILD)/window.load.saif $(POWER_SPEF)
 	@$(call power_check,$(POWER_BUILD),$(POWER_BUILD)/check_power.log)
 
-# the same activity with the idle window's replaced by the full load's
+# the same activity with the idle window's replaced by the full load's, and the last lane left running in it
 check-power-fault: $(POWER_BUILD)/window.load.saif $(POWER_SPEF)
 	sh tests/cases/power_fault.sh $(POWER_BUILD) $(POWER_BUILD)/fault
 	@($(call power_check,$(POWER_BUILD)/fault,$(POWER_BUILD)/fault.log)) > /dev/null; \
 	  test $$? = 1 || { tail -5 $(POWER_BUILD)/fault.log; echo "check-power passed an idle window equal to full load"; exit 1; }
 	grep '^fault: idle standard-cell power is 100.0 % of full load' $(POWER_BUILD)/fault.log
-	@echo "check-power: the idle window equal to full load was found"
+	grep '^fault: lanes 01* of [0-9] are parked in the idle window, not all' $(POWER_BUILD)/fault.log
+	@echo "check-power: the idle window equal to full load and the running lane were found"
 
 # strap and via current against the technology LEF's DC limits, from the segment currents of a whole sign-off
 # run's static drop analysis, on the layout that it judged
