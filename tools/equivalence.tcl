@@ -46,14 +46,25 @@ puts $edit [string map [list NETLIST $netlist COPY $inputs/netlist.v] {
   $enable disconnect
   set tie [odb::dbInst_create $block $tie_master equivalence_scan_enable_tie]
   [$tie findITerm L_LO] connect $enable_net
+  # a chain's last flop may reach its gate through buffers that placement added on a long wire
+  proc scan_flop_behind {net} {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set master [[[$driver getInst] getMaster] getName]
+      if {$master eq "sg13g2_sdfrbp_1"} { return 1 }
+      if {![string match sg13g2_buf_* $master]} continue
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { return [scan_flop_behind [$input getNet]] }
+      }
+    }
+    return 0
+  }
   foreach net $outputs {
     foreach term [$net getITerms] {
       if {![$term isOutputSignal]} continue
       foreach input [[$term getInst] getITerms] {
         if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-        foreach driver [[$input getNet] getITerms] {
-          if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sg13g2_sdfrbp_1"} { tie_low $input }
-        }
+        if {[scan_flop_behind [$input getNet]]} { tie_low $input }
       }
     }
   }
