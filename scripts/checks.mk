@@ -7,6 +7,9 @@ CHECK_RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_BUILD ?= build/flow
 TOP ?= cahaba
 
+# the benches instantiate the top that TOP names, with the design's other defines
+CHECK_DEFINES = CAHABA_TOP=$(TOP) $(filter-out CAHABA_TOP=%,$(RTL_DEFINES))
+
 # kit cell models from the typical Liberty, with the clock gate's own model, which read_liberty leaves out
 CHECK_STDCELL := $(CHECKS_BUILD)/cells/sg13g2_stdcell.v
 CHECK_IO := $(CHECKS_BUILD)/cells/sg13g2_io.v
