@@ -145,8 +145,12 @@ fast    1     0.860 ns    0.998 ns    0.994 ns    0.12 to 0.15 ns
 fast    2     0.853 ns    0.991 ns    0.992 ns    0.12 to 0.15 ns
 ======  ====  ==========  ==========  ==========  ===============
 
-Every SRAM takes the clock 0.12 to 0.37 ns before all of its port registers, within the 0.5 ns that
-the specification plans.
+Every SRAM takes the clock 0.12 to 0.37 ns before all of its port registers.
+The specification counts the SRAM clock pins in each tree's spread together with the registers, so
+an SRAM may lead by at most 0.6 ns less the registers' spread.
+On this layout ``clk`` spreads 0.384 ns over registers and SRAM pins together at the slow corner,
+0.241 ns at the typical and 0.161 ns at the fast, in both modes (``scripts/check_clock.tcl`` on
+release 1.0's final layout, rebuilt from commit 518dcc8).
 The early clock gives the read data, the SRAM's binding path, that much more time to reach its
 capture registers at the slow corner, and takes as much from the setup of address and data into the
 SRAM, which has more to spare.
