@@ -5,6 +5,9 @@ FORMAL_BUILD := build/formal
 PDK_ROOT ?= /opt/pdk
 FORMAL_CELLS := $(FORMAL_BUILD)/cells/sg13g2_stdcell.v
 FORMAL_PROOFS := scan_out tap_live sram_read
+FORMAL_DRIVE := lanes3 lanes4 cover3
+FORMAL_JOBS ?= 3
+FORMAL_TIMEOUT ?= 900
 
 $(FORMAL_CELLS):
 	@mkdir -p $(dir $@)
@@ -12,20 +15,45 @@ $(FORMAL_CELLS):
 
 .PHONY: check-formal check-formal-fault
 
+# the proofs run side by side, at most FORMAL_JOBS at a time
 check-formal: $(FORMAL_CELLS)
-	@failed=0; for proof in $(FORMAL_PROOFS); do \
-	  if yosys -q -l $(FORMAL_BUILD)/$$proof.log formal/$$proof.ys > /dev/null 2>&1; \
-	  then echo "pass $$proof: $$(grep 'Of those cells' $(FORMAL_BUILD)/$$proof.log)"; \
-	  else echo "FAIL $$proof: $$(grep -m 1 'Unproven\|ERROR' $(FORMAL_BUILD)/$$proof.log)"; failed=1; fi; \
-	done; exit $$failed
+	@$(MAKE) --no-print-directory -f formal/formal.mk -k -j $(FORMAL_JOBS) \
+	  $(addprefix formal-proof-,$(FORMAL_PROOFS)) $(addprefix formal-drive-,$(FORMAL_DRIVE)) \
+	  && echo "check-formal: every proof passed"
+
+formal-proof-%: $(FORMAL_CELLS)
+	@start=$$(date +%s); \
+	if timeout $(FORMAL_TIMEOUT) yosys -q -l $(FORMAL_BUILD)/$*.log formal/$*.ys > /dev/null 2>&1; \
+	then echo "pass $* in $$(( $$(date +%s) - start )) s: $$(grep 'Of those cells' $(FORMAL_BUILD)/$*.log | tr -s ' ' | paste -sd ';')"; \
+	else echo "FAIL $*: $$(grep -m 1 'Unproven\|ERROR' $(FORMAL_BUILD)/$*.log)"; exit 1; fi
+
+# the lanes' input rules on the core at three and four lanes, and a cover of each rule
+formal-drive-%: $(FORMAL_CELLS)
+	@start=$$(date +%s); \
+	if timeout $(FORMAL_TIMEOUT) sby -f -d $(FORMAL_BUILD)/drive_$* formal/drive.sby $* > $(FORMAL_BUILD)/drive_$*.log 2>&1 \
+	  && grep -q 'DONE (PASS, rc=0)' $(FORMAL_BUILD)/drive_$*.log; \
+	then echo "pass drive $* in $$(( $$(date +%s) - start )) s: $$(grep -m 1 'successful proof\|reached cover' $(FORMAL_BUILD)/drive_$*.log | sed 's/.*summary: *//')"; \
+	else echo "FAIL drive $*: $$(grep -m 1 'failed assertion\|unreached cover\|ERROR' $(FORMAL_BUILD)/drive_$*.log)"; exit 1; fi
 
 # each proof on a bad input must fail at the named signal
-formal_fault = yosys -q -l $(FORMAL_BUILD)/$(1).log tests/cases/$(1).ys > /dev/null 2>&1 \
+formal_fault = timeout $(FORMAL_TIMEOUT) yosys -q -l $(FORMAL_BUILD)/$(1).log tests/cases/$(1).ys > /dev/null 2>&1 \
   && { echo "$(1): the proof passed a bad input"; exit 1; }; \
   grep -m 1 'Unproven .*$(2)' $(FORMAL_BUILD)/$(1).log || { echo "$(1): no difference at $(2)"; exit 1; }
 
+# and the lanes' input rules must fail at the named assertion of formal/drive_unit.sv
+drive_fault = timeout $(FORMAL_TIMEOUT) sby -f -d $(FORMAL_BUILD)/$(1) tests/cases/$(1).sby > $(FORMAL_BUILD)/$(1).log 2>&1 \
+  && { echo "$(1): the proof passed a bad input"; exit 1; }; \
+  line=$$(grep -n '$(2)' formal/drive_unit.sv | cut -d: -f1); \
+  grep -m 1 "failed assertion .* at drive_unit.sv:$$line\." $(FORMAL_BUILD)/$(1).log || { echo "$(1): no failure of $(2)"; exit 1; }
+
+FORMAL_FAULTS := scan_out_tail_fault tap_live_gap_fault sram_read_scan_fault drive_shift_fault drive_mode_fault
+
 check-formal-fault: $(FORMAL_CELLS)
-	@$(call formal_fault,scan_out_tail_fault,u_scan_out_1)
-	@$(call formal_fault,tap_live_gap_fault,u_lane.restart)
-	@$(call formal_fault,sram_read_scan_fault,hist_seen)
-	@echo "check-formal: every bad input was found"
+	@$(MAKE) --no-print-directory -f formal/formal.mk -k -j $(FORMAL_JOBS) $(addprefix formal-fault-,$(FORMAL_FAULTS)) \
+	  && echo "check-formal: every bad input was found"
+
+formal-fault-scan_out_tail_fault: $(FORMAL_CELLS) ; @$(call formal_fault,scan_out_tail_fault,u_scan_out_1)
+formal-fault-tap_live_gap_fault: $(FORMAL_CELLS) ; @$(call formal_fault,tap_live_gap_fault,u_lane.restart)
+formal-fault-sram_read_scan_fault: $(FORMAL_CELLS) ; @$(call formal_fault,sram_read_scan_fault,hist_seen)
+formal-fault-drive_shift_fault: $(FORMAL_CELLS) ; @$(call drive_fault,drive_shift_fault,assert .!stale_next)
+formal-fault-drive_mode_fault: $(FORMAL_CELLS) ; @$(call drive_fault,drive_mode_fault,assert .!settled_before)

@@ -1,6 +1,11 @@
+`include "lane_rules.sv"
+
 module lane_unit #(
   parameter int GAP = 4,
-  parameter bit HIST_ALWAYS = 0
+  parameter bit HIST_ALWAYS = 0,
+  parameter bit CODE_RULE = 1,
+  parameter bit REQUEST_RULE = 1,
+  parameter bit WORD_RULE = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -9,13 +14,14 @@ module lane_unit #(
   input  logic [9:0]       bcast_q,
   input  logic [7:0]       bcast_phase,
   input  logic [2:0]       bcast_code,
+  input  logic             code_flip,
   input  logic             bcast_last,
   input  logic             bcast_first,
   input  logic [7:0]       bcast_dump_index,
   input  logic [4:0][31:0] offset_freq,
   input  logic             lane_clear,
   input  logic [3:0]       window_log2,
-  input  logic             hist_request,
+  input  logic             want_request,
   input  logic             hist_memory,
   input  logic [7:0]       hist_address,
   output logic             dump_valid,
@@ -36,27 +42,42 @@ module lane_unit #(
   output logic [63:0]      hist_seen
 );
 
-  // A sample reaches the lane at most once in GAP + 1 of its clock edges, except at and after an edge
-  // that clears it, which in the core is the first edge that an unparked lane's gate passes.
-  logic [2:0]  wait_count;
-  logic        bcast_valid;
+  // The lane's inputs keep the rules that formal/drive.sby proves on the core, where each lane edge of this
+  // unit is an edge that the lane's gate passes and a reset always spans one.
+  logic bcast_valid;
+  logic hist_request;
+  logic allowed;
+  logic settled;
+
+  lane_rules #(.GAP(GAP)) u_rules (
+    .clk(clk),
+    .rst_n(rst_n),
+    .valid(bcast_valid),
+    .clear(lane_clear),
+    .allowed(allowed),
+    .settled(settled)
+  );
+
+  assign bcast_valid = want_valid && allowed;
+
+  // the register file takes no history request while the datapath is held
+  assign hist_request = want_request && (rst_n || !REQUEST_RULE);
+
+  // the early chip as the survivor of bcast_code[2] shows it, true wherever the lane loads it into a sample
+  (* keep *) logic [2:0] code_survivor;
+
+  assign code_survivor = {bcast_code[2] ^ (code_flip && !(settled && CODE_RULE)), bcast_code[1:0]};
+
+  logic        lane_word_valid;
   logic [63:0] hist_data;
 
-  assign bcast_valid = want_valid && (wait_count == 3'd0 || lane_clear);
+  cahaba_lane #(.LANE(2)) u_lane (
+    .*,
+    .word_valid(lane_word_valid)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wait_count <= '0;
-    end else if (bcast_valid) begin
-      wait_count <= 3'(GAP);
-    end else if (lane_clear) begin
-      wait_count <= '0;
-    end else if (wait_count != 3'd0) begin
-      wait_count <= wait_count - 3'd1;
-    end
-  end
-
-  cahaba_lane #(.LANE(2)) u_lane (.*);
+  // the statistics take word_valid only into registers that share the lane's reset
+  assign word_valid = lane_word_valid && (rst_n || !WORD_RULE);
 
   // with scan_mode low the register file takes the read data only with hist_done
   assign hist_seen = (hist_done || HIST_ALWAYS) ? hist_data : '0;
