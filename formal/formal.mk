@@ -4,7 +4,7 @@
 FORMAL_BUILD := build/formal
 PDK_ROOT ?= /opt/pdk
 FORMAL_CELLS := $(FORMAL_BUILD)/cells/sg13g2_stdcell.v
-FORMAL_PROOFS := scan_out tap_live sram_read bcast_code
+FORMAL_PROOFS := scan_out tap_live sram_read bcast_code word_valid hist_pending
 FORMAL_DRIVE := lanes3 lanes4 cover3
 FORMAL_JOBS ?= 3
 FORMAL_TIMEOUT ?= 900
@@ -47,7 +47,7 @@ drive_fault = timeout $(FORMAL_TIMEOUT) sby -f -d $(FORMAL_BUILD)/$(1) tests/cas
   grep -m 1 "failed assertion .* at drive_unit.sv:$$line\." $(FORMAL_BUILD)/$(1).log || { echo "$(1): no failure of $(2)"; exit 1; }
 
 FORMAL_FAULTS := scan_out_tail_fault tap_live_gap_fault sram_read_scan_fault bcast_code_model_fault \
-  bcast_code_rule_fault drive_shift_fault drive_mode_fault
+  bcast_code_rule_fault word_valid_reset_fault hist_pending_request_fault drive_shift_fault drive_mode_fault
 
 check-formal-fault: $(FORMAL_CELLS)
 	@$(MAKE) --no-print-directory -f formal/formal.mk -k -j $(FORMAL_JOBS) $(addprefix formal-fault-,$(FORMAL_FAULTS)) \
@@ -58,5 +58,7 @@ formal-fault-tap_live_gap_fault: $(FORMAL_CELLS) ; @$(call formal_fault,tap_live
 formal-fault-sram_read_scan_fault: $(FORMAL_CELLS) ; @$(call formal_fault,sram_read_scan_fault,hist_seen)
 formal-fault-bcast_code_model_fault: $(FORMAL_CELLS) ; @$(call formal_fault,bcast_code_model_fault,code_seen)
 formal-fault-bcast_code_rule_fault: $(FORMAL_CELLS) ; @$(call formal_fault,bcast_code_rule_fault,u_lane.hold_code)
+formal-fault-word_valid_reset_fault: $(FORMAL_CELLS) ; @$(call formal_fault,word_valid_reset_fault,word_valid)
+formal-fault-hist_pending_request_fault: $(FORMAL_CELLS) ; @$(call formal_fault,hist_pending_request_fault,u_lane.port_enable)
 formal-fault-drive_shift_fault: $(FORMAL_CELLS) ; @$(call drive_fault,drive_shift_fault,assert .!stale_next)
 formal-fault-drive_mode_fault: $(FORMAL_CELLS) ; @$(call drive_fault,drive_mode_fault,assert .!settled_before)

@@ -1,0 +1,2 @@
+script formal/lane_read.ys
+script formal/hist_pending_prove.ys

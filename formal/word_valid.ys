@@ -1,0 +1,2 @@
+script formal/lane_read.ys
+script formal/word_valid_prove.ys
