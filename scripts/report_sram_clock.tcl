@@ -1,6 +1,6 @@
 # Clock arrival at each sram's clock pin against its port registers: those that launch into its inputs and those
-# that capture its read data, at one corner in func mode on the routed and extracted layout. Arrivals are the late
-# ones, derate included.
+# that capture its read data, at one corner in func mode on the routed and extracted layout, then the spread of clk
+# over its registers and sram clock pins together. Arrivals are the late ones, derate included.
 # Environment: LEF_FILES, LIBS (the corner's Liberty), SDC_FUNC, DEF, SPEF, CORNER (a label) and REPORT.
 foreach lef $::env(LEF_FILES) { read_lef $lef }
 foreach lib $::env(LIBS) { read_liberty $lib }
@@ -51,5 +51,27 @@ foreach sram $srams {
   set capture [arrivals [get_fanout -from $outputs -endpoints_only -only_cells]]
   puts $out [format "%-46s %6.3f   %6.3f %6.3f %6.3f %5d   %6.3f %6.3f %6.3f %5d" $name $arrival {*}$launch {*}$capture]
 }
+
+# the tree's spread over its registers and sram clock pins together
+set register_times {}
+set sram_times {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} {
+    lappend sram_times $arrival
+  } else {
+    lappend register_times $arrival
+  }
+}
+set register_times [lsort -real $register_times]
+set sram_times [lsort -real $sram_times]
+set earliest [expr {min([lindex $register_times 0], [lindex $sram_times 0])}]
+set latest [expr {max([lindex $register_times end], [lindex $sram_times end])}]
+puts $out ""
+puts $out [format "clk registers: %d from %.3f to %.3f, spread %.3f" [llength $register_times] [lindex $register_times 0] \
+  [lindex $register_times end] [expr {[lindex $register_times end] - [lindex $register_times 0]}]]
+puts $out [format "clk sram clock pins: %d from %.3f to %.3f, the earliest %.3f ahead of the earliest register" \
+  [llength $sram_times] [lindex $sram_times 0] [lindex $sram_times end] [expr {[lindex $register_times 0] - [lindex $sram_times 0]}]]
+puts $out [format "clk spread over registers and sram clock pins: %.3f" [expr {$latest - $earliest}]]
 close $out
 puts "report_sram_clock: written to $::env(REPORT)"
