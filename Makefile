@@ -27,6 +27,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include tb/bench.mk
 include formal/formal.mk
+include scripts/sdc.mk
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
@@ -38,7 +39,7 @@ signoff-bench:
 signoff-early: $(FLOW_BUILD)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.def --out $(SIGNOFF_OUT)/early
 
-ci: signoff-bench flow-ci flow-equivalence signoff-early check-floorplan check-floorplan-fault check-split-fault check-formal
+ci: signoff-bench flow-ci flow-equivalence signoff-early check-floorplan check-floorplan-fault check-split-fault check-formal check-model-sdc
 
 # the whole sign-off from a clean checkout: the layout to GDS, every check of the command, then the project's own checks
 .PHONY: signoff
