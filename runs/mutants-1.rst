@@ -147,9 +147,14 @@ cycle after a take.
 A lane takes the code into ``hold_code`` at exactly that edge, because its gate opens again after a
 park only with a clear, which drops the sample's slot steps.
 No reset, park or history read of the three attempts moved that edge.
-A proof over the NCO, the clocking unit and one lane, with the clock gate modelled half-cycle by
-half-cycle, left the lane's early-chip tap unproven after 28 minutes with an induction over 8 clock
-cycles, and was not kept.
+A first proof over the NCO, the clocking unit and one lane, with the clock gate modelled half-cycle
+by half-cycle, left the lane's early-chip tap unproven after 28 minutes and was not kept.
+It was replaced by two proofs joined by a rule (``formal/bcast_code.ys``, 6 s): the mutated NCO
+equals the true one with the early chip inverted by a one-bit model (``formal/code_flip.sv``), and
+lane 2 equals the RTL when that chip is inverted at every lane edge but the one that loads it into
+a sample, unless that edge is a clear (4,739 equivalences, induction over 4 cycles).
+``formal/drive.sby`` proves that rule on the core (below).
+Both proofs fail on a bad input (``bcast_code_model_fault.ys``, ``bcast_code_rule_fault.ys``).
 
 Survivors 0 and 27 lack a reset on lane 2's ``word_valid`` and ``hist_pending``.
 In ``func`` every datapath reset passes at least one lane clock edge, because the lane gates pass
@@ -162,6 +167,20 @@ attempt tried at five points of a dump's sequence.
 The ``word_valid`` left high starts a statistics update that the restart at the first unpark
 discards, and the read that ``hist_pending`` issues reaches no register that the specification
 defines after a reset in ``scan_mode``.
+``formal/word_valid.ys`` (7 s) and ``formal/hist_pending.ys`` (46 s) prove lane 2 equal to the RTL
+with the reset of each register removed as the command's mutant removes it, when every reset spans
+a lane edge with no history request; ``formal/drive.sby`` proves that on the core, and a structural
+check there shows that the lock statistics take ``word_valid`` only into registers on the lanes'
+reset (fault cases ``word_valid_reset_fault.ys`` and ``hist_pending_request_fault.ys``).
+
+The rules on the lanes' inputs that these proofs assume (samples at least five lane edges apart but
+at a clear, the early chip's one inverted edge, no history request at a lane edge in reset, a lane
+edge in every reset) are proven by ``formal/drive.sby`` on ``cahaba_clocking``, ``cahaba_nco`` and
+``cahaba_regs`` as wired in the core, at ``CAHABA_LANES`` 3 and 4, with ``scan_mode`` held at 0 and
+every other unit's outputs free (k-induction, base case 30 steps from reset, 3 to 4 s each).
+With ``scan_mode`` held at 1 the reset rule fails (``drive_shift_fault.sby``), and a change of
+``scan_mode`` while samples flow breaks the gap and early-chip rules (``drive_mode_fault.sby``), so
+the chain of proofs closes with ``scan_mode`` low only.
 
 The induction of each proof assumes that the two versions agree for its window of cycles, which the
 datapath reset gives: the lanes stay in reset from ``rst_n`` until a frame clears
@@ -170,18 +189,18 @@ Each proof also runs on a bad input and must fail there (``make -f formal/formal
 check-formal-fault``): the scan chain tail tied high (``tests/cases/scan_out_tail_fault.ys``),
 samples on consecutive lane edges (``tap_live_gap_fault.ys``) and the history data taken in every
 cycle (``sram_read_scan_fault.ys``).
-The three proofs take 3 minutes and the three faults 10.
+The eight proofs take about 3 minutes with three jobs, and the nine faults about 5.
 
 Open and not checked
 --------------------
 
-- The bar of 26 of 30 over all modules is not met; six survivors remain, and three stand on own
-  proofs in place of the command's.
+- The bar of 26 of 30 over all modules is not met; six survivors remain, and all six stand on own
+  proofs in place of the command's, with ``scan_mode`` held low.
 - With the three runs in ``design.json``, ``signoff run signoff/cahaba.toml --only
   design,bench,coverage,mutants -j 4 --out build/mut_final`` gave the same figures from the design's
   own bench: bench 17 of 17 items, coverage 99.5% of lines and 99.6% of branches, mutants 24 of 30
   over all modules and 20 of 20 in control logic.
 - The gate-level runs and the whole sign-off were not run with the new bench runs here; the release
   run is the first.
-- The proofs cover one lane behind a rule for its inputs and a stand-in for its SRAMs, not the
-  core.
+- The proofs cover one lane behind rules for its inputs, which ``formal/drive.sby`` proves on the
+  logic that drives the lanes with every other unit's outputs free, and a stand-in for its SRAMs.
