@@ -2,7 +2,7 @@
 # made from its Liberty files at build time, so no kit file is copied into the repository.
 
 BENCH_BUILD ?= build/tb
-BENCH_DEFINES ?=
+BENCH_DEFINES ?= $(RTL_DEFINES)
 BENCH_JOBS ?= 4
 BENCH_TOP := cahaba_tb
 BENCH_FILES := tb/cahaba_model.sv tb/cahaba_pins.sv tb/cahaba_bench.sv tb/cahaba_tb.sv
