@@ -2328,6 +2328,7 @@ package cahaba_bench_pkg;
       expect_model_status("a lane parked");
       history_refused(park_lane, "history read of a parked lane");
       history_check(0, 0, int'((model_dumps - 1) % 256), "history read after a refused one");
+      history_refused(lanes, "history read of the first absent lane");
       history_refused(7, "history read of an absent lane");
       expect_register(ADDRESS_HIST_STATUS, 32'h4, 32'h4, "");
       history_check(1, 1, int'((model_dumps - 1) % 256), "history read after an absent lane");
