@@ -1,8 +1,4 @@
-`ifndef CAHABA_TOP
-`define CAHABA_TOP cahaba
-`endif
-
-module `CAHABA_TOP (
+module cahaba (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        adc_clk,
