@@ -1,10 +1,12 @@
 THREADS ?= 8
 
 # The three-lane chip is release 1.0 and builds by default. The four-lane derivative takes its top, its defines, its
-# own settings and build folders from its design file's values below.
+# own settings and build folders from its design file's values below. Each build reads its own top's file, which
+# differs from the other's in the module's name alone.
 DESIGN ?= cahaba
 ifeq ($(DESIGN),cahaba4)
 TOP := cahaba4
+RTL_FILES := $(filter-out rtl/cahaba.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_DEFINES := CAHABA_TOP=cahaba4 CAHABA_LANES=4
 BENCH_DEFINES := $(RTL_DEFINES)
 FLOW_SETTINGS := flow/cahaba4.tcl
@@ -13,6 +15,7 @@ BENCH_BUILD ?= build/cahaba4/tb
 CHECKS_BUILD ?= build/cahaba4/checks
 SIGNOFF_OUT := build/signoff/cahaba4
 else ifeq ($(DESIGN),cahaba)
+RTL_FILES := $(filter-out rtl/cahaba4.sv,$(sort $(wildcard rtl/*.sv)))
 SIGNOFF_OUT := build/signoff
 else
 $(error DESIGN is cahaba or cahaba4, not $(DESIGN))

@@ -24,7 +24,7 @@
     "rtl/cahaba_spi.sv",
     "rtl/cahaba_regs.sv",
     "rtl/cahaba_core.sv",
-    "rtl/cahaba.sv"
+    "rtl/cahaba4.sv"
   ],
   "inc": [],
   "clocks": [

@@ -3,7 +3,7 @@ include tools/checks.mk
 CHECKS_BUILD ?= build/checks
 CHECK_THREADS ?= 4
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CHECK_RTL := $(sort $(wildcard rtl/*.sv))
+CHECK_RTL ?= $(RTL_FILES)
 FLOW_BUILD ?= build/flow
 TOP ?= cahaba
 

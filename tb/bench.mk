@@ -9,7 +9,7 @@ BENCH_FILES := tb/cahaba_model.sv tb/cahaba_pins.sv tb/cahaba_bench.sv tb/cahaba
 BENCH_RUNS := workload resets fifo false_locks window wrap bitsync lanes scaling reset_slots park_slots scan_mode
 BENCH_ARGS_workload := +adc_ppm=150
 BENCH_PERIOD_NS := 7.299
-BENCH_RTL ?= $(sort $(wildcard rtl/*.sv))
+BENCH_RTL ?= $(RTL_FILES)
 
 PDK_ROOT ?= /opt/pdk
 BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
