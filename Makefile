@@ -42,10 +42,28 @@ signoff-bench:
 signoff-early: $(FLOW_BUILD)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.def --out $(SIGNOFF_OUT)/early
 
-ci: signoff-bench flow-ci flow-equivalence signoff-early check-floorplan check-floorplan-fault check-split-fault check-formal check-model-sdc
+ci: signoff-bench flow-ci flow-equivalence signoff-early check-floorplan check-floorplan-fault check-split-fault check-formal check-model-sdc check-tops
 
 # the whole sign-off from a clean checkout: the layout to GDS, every check of the command, then the project's own checks
 .PHONY: signoff
 signoff: signoff-build
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN); status=$$?; \
 	  $(MAKE) -k check-layout checks; exit $$(( status || $$? ))
+
+# The two builds' top files must differ in the module's name alone.
+TOP_FILES_BUILD := build/tops
+top_files_equal = sed '1s/^module cahaba4 (/module cahaba (/' $(1) | cmp -s - rtl/cahaba.sv
+
+.PHONY: check-tops check-tops-fault
+check-tops:
+	@$(call top_files_equal,rtl/cahaba4.sv) || { echo "check-tops: rtl/cahaba4.sv differs from rtl/cahaba.sv beyond the module's name"; exit 1; }
+	@echo "check-tops: the top files differ in the module's name alone"
+
+# a copy of the derivative's top with one pad of another kind
+check-tops-fault:
+	@mkdir -p $(TOP_FILES_BUILD)
+	sed 's/cahaba_pad_supply #(.KIND("vdd")) u_pad_vdd_south/cahaba_pad_supply #(.KIND("vss")) u_pad_vdd_south/' rtl/cahaba4.sv \
+	  > $(TOP_FILES_BUILD)/cahaba4.sv
+	! cmp -s $(TOP_FILES_BUILD)/cahaba4.sv rtl/cahaba4.sv
+	@! $(call top_files_equal,$(TOP_FILES_BUILD)/cahaba4.sv) || { echo "check-tops passed a top with a changed pad"; exit 1; }
+	@echo "check-tops: the changed pad was found"

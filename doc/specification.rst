@@ -25,7 +25,7 @@ Builds
 =======================  ================================  ================================
 Item                     ``cahaba`` (release 1.0)          ``cahaba4``
 =======================  ================================  ================================
-Top module               ``cahaba``                        ``cahaba4``
+Top module               ``cahaba`` (``rtl/cahaba.sv``)    ``cahaba4`` (``rtl/cahaba4.sv``)
 Defines                  none (defaults ``CAHABA_LANES``   ``CAHABA_TOP=cahaba4``,
                          3, ``CAHABA_TOP`` ``cahaba``)     ``CAHABA_LANES=4``
 Lanes                    3                                 4
@@ -39,9 +39,12 @@ Build folder             ``build/flow/``                   ``build/cahaba4/flow/
 Sign-off configuration   ``signoff/cahaba.toml``           ``signoff/cahaba4.toml``
 =======================  ================================  ================================
 
-``CAHABA_LANES`` sets ``LANES`` in ``cahaba_core``, and ``CAHABA_TOP`` names the top module, so
-that no view of the derivative shares a cell or file name with the three-lane chip.
-The testbench and the reference model take the same defines from the design file.
+``CAHABA_LANES`` sets ``LANES`` in ``cahaba_core``.
+Each build has a top file of its own, which names its module, so that no view of the derivative
+shares a cell or file name with the three-lane chip; the two files differ in the module's name
+alone, and each build reads its own and not the other's.
+``CAHABA_TOP`` names the top module that the testbench instantiates, and the testbench and the
+reference model take both defines from the design file.
 Besides the number of lanes, SRAMs and offset words, the lane count selects one piece of logic:
 from four lanes on the energy unit registers its three settings locally (see
 `The false-lock path`_).
@@ -759,7 +762,15 @@ Release 1.0's RTL is frozen at commit 6594f4a, the last commit that changed ``rt
 release.
 The whole sign-off of run ``signoff-1`` passed every check on it but the mutant count, which the
 testbench, not the RTL, must raise.
-The derivative's RTL changes (the top and lane count from defines, and the energy unit's setting
-stage in commit 81a85c7) must leave the three-lane synthesis equal to release 1.0's netlist.
-The derivative's RTL freeze has not yet been declared.
-A later RTL change needs a reason from a report, a review or a failing test.
+The derivative's RTL changes (the lane count from a define, the derivative's own top file, and the
+energy unit's setting stage in commit 81a85c7) must leave the three-lane synthesis equal to release
+1.0's netlist.
+The derivative's RTL is frozen at commit e8424ad, the last commit that changed ``rtl/``, which gave
+it a top file of its own (``rtl/cahaba4.sv``).
+Its synthesized netlist is byte-equal to that of commit 81a85c7, which the first full pass (run
+``cahaba4-route-1``) took to a sealed, filled GDS and through the whole sign-off.
+The outline that joins the derivative's limits is the one that its floorplan makes from the frozen
+netlist: a 3:2 core of 1,514.4 by 2,271.8 um at 52% of 872,115 um2 of cells, 170,971 um2 of scan
+growth and 745,444 um2 of SRAM, inside the 76-pad ring, which gives a die of 2,255 by 3,013 um,
+6,794,315 um2.
+A later RTL change, in either build, needs a reason from a report, a review or a failing test.
