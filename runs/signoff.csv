@@ -1,6 +1,6 @@
 name,figure,value
 cahaba,bench_cycles_per_sample,5
-cahaba,bench_false_lock_cycles,14
+cahaba,bench_false_lock_cycles,15
 cahaba,bench_idle_end_ns,669589
 cahaba,bench_idle_start_ns,649589
 cahaba,bench_load_end_ns,641544
