@@ -76,6 +76,19 @@ Die                                       2,255 by 3,013 um,      (joins the lim
                                           6,794,315 um2           freeze)
 ========================================  ======================  ==============================
 
+The worst paths in the sign-off's reports (``timing/func/*/setup.rpt`` and ``hold.rpt``):
+
+========================================================  ===========  ==========  ============
+Path                                                      Check        Corner      Slack (ns)
+========================================================  ===========  ==========  ============
+``spi_mosi`` to ``u_spi.shift[0]``                        setup        slow        +0.321
+``u_pn_gen.pending[30]`` to ``u_pn_gen.pending[31]``      hold         fast        +0.068
+(both modes)
+========================================================  ===========  ==========  ============
+
+The SPI input stays the worst setup path, as in release 1.0 (+0.245 ns there); the north band puts
+the SPI logic under its pads.
+
 The mutant figure was the tool's, not the bench's: the mutant check compiles the RTL without the
 file that holds the top module, beside the mutated copy, and it finds that file by the module's
 name.
