@@ -17,19 +17,19 @@ Layout
 Each stage ran once, with the three-lane chip's settings and the derivative's own
 (``flow/cahaba4.tcl``: the band density and the long-wire buffering at placement), eight threads.
 
-================  =============  ===========  ===========  =====================================
-Stage             Setup WNS      Hold WNS     Time         Note
-                  (ns, slow)     (ns, fast)
-================  =============  ===========  ===========  =====================================
-Placement         -0.218         (not timed)  64 s         ideal clocks
-Clock tree        +0.293         +0.100       75 s         hold cells 1.71% of cell area
-Global route      +0.294         +0.100       47 s         no edge short of tracks
-Detailed route    0 violations                46 s         no antenna violation
-Final             +0.321 (sign-   +0.068       15 s         the layout tool's own extraction
-                  off)           (sign-off)                reads -1.06 ns, as at three lanes
-GDS               merge, seal                 46 min       the kit's fill, Activ and poly most
-                  ring, fill                               of it
-================  =============  ===========  ===========  =====================================
+================  ==============  ===========  ========  =========================================
+Stage             Setup WNS       Hold WNS     Time      Note
+                  (ns, slow)      (ns, fast)
+================  ==============  ===========  ========  =========================================
+Placement         -0.218          (not timed)  64 s      ideal clocks
+Clock tree        +0.293          +0.100       75 s      hold cells 1.71% of cell area
+Global route      +0.294          +0.100       47 s      no edge short of tracks
+Detailed route    (not timed)     (not timed)  46 s      0 violations, no antenna violation
+Final             +0.321          +0.068       15 s      sign-off's extraction; the layout tool's
+                                                         own reads -1.06 ns, as at three lanes
+GDS               (none)          (none)       46 min    merge, seal ring and the kit's fill,
+                                                         Activ and poly most of it
+================  ==============  ===========  ========  =========================================
 
 Global routing left 2,504 gcell edges over their adjusted capacity, all with free tracks, mostly at
 the mouth of lane 0's SRAM channel, and detailed routing ended with no violation.
