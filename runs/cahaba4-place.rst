@@ -17,7 +17,7 @@ The core is 1,514.4 by 2,271.8 um (3:2, 52% of 872,115 um2 of cells, 170,971 um2
 and 745,444 um2 of SRAM at the first synthesis) and the die 2,255 by 3,013 um.
 Each SRAM stack is 735.1 um tall (two pairs of 357.6 um, a 20 um clearance), which leaves a gap of
 801.6 um between them for the energy unit, the loop filters and the lock statistics.
-At a band density of 0.6 the north band is 283.5 um tall, each lane band about 404 um, and the
+At a band density of 0.6 the north band is 283.5 um tall, each lane band about 397 um, and the
 middle band, from 1,164.2 to 1,564.9 um above the core's south edge, holds capture, the PN generator
 and the NCO in its western half beside the ADC pads and the gap's units in the rest.
 The SPI logic takes the western 300 um of the north band, under its pads.
