@@ -133,3 +133,9 @@ max = 0
 [[goal]]
 figure = "bench_false_lock_cycles"
 max = 20
+
+# outline at RTL freeze: the 3:2 core at 52% of the frozen netlist's cell and SRAM area, inside the 76-pad ring
+# (2,255 by 3,013 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6795000
