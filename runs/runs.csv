@@ -21,3 +21,4 @@ cahaba4-place,2a658ab,detailed placement,-0.218,-0.3,,,,52243,1145687,four lanes
 cahaba4-route-1,aff59ac,sign-off,0.321,0.0,0.068,0,0,44563,1191611,four lanes first full pass: whole sign-off 28 pass; mutants read 0 of 30 (top name from a define); rerun at ad30f8f 25 of 30 / 20 of 20; own checks clean; clk spread 0.510 ns; die 2255 x 3013 um
 bench-record-1,2bdb479,bench,,,,,,,,false-lock figure at the worst of four fwd_clk phases: three lanes 14 -> 15 and four lanes 15; no other bench figure moved
 cahaba3-equal,584ff1b,final,,,,,,,,make check-release: three-lane netlist proven equal to release 518dcc8's (paired registers) and byte-equal; final DEF byte-equal (85a8cd0a); fault case found
+mutants-2,e82450c,mutants,,,,,,,,"patience = 5 (15 in a trial) leaves every proof at its 20 s CPU limit; unchanged 24 of 30 (three lanes) and 25 of 30 (four lanes), 20 of 20 control"

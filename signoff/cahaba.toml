@@ -1,3 +1,5 @@
+# the mutant proofs stop at their time-out on the whole chip
+patience = 5
 include = "signoff/cahaba.limits.toml"
 design = "design.json"
 
