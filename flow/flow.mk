@@ -296,7 +296,7 @@ HANDOFF_CAPACITANCE_slow := 1.12
 HANDOFF_CAPACITANCE_typ := 1.0
 HANDOFF_CAPACITANCE_fast := 0.88
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .v .lef) $(addprefix $(HANDOFF)/,$(notdir $(SDC_FUNC) $(SDC_SHIFT) $(SDC_MODEL))) \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .v .lef _func.sdc _shift.sdc _model.sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF)/,$(TOP)_$(corner).spef $(TOP)_$(corner).lib))
 HANDOFF_NOTES := $(HANDOFF)/pads.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sram_clock_$(corner).txt)
 
@@ -312,7 +312,8 @@ $(HANDOFF)/$(TOP).v: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(@D)
 	cp $(FLOW_BUILD)/final.v $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
+# Both builds read the same constraints, and each hands them over under its own name.
+$(HANDOFF)/$(TOP)_%.sdc: constraints/cahaba_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""usage: bond_diagram.py DEF PADS IMAGE LIST [--plan PLAN]
+"""usage: bond_diagram.py DEF PADS IMAGE LIST [--plan PLAN] [--reference PADS LIST]
 
 Bonds every pad of the layout (DEF, with its pad list PADS from report_pads.tcl) to a lead of the assumed
 80-lead flat pack, draws the bond diagram into IMAGE (PNG) and writes the pad-to-lead list into LIST. Cell sizes
 come from the LEF files in LEF_FILES. PLAN may change the lead frame (set NAME VALUE) or bond a pad to another
-lead (bond PAD LEAD).
+lead (bond PAD LEAD). With --reference, every pad and every lead must carry the same port, side, cell, instance,
+direction and drive as in the two reference lists (a pad list and a pad-to-lead list), whatever the pads' positions.
 
-Exits 1 when a wire breaks a bond rule, 2 when an input can't be read.
+Exits 1 when a wire breaks a bond rule or the pinout differs from the reference, 2 when an input can't be read.
 """
 import argparse
 import math
@@ -34,6 +35,8 @@ WIRE_WIDTH = 25.0
 SEAL_RING = (25.0, 36.4)
 
 SIDES = ['west', 'north', 'east', 'south']
+PAD_COLUMNS = ['pad', 'side', 'x_um', 'y_um', 'cell', 'instance', 'carries', 'direction', 'drive']
+LEAD_COLUMNS = ['lead', 'pad', 'side', 'x_um', 'y_um', 'cell', 'carries', 'direction', 'drive', 'wire_um', 'angle_deg']
 
 
 class InputError(Exception):
@@ -58,6 +61,7 @@ def read_sizes(lef_files):
 def read_def(path, sizes):
     units = None
     die = None
+    design = None
     cells = {}
     statement = ''
     section = None
@@ -65,7 +69,9 @@ def read_def(path, sizes):
         for line in handle:
             line = line.strip()
             if section is None:
-                if line.startswith('UNITS DISTANCE MICRONS'):
+                if line.startswith('DESIGN '):
+                    design = line.split()[1]
+                elif line.startswith('UNITS DISTANCE MICRONS'):
                     units = float(line.split()[3])
                 elif line.startswith('DIEAREA'):
                     numbers = [float(n) for n in re.findall(r'-?\d+', line)]
@@ -95,16 +101,16 @@ def read_def(path, sizes):
                 width, height = height, width
             x, y = float(found.group(1)) / units, float(found.group(2)) / units
             cells[name] = (x, y, x + width, y + height)
-    if units is None or die is None:
-        raise InputError(f'{path} has no UNITS or DIEAREA')
-    return [v / units for v in die], cells
+    if units is None or die is None or design is None:
+        raise InputError(f'{path} has no DESIGN, UNITS or DIEAREA')
+    return design, [v / units for v in die], cells
 
 
 def read_pads(path):
     pads = []
     with open(path) as handle:
         header = handle.readline().split()
-        if header[:9] != ['pad', 'side', 'x_um', 'y_um', 'cell', 'instance', 'carries', 'direction', 'drive']:
+        if header[:9] != PAD_COLUMNS:
             raise InputError(f'{path}: header not understood: {" ".join(header)}')
         for number, line in enumerate(handle, 2):
             fields = line.split()
@@ -114,6 +120,47 @@ def read_pads(path):
     if [int(pad['pad']) for pad in pads] != list(range(1, len(pads) + 1)):
         raise InputError(f'{path}: pads are not numbered 1 to {len(pads)} in order')
     return pads
+
+
+def read_leads(path):
+    leads = {}
+    with open(path) as handle:
+        header = handle.readline().split()
+        if header != LEAD_COLUMNS:
+            raise InputError(f'{path}: header not understood: {" ".join(header)}')
+        for number, line in enumerate(handle, 2):
+            fields = line.split()
+            if len(fields) != len(header) or not fields[0].isdigit():
+                raise InputError(f'{path} line {number} not understood: {line.strip()}')
+            leads.setdefault(int(fields[0]), []).append(dict(zip(header, fields)))
+    if sorted(leads) != list(range(1, len(leads) + 1)):
+        raise InputError(f'{path}: leads are not numbered 1 to {len(leads)}')
+    return leads
+
+
+def pinout_faults(pads, leads, reference_pads, reference_leads, names):
+    # positions and wires may differ, the pins may not
+    def pad_text(pad):
+        return f'{pad["carries"]} ({pad["side"]}, {pad["cell"]}, {pad["instance"]}, {pad["direction"]}, {pad["drive"]})'
+
+    def lead_text(rows):
+        bonded = [row for row in rows if row['pad'] != '-']
+        if not bonded:
+            return 'free'
+        return ' and '.join(f'pad {row["pad"]} ({row["carries"]}, {row["side"]}, {row["cell"]}, {row["direction"]}, '
+                            f'{row["drive"]})' for row in bonded)
+
+    faults = []
+    for kind, ours, theirs, text, name in (
+            ('pad', {int(pad['pad']): pad for pad in pads}, {int(pad['pad']): pad for pad in reference_pads},
+             pad_text, names[0]),
+            ('lead', leads, reference_leads, lead_text, names[1])):
+        for number in sorted(set(ours) | set(theirs)):
+            here = text(ours[number]) if number in ours else 'none'
+            there = text(theirs[number]) if number in theirs else 'none'
+            if here != there:
+                faults.append((kind, number, f'{kind} {number}: {here} here, {there} in {name}'))
+    return faults
 
 
 def read_plan(path, frame):
@@ -218,7 +265,7 @@ def crossing(first, second):
                zip(turns, [(a, b, c), (a, b, d), (c, d, a), (c, d, b)]))
 
 
-def draw(path, die, cells, pads, wires, faulty, frame, lead_of):
+def draw(path, design, die, cells, pads, wires, faulty, frame, lead_of):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell('bond')
@@ -270,7 +317,7 @@ def draw(path, die, cells, pads, wires, faulty, frame, lead_of):
         shift = 110 + (60 if lead not in used and out[0] else 0)
         label(text, end[0] + out[0] * shift, end[1] + out[1] * shift, 70)
 
-    label('cahaba in the assumed 80-lead flat pack, seen from the lid', centre[0],
+    label(f'{design} in the assumed 80-lead flat pack, seen from the lid', centre[0],
           centre[1] + max(frame['tip_row_north'], frame['tip_row_south']) + FINGER_LENGTH + 330, 90)
 
     for number, (start, end) in wires.items():
@@ -306,6 +353,7 @@ def main():
     parser.add_argument('image')
     parser.add_argument('list')
     parser.add_argument('--plan')
+    parser.add_argument('--reference', nargs=2, metavar=('PADS', 'LIST'))
     arguments = parser.parse_args()
 
     frame = dict(FRAME)
@@ -313,9 +361,12 @@ def main():
         if 'LEF_FILES' not in os.environ:
             raise InputError('LEF_FILES is not set')
         sizes = read_sizes(os.environ['LEF_FILES'].split())
-        die, cells = read_def(arguments.layout, sizes)
+        design, die, cells = read_def(arguments.layout, sizes)
         pads = read_pads(arguments.pads)
         bonds = read_plan(arguments.plan, frame) if arguments.plan else {}
+        if arguments.reference:
+            reference_pads = read_pads(arguments.reference[0])
+            reference_leads = read_leads(arguments.reference[1])
         for pad in pads:
             for name in (pad['instance'], f'IO_BOND_{pad["instance"]}'):
                 if name not in cells:
@@ -408,7 +459,17 @@ def main():
                           f'{pad["cell"]:<22}{pad["carries"]:<17}{pad["direction"]:<10}{pad["drive"]:<7}'
                           f'{length:>8.0f}{angle:>10.1f}\n')
 
-    draw(arguments.image, die, cells, pads, wires, faulty, frame, lead_of)
+    # the pinout against the reference lists
+    differences = []
+    if arguments.reference:
+        differences = pinout_faults(pads, read_leads(arguments.list), reference_pads, reference_leads,
+                                    arguments.reference)
+        for kind, number, fault in differences:
+            faults.append(fault)
+            if kind == 'lead' and number in lead_of.values():
+                faulty.update(pad for pad, lead in lead_of.items() if lead == number)
+
+    draw(arguments.image, design, die, cells, pads, wires, faulty, frame, lead_of)
 
     longest = max(rows, key=lambda row: row[3])
     steepest = min(rows, key=lambda row: row[4])
@@ -419,6 +480,8 @@ def main():
     print(f'bond_diagram: smallest angle {steepest[4]:.1f} deg (pad {steepest[1]["pad"]}, lead {steepest[0]}), '
           f'limit {frame["smallest_angle"]:.0f} deg')
     print(f'bond_diagram: crossings {crossings}')
+    if arguments.reference:
+        print(f'bond_diagram: pinout against {" and ".join(arguments.reference)}: {len(differences)} differences')
     for fault in faults:
         print(f'fault: {fault}')
     print(f'bond_diagram: {arguments.image} and {arguments.list} written')
