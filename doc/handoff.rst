@@ -1,34 +1,87 @@
 Hand-off
 ========
 
-``make handoff`` writes the views of the routed chip into ``build/flow/handoff/`` from the final
-layout (``final.def``, ``final.v`` and ``final.gds``), so every view follows the layout when it is
-routed again.
+``make handoff`` writes the views of the routed chip from its final layout (``final.def``,
+``final.v`` and ``final.gds``), so every view follows the layout when it is routed again.
+Each build has its own views, named after its top module, so that no view of the four-lane
+derivative shares a cell or file name with those of release 1.0:
+
+=============  ==================================  ============================================
+Build          Command                             Views
+=============  ==================================  ============================================
+``cahaba``     ``make handoff``                    ``build/flow/handoff/``, files ``cahaba*``
+``cahaba4``    ``make handoff DESIGN=cahaba4``     ``build/cahaba4/flow/handoff/``, files
+                                                   ``cahaba4*``
+=============  ==================================  ============================================
+
 The corners are extracted, modelled and reported in sessions of their own, which ``make -j 3
 handoff`` runs side by side.
-The figures below are those of run ``release-1``, ``make signoff`` and ``make handoff`` from a clean
-checkout of the release commit 518dcc8, on the layout of run ``route-14``.
+The figures of ``cahaba`` below are those of run ``release-1``, ``make signoff`` and ``make
+handoff`` from a clean checkout of the release commit 518dcc8, on the layout of run ``route-14``.
+Those of ``cahaba4`` are from run ``cahaba4-handoff-1``, ``make handoff DESIGN=cahaba4`` on the
+sealed, filled layout of run ``cahaba4-route-1``.
+
+In the table, TOP stands for the build's top module, ``cahaba`` or ``cahaba4``.
 
 ==================================  ==============================================================
 File                                Content
 ==================================  ==============================================================
-``cahaba.gds``                      the layout with seal ring and fill, top cell ``cahaba``
-``cahaba.v``                        the netlist, without fill, bond pads, corners and pad fillers
-``cahaba.lef``                      an abstract of the die, with every port on its bond pad
-``cahaba_func.sdc``,                the constraints of both modes
-``cahaba_shift.sdc``
-``cahaba_model.sdc``                the constraints from which the timing models are written
-``cahaba_slow.spef``,               parasitics of the final DEF at maximum, nominal and minimum RC
-``cahaba_typ.spef``,
-``cahaba_fast.spef``
-``cahaba_slow.lib``,                a timing model of the ``func`` mode at each corner, from that
-``cahaba_typ.lib``,                 corner's parasitics
-``cahaba_fast.lib``
+``TOP.gds``                         the layout with seal ring and fill, top cell TOP
+``TOP.v``                           the netlist, without fill, bond pads, corners and pad fillers
+``TOP.lef``                         an abstract of the die, with every port on its bond pad
+``TOP_func.sdc``,                   the constraints of both modes
+``TOP_shift.sdc``
+``TOP_model.sdc``                   the constraints from which the timing models are written
+``TOP_slow.spef``,                  parasitics of the final DEF at maximum, nominal and minimum RC
+``TOP_typ.spef``,
+``TOP_fast.spef``
+``TOP_slow.lib``,                   a timing model of the ``func`` mode at each corner, from that
+``TOP_typ.lib``,                    corner's parasitics, library ``TOP_slow`` and so on
+``TOP_fast.lib``
 ``sram_clock_slow.txt``,            clock arrival at each SRAM against its port registers at each
 ``sram_clock_typ.txt``,             corner (``scripts/report_sram_clock.tcl``)
 ``sram_clock_fast.txt``
 ``pads.txt``                        the pad list in ring order (``scripts/report_pads.tcl``)
+``bond.png``, ``pad_leads.txt``     the bond diagram and the pad-to-lead list (``make bond``)
 ==================================  ==============================================================
+
+Both builds read the same constraints in ``constraints/``, which name no design, and each copies
+them under its own name.
+``make handoff`` also counts the endpoints under each timing exception on the final layout
+(``make report-exceptions``, into the build's ``exceptions/`` folder).
+
+Builds
+------
+
+The derivative has the same pinout, package, clocks, modes and constraints as release 1.0.
+The figures that differ at the hand-off are these:
+
+============================================  ====================  ===========================
+Figure                                        ``cahaba``            ``cahaba4``
+============================================  ====================  ===========================
+Die                                           2,079 by 2,752 um     2,255 by 3,013 um
+SRAMs                                         6                     8
+Power, full load, typical                     94.0 mW               122.3 mW
+Power in the pad cells                        4.4 mW                4.4 mW
+Core current, each of four ``VDD`` pads       about 19 mA           about 25 mA
+Static IR drop, worst rail                    0.54%                 0.61%
+SRAM clock pin ahead of its registers, slow   0.31 to 0.37 ns       0.16 to 0.46 ns
+Spread of ``clk``, registers and SRAM pins    0.384 ns              0.510 ns
+Timed endpoints, both modes                   50,071                64,153
+Smallest bond wire angle (assumed rule 40)    40.6 degrees          38.1 degrees, under the
+                                                                    limit
+============================================  ====================  ===========================
+
+The spread is that of ``make check-clock`` at the slow corner, the worst of both modes.
+The figures of ``cahaba`` are those of run ``release-1``, and its spread was measured on release
+1.0's layout rebuilt from its commit (run ``cahaba3-equal``).
+Those of ``cahaba4`` are from run ``cahaba4-handoff-1``, except power, IR drop and the spread,
+which come from the sign-off and the clock check of run ``cahaba4-route-1`` on the same layout.
+
+The core current is the full-load power less the pads' share at 1.2 V, shared evenly by the four
+``VDD`` pads, an estimate since the current of each pad was not analysed.
+The derivative's netlist, LEF and timing models have the same ports, with the same directions, as
+those that ``make handoff`` wrote on release 1.0's layout.
 
 Parasitics
 ----------
@@ -50,8 +103,9 @@ Timing models
 Each model is written by ``write_timing_model`` in an OpenROAD session of its own, with only that
 corner's Liberty of the cells, pads and SRAM loaded and that corner's SPEF read.
 With several corners loaded, every model would take the slow corner's delays.
-The models are written from ``constraints/cahaba_model.sdc``, which holds the ``func`` mode's clocks,
-case analysis, port delays and exceptions with three differences:
+The models are written from ``constraints/cahaba_model.sdc`` (handed over as ``TOP_model.sdc``),
+which holds the ``func`` mode's clocks, case analysis, port delays and exceptions with three
+differences:
 
 - ``fwd_clk`` is an output timed from ``clk``, like the data that it forwards, and not a generated
   clock on its own port.
@@ -82,12 +136,13 @@ The check fails on any warning or error of a reader, on a session that does not 
 does not end within 10 minutes, on a driver with loads but no parasitics, on a net that the SPEF
 covers only in part, and on a port that the netlist, the LEF or a model has and another lacks.
 A driver without a load, or a port that runs straight into its pad cell under the bond pad, has no
-wire and is passed (5,344 drivers on run ``route-13``).
-On run ``release-1`` every view read back without a warning.
+wire and is passed (5,344 drivers on run ``route-13``, 6,323 on run ``cahaba4-handoff-1``).
+On runs ``release-1`` and ``cahaba4-handoff-1`` every view read back without a warning, and the
+derivative's LEF read back as macro ``cahaba4`` of 2,255.0 by 3,013.0 um.
 ``make check-views-fault`` runs the same check on a copy of the views with three faults
 (``tests/cases/views_fault.tcl``): the slow model's ``fwd_clk`` arc related to ``fwd_clk`` itself,
 the typical SPEF of another netlist, and a LEF pin on a layer that the technology lacks.
-It passes only when the check fails and reports each of them.
+It passes only when the check fails and reports each of them, which it did on both builds' views.
 
 =====================================  ======================================  ====================
 View                                   Models from the ``func`` constraints    Models from
@@ -103,19 +158,26 @@ Pads
 
 The 76 pads run 26 on the west edge, 14 on the north, 24 on the east and 12 on the south, with
 the 18 supply pads spread over all four edges.
+Both builds have the same pads in the same order, with the same cells and ports, and only the
+pads' positions differ with the die.
 ``scripts/report_pads.tcl`` writes the pad list (``pads.txt``) from the final DEF: for each pad its
 number in ring order (west edge south to north, then north, east and south), side, centre, cell,
 the port or supply that it carries, the port's direction in the netlist, and for an output the
 drive current that the cell's Liberty gives (16 mA for every output).
-``runs/release1-pads.txt`` is the pad list of run ``release-1``.
+``runs/release1-pads.txt`` is the pad list of run ``release-1`` and ``runs/cahaba4-pads.txt`` that
+of run ``cahaba4-handoff-1``.
 
 ``make bond``, which ``make handoff`` runs, bonds the pads to the leads of an assumed 80-lead
 ceramic flat pack and writes the bond diagram (``bond.png``) and the pad-to-lead list
 (``pad_leads.txt``).
-It fails when a wire breaks a bond rule.
+It fails when a wire breaks a bond rule, and when the pad list or the pad-to-lead list gives a pad
+or a lead another port, cell, instance, side, direction or drive than release 1.0's lists do.
 The package manual (Cahaba-LKD package and bond diagram) gives the assumed lead frame, the bond
 rules, the lead of every pad and the wire figures (``runs/release1-pad-leads.txt`` for run
-``release-1``).
+``release-1``, ``runs/cahaba4-pad-leads.txt`` for run ``cahaba4-handoff-1``).
+On run ``cahaba4-handoff-1`` the pinout matched release 1.0's in every pad and lead, and ``make
+bond`` failed on the angle of two wires of the north edge, which the package manual describes
+(Lead frame fit of the derivative).
 
 SRAM clock pins
 ---------------
@@ -123,7 +185,7 @@ SRAM clock pins
 Each SRAM's clock pin is hung one or two levels up its port registers' branch of the tree, so that
 it takes the clock before the registers that launch its address, data and controls and the
 registers that capture its read data.
-The two SRAMs of a lane share a clock net.
+In release 1.0 the two SRAMs of a lane share a clock net.
 The arrivals are the late ones, with the sign-off's 5% derate, in ``func`` mode on the extracted
 final layout of run ``release-1``, each corner in a session of its own with its own SPEF
 (``runs/release1-sram-clock.txt``).
@@ -159,3 +221,40 @@ At the fast corner, where hold closes, the SRAM leads its latest capture registe
 Liberty).
 Hold is closed by hold cells at both ends, and the worst hold slack of the whole sign-off (run
 ``release-1``) is +0.065 ns at the fast corner.
+
+In the derivative the eight SRAMs are hung on the tree by the same rule, at the net that brings
+each nearest 0.3 ns ahead of its port registers, and the two SRAMs of a lane no longer always share
+a net.
+In lanes 0, 1 and 3 the early-minus-late SRAM hangs higher up the tree than the prompt SRAM, which
+takes the clock about 0.17 ns later at the slow corner.
+In lane 2 both share a net.
+The figures are those of run ``cahaba4-handoff-1`` (``runs/cahaba4-sram-clock.txt``), taken as
+for release 1.0, and the last three columns give each SRAM's lead, in ns, on the earliest and the
+latest of its launching and capturing registers:
+
+====  ================  ==========  ============  ============  ============
+Lane  SRAM              Clock pin,  Ahead, slow   Ahead, typ    Ahead, fast
+                        slow
+====  ================  ==========  ============  ============  ============
+0     early-minus-late  1.912 ns    0.32 to 0.37  0.20 to 0.23  0.13 to 0.15
+0     prompt            2.080 ns    0.16 to 0.20  0.09 to 0.12  0.06 to 0.08
+1     early-minus-late  1.906 ns    0.34 to 0.38  0.20 to 0.23  0.13 to 0.16
+1     prompt            2.082 ns    0.17 to 0.20  0.09 to 0.12  0.05 to 0.08
+2     early-minus-late  1.891 ns    0.34 to 0.38  0.21 to 0.24  0.13 to 0.16
+2     prompt            1.892 ns    0.34 to 0.46  0.20 to 0.31  0.12 to 0.22
+3     early-minus-late  1.931 ns    0.34 to 0.41  0.22 to 0.25  0.14 to 0.16
+3     prompt            2.102 ns    0.17 to 0.33  0.10 to 0.22  0.05 to 0.16
+====  ================  ==========  ============  ============  ============
+
+Every SRAM takes the clock 0.05 to 0.46 ns before all of its port registers.
+The largest lead, 0.46 ns at the slow corner, is that of lane 2's prompt SRAM on its latest
+launching register (2.350 ns).
+The note's own count of the spread, on the hand-off's parasitics, gives 0.538 ns at the slow corner
+(registers 0.269 ns, and the earliest SRAM pin 0.269 ns ahead of the earliest register), 0.357 ns
+at the typical and 0.251 ns at the fast.
+``scripts/check_clock.tcl`` on the same layout (run ``cahaba4-route-1``, on the open extractor's
+parasitics) gives 0.510, 0.357 and 0.266 ns in both modes.
+Both are within the 0.6 ns of the specification, with less to spare than release 1.0's 0.384 ns.
+At the fast corner an SRAM leads its latest capture register by at most 0.22 ns, against at least
+1.85 ns of clock-to-output, and the worst hold slack of the derivative's sign-off (run
+``cahaba4-route-1``) is +0.068 ns at the fast corner.

@@ -366,3 +366,9 @@ pad-to-lead list           package manual (Cahaba-LKD package and bond diagram)
 SRAM clock note            each SRAM's clock arrival against its port registers at each
                            corner, for chip integration
 =========================  ===============================================================
+
+The four-lane derivative ``cahaba4`` hands over the same views under its own names (``make
+handoff DESIGN=cahaba4``), with the same ports, pads, leads and constraints as release 1.0.
+The figures of these notes are release 1.0's.
+The derivative's die, power, SRAM clock leads and fit in the assumed package are given in the
+hand-off notes (Hand-off, Builds) and the package manual (Lead frame fit of the derivative).

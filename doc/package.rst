@@ -1,9 +1,12 @@
 Cahaba-LKD package and bond diagram
 ===================================
 
-The die is 2,079 by 2,752 um and carries 76 pads: 26 on the west edge, 14 on the north, 24 on the
-east and 12 on the south.
-It is assembled in an 80-lead ceramic flat pack with 20 leads on each side.
+Release 1.0 (``cahaba``) has a die of 2,079 by 2,752 um, and the four-lane derivative
+(``cahaba4``) one of 2,255 by 3,013 um.
+Both carry the same 76 pads in the same order: 26 on the west edge, 14 on the north, 24 on the east
+and 12 on the south.
+Both are assembled in the same 80-lead ceramic flat pack with 20 leads on each side, with the same
+pinout.
 No drawing of the package is at hand, so the lead frame, the cavity and the bond rules below are
 assumptions, and the diagram shows how the die fits a package of that kind.
 They must be checked against the package drawing and the assembly rules before the first
@@ -15,14 +18,18 @@ Die
 The figures of the die are read from the final DEF, except the seal ring, which the PDK's
 generator adds to the GDS.
 
-===================  ==========================================================================
-Item                 Value
-===================  ==========================================================================
-Die                  2,079 um (x) by 2,752 um (y)
-Seal ring            25 to 36.4 um inside the die edge
-Bond pads            70 by 70 um, centres 105 um inside the die edge
-Pad pitch            about 81 um on the west edge, 101 um north, 88 um east and 117 um south
-===================  ==========================================================================
+===================  =====================================  =====================================
+Item                 ``cahaba``                             ``cahaba4``
+===================  =====================================  =====================================
+Die                  2,079 um (x) by 2,752 um (y)           2,255 um (x) by 3,013 um (y)
+Seal ring            25 to 36.4 um inside the die edge      the same
+Bond pads            70 by 70 um, centres 105 um inside     the same
+                     the die edge
+Pad pitch, west      about 81 um                            about 91 um
+Pad pitch, north     about 101 um                           113 um
+Pad pitch, east      about 88 um                            about 99 um
+Pad pitch, south     about 117 um                           about 131 um
+===================  =====================================  =====================================
 
 Lead frame (assumed)
 --------------------
@@ -49,7 +56,10 @@ Bond fingers                0.10 mm wide, tips 0.20 mm beyond the cavity wall
 The north and south rows have the wider pitch, so they run 4.75 mm and reach past the die's west
 and east corners, where the extra pads of the long edges land.
 The west and east rows sit just outside the ends of the north and south rows.
-The die leaves 1.16 mm to the cavity wall on the west and east and 0.52 mm on the north and south.
+Release 1.0's die leaves 1.16 mm to the cavity wall on the west and east and 0.52 mm on the north
+and south.
+The derivative's die leaves 1.07 mm on the west and east and 0.39 mm on the north and south, both
+above the assumed 0.25 mm.
 
 Bond rules (assumed)
 --------------------
@@ -73,6 +83,7 @@ half-width and the wire's 12.5 um radius by 4.6 um.
 Lead assignment
 ---------------
 
+The assignment below holds for both builds.
 Pads and leads are taken in the same order round the die, so that no two wires cross.
 Each edge's own pads take the leads in the middle of the row on their side.
 An edge with more pads than its 20 leads sends the extra pads round the corners, half each way,
@@ -144,11 +155,64 @@ this rule at the corner pads.
    DEF in the assumed lead frame; run ``release-1`` drew the same picture, byte for byte.
    Free leads are grey.
 
+Lead frame fit of the derivative
+--------------------------------
+
+Run ``cahaba4-handoff-1`` bonded the derivative's final layout in the same lead frame
+(``runs/cahaba4-pad-leads.txt``).
+Every pad keeps its lead, and ``make bond`` found each pad and each lead as in release 1.0's lists.
+The larger die brings every pad nearer its row of tips, so every wire is shorter than at release
+1.0:
+
+============================  ==================  =====  ========  ==============
+Pads                          Leads               Wires  Longest   Smallest angle
+============================  ==================  =====  ========  ==============
+West edge, own side           1 to 20             20     1,592 um  59.9 degrees
+West edge, round the corners  21 to 23, 78 to 80  6      1,773 um  41.5 degrees
+North edge                    64 to 77            14     1,132 um  38.1 degrees
+East edge, own side           41 to 60            20     1,559 um  62.1 degrees
+East edge, round the corners  39, 40, 61, 62      4      1,724 um  48.6 degrees
+South edge                    25 to 36            12     959 um    46.7 degrees
+All                           76 of 80            76     1,773 um  38.1 degrees
+============================  ==================  =====  ========  ==============
+
+No two wires cross, no lead takes two wires, and the die keeps 0.39 mm to the north and south
+cavity walls.
+Two wires break the assumed angle rule: those of pad 27 (``spi_sclk``) to lead 77 and of pad 40
+(``IOVSS``) to lead 64 leave the north edge at 38.1 degrees, against 40.
+The die is 261 um taller than release 1.0's, so the north row of tips lies 699 um beyond the north
+bond pads instead of 829 um, while the end pads of the north edge sit 891 um short of their leads
+along the edge (967 um at release 1.0).
+Both wires lean toward the die's corner, away from their only neighbour on the edge, so the
+clearance to the next pad from which the 40 degrees were derived is not at stake.
+At the north edge's 113 um pitch a wire at 38.1 degrees would pass the next pad's centre at 70 um,
+against the 47.5 um that the pad's half-width and the wire need.
+The rule is an assumption all the same, and ``make bond DESIGN=cahaba4``, and with it ``make
+handoff DESIGN=cahaba4``, ends with status 1 after writing the diagram and the list.
+The package drawing and the assembly house's bond rules decide whether these two wires are
+acceptable.
+
+The assumed frame has little room to move.
+With the north and south tip rows moved out to 2.15 mm from the die's centre, the two wires and
+those of the west edge's corner pads 1 and 26 all leave at 40.0 degrees.
+At 2.125 mm the north wires stay at 39.1 degrees, and at 2.175 mm the corner wires of pads 1 and
+26 fall to 39.4 degrees.
+These three frames were tried with ``scripts/bond_diagram.py`` and plans that set the tip rows, on
+the layout of run ``cahaba4-route-1``.
+
+.. figure:: ../runs/images/cahaba4-bond.png
+   :width: 640
+
+   Bond diagram of run ``cahaba4-handoff-1``, drawn by ``scripts/bond_diagram.py`` from the final
+   DEF of ``cahaba4`` in the assumed lead frame.
+   The two wires that break the angle rule are red, and free leads are grey.
+
 Pad-to-lead list
 ----------------
 
 ``make bond`` writes the bond diagram (``bond.png``) and the pad-to-lead list (``pad_leads.txt``)
-of the final layout into ``build/flow/handoff/``.
+of the final layout into the build's hand-off folder, ``build/flow/handoff/`` for ``cahaba`` and
+``build/cahaba4/flow/handoff/`` for ``cahaba4`` (``make bond DESIGN=cahaba4``).
 ``scripts/report_pads.tcl`` first writes the pad list from the final DEF, and
 ``scripts/bond_diagram.py`` then joins each pad to its lead, measures the wires and draws the
 diagram.
@@ -190,10 +254,20 @@ Checks
 
 ``scripts/bond_diagram.py`` prints every wire's length and angle, then the longest wire, the
 smallest angle and the number of crossings, and a ``fault:`` line for each broken rule.
-It ends with status 1 on a broken rule, and with status 2 when the DEF, the pad list or the lead
-frame can't be read or is not consistent (fingers on top of each other, tips inside the cavity).
-``make check-bond-fault`` runs it on five plans in ``tests/cases/``, each of which breaks one
-rule, and fails if the script passes any of them:
+Since both builds carry release 1.0's pinout, ``make bond`` also gives it release 1.0's pad list
+and pad-to-lead list (``runs/release1-pads.txt`` and ``runs/release1-pad-leads.txt``, option
+``--reference``).
+Every pad must then carry the same port or supply, on the same side, with the same cell, instance,
+direction and drive, and every lead must take the same pad or stay free, whatever the pads'
+positions and the wires' figures.
+The script prints the number of differences and a ``fault:`` line for each.
+It ends with status 1 on a broken rule or a difference, and with status 2 when the DEF, the pad
+list, a reference list or the lead frame can't be read or is not consistent (fingers on top of each
+other, tips inside the cavity).
+``make check-bond-fault`` runs it on six plans in ``tests/cases/``, each of which breaks one rule
+or the pinout, and once more against a copy of release 1.0's pad list in which the clock pad
+(pad 73) carries ``rst_n``.
+It fails if the script passes any of these or does not report the fault of each:
 
 =========================  ====================================================================
 Plan                       Fault
@@ -203,9 +277,20 @@ Plan                       Fault
                            exceed 2.5 mm
 ``bond_steep.txt``         north and south tips on the cavity wall, so the wires at the ends of
                            the north edge fall under 40 degrees
-``bond_cavity.txt``        a cavity 0.6 mm shorter, which leaves the die 0.22 mm to the wall
+``bond_cavity.txt``        a cavity 0.6 mm shorter, which leaves release 1.0's die 0.22 mm to
+                           the wall and the derivative's 0.09 mm
 ``bond_shared.txt``        ``adc_valid`` on the lead of ``adc_clk``
+``bond_pinout.txt``        ``scan_mode`` on the free lead 24 beside its own lead 25
 =========================  ====================================================================
+
+On release 1.0's layout the pinout plan breaks no bond rule (its wire leaves at 40.2 degrees), so
+the pinout comparison alone fails it.
+On the derivative's layout the two north wires already break the angle rule, so every plan ends
+with status 1 on that alone, and the check tells the plans apart only by the fault that each must
+report.
+The steep plan's fault (pad 27 under 40 degrees) is then found on the good layout as well.
+Run ``cahaba4-handoff-1`` ran ``make check-bond-fault`` on both builds, and every plan's fault was
+found.
 
 The rules are checked in plan view only.
 Loop height, the wires' clearance to the cavity wall and the lid, wire sag, and the package's
