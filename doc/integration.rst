@@ -199,6 +199,41 @@ Hold                       5.69 ns                         ``cmd_data``, slow
 A receiver with a hold time up to 5.69 ns, board skew included, is therefore also covered.
 Loads other than 10 pF were not analysed.
 
+Timing reports and extraction
+-----------------------------
+
+Every timing figure in these notes is read on the open extractor's parasitics of the final DEF,
+the same that the hand-off SPEF holds, with capacitance taken 12% up at the slow corner and 12%
+down at the fast corner.
+That extractor reads routed wires alone.
+A port's net runs from its bond pad to the pad cell's ``pad`` pin, which abut, so it has no wire
+and no entry in the SPEF, and the timing loads each port with the pad cell's own pin from Liberty
+(0.22 pF at the slow corner on an ``sg13g2_IOPadIn``).
+The bond pad's metal, about 0.10 pF to the substrate by the kit's values for its lowest plate on
+Metal2, is counted on the board's side, with the bond wire and the package lead.
+On the SPI inputs it is worth about 64 ps, because the constraints drive each input from an
+``sg13g2_buf_4``.
+With 0.10 pF added on ``spi_mosi``, ``spi_cs_n`` and ``spi_sclk``, the setup margin of ``spi_mosi``
+falls from 0.245 ns to 0.181 ns (0.321 ns to 0.257 ns on the four-lane layout).
+A reader who times the hand-off netlist with its SPEF gets the same port loads unless the board's
+constraints add them.
+
+``make final-report`` gives the flow's own figures on these parasitics.
+It times the final database in the layout tool against the hand-off's slow and fast SPEF and
+writes ``final.rpt`` and ``reports/final_report_*.txt`` in the build folder, among them the worst
+setup and hold path from or to each port.
+On both builds its figures agree with the sign-off's within 10 ps on every port path that the
+sign-off lists, and to the last digit printed on the worst slack of both modes at the slow and fast
+corners (run ``pad-correlation``).
+
+The reports that the final stage writes itself (``reports/final_timing.txt``, ``final_paths.txt``
+and ``final_clock.txt``) and its ``final.spef`` come from the layout tool's own extractor, which
+counts each of the six layers of a bond pad's pin as a separate plate and puts about 1.6 pF on
+every port net.
+They read setup about 1.4 ns short on the SPI inputs (-1.13 ns on ``spi_mosi``, -1.06 ns at four
+lanes) and the insertion delay of ``clk`` at 4.14 ns instead of 2.35 ns, and are not used to judge
+timing.
+
 Test pins
 ---------
 

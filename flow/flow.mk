@@ -301,7 +301,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .v .lef _func.sdc _shift.sdc
 HANDOFF_NOTES := $(HANDOFF)/pads.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sram_clock_$(corner).txt)
 
 .PHONY: handoff check-views check-views-fault
-handoff: $(HANDOFF)/views.ok $(HANDOFF_NOTES) bond report-exceptions
+handoff: $(HANDOFF)/views.ok $(HANDOFF_NOTES) $(FLOW_BUILD)/final.rpt bond report-exceptions
 	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_NOTES)
 
 $(HANDOFF)/$(TOP).gds: $(FLOW_BUILD)/final.gds
@@ -350,6 +350,29 @@ $(HANDOFF)/pads.txt: $(FLOW_BUILD)/final.odb scripts/report_pads.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	DEF=$(FLOW_BUILD)/final.def REPORT=$@ $(CHECK) scripts/report_pads.tcl > $(HANDOFF_LOGS)/pads.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/pads.log; exit 1; }
+
+# Timing of the final layout on the hand-off's slow and fast parasitics, as the sign-off reads them. It reads the
+# final database and changes nothing, so the final stage and the GDS stay as they are.
+.PHONY: final-report final-report-fault
+final-report: $(FLOW_BUILD)/final.rpt
+	@cat $<
+
+$(FLOW_BUILD)/final.rpt: export SPEF_SLOW = $(HANDOFF)/$(TOP)_slow.spef
+$(FLOW_BUILD)/final.rpt: export SPEF_FAST = $(HANDOFF)/$(TOP)_fast.spef
+$(FLOW_BUILD)/final.rpt: $(FLOW_BUILD)/final.odb $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef \
+    $(call sums,flow/final_report.tcl) $(FLOW_BACKEND)
+	$(call layout_stage,final_report,$(FLOW_BUILD)/final.odb)
+
+# the same report on a slow SPEF that lacks one routed net
+final-report-fault: $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef
+	@mkdir -p $(FLOW_BUILD)/faults
+	tclsh tests/cases/final_report_fault.tcl $(HANDOFF)/$(TOP)_slow.spef $(FLOW_BUILD)/faults/final_report_slow.spef
+	FLOW_IN=$(FLOW_BUILD)/final.odb FLOW_BUILD=$(FLOW_BUILD)/faults/final_report SPEF_SLOW=$(FLOW_BUILD)/faults/final_report_slow.spef \
+	  SPEF_FAST=$(HANDOFF)/$(TOP)_fast.spef $(LAYOUT) flow/final_report.tcl > $(FLOW_BUILD)/faults/final_report.log 2>&1; \
+	  test $$? = 1 || { echo "final_report passed a SPEF that lacks a net"; exit 1; }
+	grep 'fault: .*final_report_slow.spef holds [0-9]* nets and the layout has [0-9]* routed nets' $(FLOW_BUILD)/faults/final_report.log
+	test ! -e $(FLOW_BUILD)/faults/final_report/final.rpt
+	@echo "final_report: the missing net was found"
 
 # every view read back by the tools of its reader
 check_views = VIEWS=$(1) WORK=$(2) TOP=$(TOP) CORNERS="$(HANDOFF_CORNERS)" TECH_LEF=$(firstword $(LEF_FILES)) \

@@ -34,8 +34,10 @@ GDS               (none)          (none)       46 min    merge, seal ring and th
 Global routing left 2,504 gcell edges over their adjusted capacity, all with free tracks, mostly at
 the mouth of lane 0's SRAM channel, and detailed routing ended with no violation.
 The layout tool's extraction after routing puts about 1.85 pF on each pad net and reads setup at
--1.06 ns on ``spi_cs_n``, as it did for release 1.0 (-1.13 ns there); timing is judged by the
+-1.06 ns on ``spi_mosi``, as it did for release 1.0 (-1.13 ns there); timing is judged by the
 sign-off's extraction, which gave +0.321 ns.
+This record first named ``spi_cs_n`` for that path, which reads +0.470 ns there on a recovery path
+(run ``pad-correlation``).
 The clock tree's SPI test clock mux took ``clk`` one level above its leaf (spread 0.214 ns in
 ``shift`` at placement), as at three lanes, and each SRAM clock pin was hung on the tree net that
 brings it nearest 0.3 ns ahead of its port registers (0.17 to 0.35 ns ahead at placement).
