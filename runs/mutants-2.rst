@@ -79,3 +79,25 @@ The project's own proofs of every survivor (``make check-formal``, with their fa
 as before.
 Not run: the sign-off's proofs with a longer limit by any other means, since the command's checks
 are not wrapped or run outside it.
+
+Again on the sign-off's version 1.6d
+------------------------------------
+
+Run ``mutants-3`` repeated both builds' mutant check on commit ab78b98's sources with the sign-off's
+version 1.6d, on a new machine, three workers each, ``patience = 5`` as committed::
+
+    signoff run signoff/cahaba.toml --only mutants -j 3 --out build/mut3/cahaba
+    signoff run signoff/cahaba4.toml --only mutants -j 3 --out build/mut3/cahaba4
+
+The limit still did not move.
+Of the proofs' command lines, 52 of 52 in each build carry ``prlimit --cpu=20``, and the set-aside
+analyses carry ``--cpu=19`` (10 at three lanes) and ``--cpu=22`` (9 at four lanes), as before::
+
+    cahaba   mutants  OPEN  1 of 2 items passed, 886 s
+             fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    cahaba4  mutants  OPEN  1 of 2 items passed, 969 s
+             fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The survivors are the same mutants with the same numbers (0, 5, 13, 21, 25 and 27 at three lanes;
+4, 13, 21, 22 and 28 at four), so the table above stands, and both ``mutants`` rows in
+``signoff/pending`` keep their ``tool:`` item.
