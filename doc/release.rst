@@ -1,5 +1,75 @@
-Cahaba-LKD release 1.0
-======================
+Cahaba-LKD releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ab78b98.
+It holds both builds of one RTL: ``cahaba``, release 1.0's three-lane chip, unchanged, and the
+four-lane derivative ``cahaba4`` (``make ... DESIGN=cahaba4``), with its outline among its locked
+limits, its own hand-off views and bond diagram, the final timing report on the hand-off's
+parasitics for both builds (``make final-report``), and the bench's twelve runs for both builds.
+
+Contents
+~~~~~~~~
+
+=================================  =================================================================
+Item                               Where
+=================================  =================================================================
+``cahaba4`` hand-off views         ``make handoff DESIGN=cahaba4`` into ``build/cahaba4/flow/handoff/``
+                                   (``doc/handoff.rst``), every file named ``cahaba4``
+``cahaba4`` bond diagram           ``make bond DESIGN=cahaba4``, on the same assumed 80-lead flat pack
+                                   (``doc/package.rst``)
+``cahaba`` views                   as release 1.0; ``make check-release`` shows that they rebuild
+                                   unchanged
+=================================  =================================================================
+
+Sign-off
+~~~~~~~~
+
+Run ``release-1.1`` (``runs/release-1.1.rst``) built ``cahaba4`` from a clean checkout of the
+release commit: ``make signoff DESIGN=cahaba4`` (synthesis, the layout to a sealed, filled GDS, the
+whole sign-off with the outline goal, the own checks), the sign-off with the release bars on the
+same build, and ``make handoff DESIGN=cahaba4``.
+
+=============  ==============================  ===========================  ===========================
+Build          Whole sign-off                  With the release bars        Source
+=============  ==============================  ===========================  ===========================
+``cahaba4``    ``SIGNOFF OPEN``: 29 pass,      ``SIGNOFF FAIL`` on the      ``release-1.1``, ab78b98
+               mutants open (25 of 30)         mutants alone
+``cahaba``     ``SIGNOFF OPEN``: 29 pass,      ``SIGNOFF FAIL`` on the      ``release-1``, 518dcc8,
+               mutants open (24 of 30)         mutants alone                with ``make check-release``
+                                                                            on ab78b98
+=============  ==============================  ===========================  ===========================
+
+Neither build is signed off.
+For ``cahaba4``: setup +0.321 ns and hold +0.068 ns in both modes at three corners, DRC 3 of 3 with
+density, LVS 24 of 24, IR drop 0.611%, the die of 2,255 by 3,013 um (6,794,315 um2) within its goal
+of 6,795,000 um2, and clean own checks.
+For ``cahaba``, ``make check-release`` on the release commit proved its synthesized netlist equal to
+release 1.0's and byte-equal, and its final DEF byte-equal, so release 1.0's run stands.
+
+Open items
+~~~~~~~~~~
+
+- Mutants, both builds (``signoff/pending``): 24 of 30 (``cahaba``) and 25 of 30 (``cahaba4``)
+  over all modules, 26 needed; 20 of 20 in control logic. The sign-off's proofs of the survivors
+  stop at a 20 s CPU limit, which the configuration's ``patience = 5`` does not raise (runs
+  ``mutants-2`` and ``mutants-3``): a ``tool:`` item. The project's proofs (``make check-formal``)
+  stand in, with ``scan_mode`` held low.
+- The bond angle of ``cahaba4``: two north wires at 38.1 degrees against the assumed 40-degree rule,
+  so ``make bond DESIGN=cahaba4`` fails (``doc/package.rst``). The rule was not relaxed.
+
+Not run or not checked:
+
+- The kit's extra DRC rules, and DRC and LVS inside the kit's SRAM and pad layouts.
+- The real package drawing: lead frame and bond rules are assumed for both builds.
+- The whole sign-off and ``make handoff`` of ``cahaba`` on the release commit, for which
+  ``make check-release`` stands in.
+- The assumptions of the mutant proofs (``scan_mode`` held low), which no bench assertion checks.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 518dcc8.
 It holds the RTL at its freeze (commit 6594f4a), the testbench with twelve runs, the constraints of
@@ -7,7 +77,7 @@ both modes, the layout flow from synthesis to a sealed, filled GDS, and the hand
 ``make handoff`` builds from the final layout of run ``route-14``.
 
 Contents
---------
+~~~~~~~~
 
 =================================  =================================================================
 Item                               Where
@@ -23,7 +93,7 @@ Bond diagram and pad-to-lead list  ``make bond`` (part of ``make handoff``), on 
 =================================  =================================================================
 
 Sign-off
---------
+~~~~~~~~
 
 Run ``release-1`` (``runs/release-1.rst``) built the release from a clean checkout with
 ``make signoff``: synthesis, the layout of run ``route-14`` to a sealed, filled GDS, the whole
@@ -38,7 +108,7 @@ The project's own checks are clean, every clock tree is within 0.31 ns of spread
 all three corners, and every hand-off view reads back without a warning.
 
 Open items
-----------
+~~~~~~~~~~
 
 The mutant check is the one open item (``signoff/pending``): the bench catches 24 of 30 mutants over
 all modules, where 26 are needed, and 20 of 20 in control logic.

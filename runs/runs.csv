@@ -25,3 +25,4 @@ mutants-2,e82450c,mutants,,,,,,,,"patience = 5 (15 in a trial) leaves every proo
 cahaba4-handoff-1,8de9960,hand-off,,,,,,,,"make handoff DESIGN=cahaba4 on the layout of cahaba4-route-1: every view read back without a warning, pinout equal to release 1.0's; make bond fails, two north wires at 38.1 deg against the assumed 40"
 pad-correlation,ab78b98,final,0.321,,0.068,,,,,"port nets carry the bond pad pin (1.62 pF) in the layout tool extraction, none in the open one; make final-report on the hand-off SPEF agrees with the sign-off within 9.1 ps on every port (both builds); final DEFs unchanged"
 mutants-3,ab78b98,mutants,,,,,,,,"again on the sign-off version 1.6d with patience = 5: every proof still at prlimit --cpu=20; unchanged 24 of 30 (three lanes) and 25 of 30 (four lanes), 20 of 20 control, same survivors"
+release-1.1,ab78b98,release,0.321,,0.068,0,0,44563,6794315,"make signoff DESIGN=cahaba4 from a clean checkout: SIGNOFF OPEN (29 passed; mutants 25 of 30 open), SIGNOFF FAIL with the release bars on mutants alone; own checks clean; handoff views read back, make bond fails at 38.1 deg; make check-release equal for cahaba"
