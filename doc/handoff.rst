@@ -19,7 +19,9 @@ handoff`` runs side by side.
 The figures of ``cahaba`` below are those of run ``release-1``, ``make signoff`` and ``make
 handoff`` from a clean checkout of the release commit 518dcc8, on the layout of run ``route-14``.
 Those of ``cahaba4`` are from run ``cahaba4-handoff-1``, ``make handoff DESIGN=cahaba4`` on the
-sealed, filled layout of run ``cahaba4-route-1``.
+sealed, filled layout of run ``cahaba4-route-1``; run ``release-1.1`` rebuilt that layout byte for
+byte from a clean checkout of the release commit ab78b98 and wrote the same pad lists, SRAM clock
+notes and bond diagram, byte for byte, with every view read back without a warning.
 
 In the table, TOP stands for the build's top module, ``cahaba`` or ``cahaba4``.
 
@@ -76,7 +78,8 @@ The spread is that of ``make check-clock`` at the slow corner, the worst of both
 The figures of ``cahaba`` are those of run ``release-1``, and its spread was measured on release
 1.0's layout rebuilt from its commit (run ``cahaba3-equal``).
 Those of ``cahaba4`` are from run ``cahaba4-handoff-1``, except power, IR drop and the spread,
-which come from the sign-off and the clock check of run ``cahaba4-route-1`` on the same layout.
+which come from the sign-off and the clock check of run ``cahaba4-route-1`` on the same layout, and
+equal those of run ``release-1.1``.
 
 The core current is the full-load power less the pads' share at 1.2 V, shared evenly by the four
 ``VDD`` pads, an estimate since the current of each pad was not analysed.
