@@ -65,6 +65,22 @@ set die_width [expr {int(ceil($core_x + $core_width + $margin))}]
 set die_height [expr {int(ceil($core_y + $core_height + $margin))}]
 set core_top [expr {$core_y + $core_height}]
 set core_right [expr {$core_x + $core_width}]
+
+# An edge whose pad row sits further in takes the core's edge in with it, by whole rows or sites, inside the same die.
+proc row_shift {edge} {
+  global pad_row_shift
+  expr {[dict exists $pad_row_shift $edge] ? [dict get $pad_row_shift $edge] : 0}
+}
+foreach edge [dict keys $pad_row_shift] {
+  set shift [row_shift $edge]
+  if {$edge ni {west east north south} || $shift < 0 || $shift != round($shift)} {
+    error "pad_row_shift: $edge $shift is not an edge and a whole number of um"
+  }
+}
+set core_x [expr {$core_x + [snap_up [row_shift west] $site_width]}]
+set core_right [expr {$core_right - [snap_up [row_shift east] $site_width]}]
+set core_y [expr {$core_y + [snap_up [row_shift south] $row_height]}]
+set core_top [expr {$core_top - [snap_up [row_shift north] $row_height]}]
 initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x $core_y $core_right $core_top]
 
@@ -85,6 +101,65 @@ make_fake_io_site -name pad_site -width 1 -height $pad_depth
 make_fake_io_site -name pad_corner_site -width $pad_depth -height $pad_depth
 make_io_sites -horizontal_site pad_site -vertical_site pad_site -corner_site pad_corner_site -offset $pad_ring_inset
 
+# A shifted edge's row and its two corners move in, and the rows of the two neighbouring edges end at those corners.
+proc remake_row {name dx dy cut_start cut_end} {
+  global block
+  set row {}
+  foreach candidate [$block getRows] {
+    if {[$candidate getName] eq $name} { set row $candidate }
+  }
+  if {$row eq {}} { error "no pad row $name" }
+  set site [$row getSite]
+  lassign [$row getOrigin] x y
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set count [$row getSiteCount]
+  set spacing [$row getSpacing]
+  set step [expr {$direction eq "VERTICAL" ? [$site getWidth] : $spacing}]
+  if {$direction eq "VERTICAL"} {
+    set y [expr {$y + [dbu $cut_start]}]
+  } else {
+    set x [expr {$x + [dbu $cut_start]}]
+  }
+  set count [expr {$count - round([dbu [expr {$cut_start + $cut_end}]] / double($spacing))}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [expr {$x + [dbu $dx]}] [expr {$y + [dbu $dy]}] $orient $direction $count $spacing
+}
+foreach edge [dict keys $pad_row_shift] {
+  set shift [row_shift $edge]
+  if {$shift == 0} continue
+  switch $edge {
+    north {
+      remake_row IO_NORTH 0 [expr {-$shift}] 0 0
+      remake_row IO_CORNER_NORTH_WEST 0 [expr {-$shift}] 0 0
+      remake_row IO_CORNER_NORTH_EAST 0 [expr {-$shift}] 0 0
+      remake_row IO_WEST 0 0 0 $shift
+      remake_row IO_EAST 0 0 0 $shift
+    }
+    south {
+      remake_row IO_SOUTH 0 $shift 0 0
+      remake_row IO_CORNER_SOUTH_WEST 0 $shift 0 0
+      remake_row IO_CORNER_SOUTH_EAST 0 $shift 0 0
+      remake_row IO_WEST 0 0 $shift 0
+      remake_row IO_EAST 0 0 $shift 0
+    }
+    west {
+      remake_row IO_WEST $shift 0 0 0
+      remake_row IO_CORNER_NORTH_WEST $shift 0 0 0
+      remake_row IO_CORNER_SOUTH_WEST $shift 0 0 0
+      remake_row IO_NORTH 0 0 $shift 0
+      remake_row IO_SOUTH 0 0 $shift 0
+    }
+    east {
+      remake_row IO_EAST [expr {-$shift}] 0 0 0
+      remake_row IO_CORNER_NORTH_EAST [expr {-$shift}] 0 0 0
+      remake_row IO_CORNER_SOUTH_EAST [expr {-$shift}] 0 0 0
+      remake_row IO_NORTH 0 0 0 $shift
+      remake_row IO_SOUTH 0 0 0 $shift
+    }
+  }
+}
+
 proc pad_instance {wrapper} {
   global block pad_pattern
   set found {}
@@ -97,21 +172,37 @@ proc pad_instance {wrapper} {
   return [lindex $found 0]
 }
 
-# Pads are spread evenly along each edge in the listed order, so every gap takes a filler and no two pads abut.
+# Pads are spread evenly along each edge in the listed order, so every gap takes a filler and no two pads abut. An
+# edge with set end gaps keeps them and spreads its pads evenly between.
 set ring_start [expr {$pad_ring_inset + $pad_depth}]
-foreach {edge row length} [list \
-    west IO_WEST [expr {$die_height - 2 * $ring_start}] \
-    east IO_EAST [expr {$die_height - 2 * $ring_start}] \
-    north IO_NORTH [expr {$die_width - 2 * $ring_start}] \
-    south IO_SOUTH [expr {$die_width - 2 * $ring_start}]] {
+foreach {edge row start length} [list \
+    west IO_WEST [expr {$ring_start + [row_shift south]}] \
+      [expr {$die_height - 2 * $ring_start - [row_shift south] - [row_shift north]}] \
+    east IO_EAST [expr {$ring_start + [row_shift south]}] \
+      [expr {$die_height - 2 * $ring_start - [row_shift south] - [row_shift north]}] \
+    north IO_NORTH [expr {$ring_start + [row_shift west]}] \
+      [expr {$die_width - 2 * $ring_start - [row_shift west] - [row_shift east]}] \
+    south IO_SOUTH [expr {$ring_start + [row_shift west]}] \
+      [expr {$die_width - 2 * $ring_start - [row_shift west] - [row_shift east]}]] {
   set count [llength $pads($edge)]
   set pad_width [microns [[[pad_instance [lindex $pads($edge) 0]] getMaster] getWidth]]
   set spare [expr {$length - $count * $pad_width}]
   if {$spare < $count + 1} { error "$edge edge: $count pads do not fit in $length um" }
+  if {[dict exists $pad_end_gaps $edge]} {
+    lassign [dict get $pad_end_gaps $edge] first last
+    set inner [expr {$spare - $first - $last}]
+    if {$first < 1 || $last < 1 || $first != round($first) || $last != round($last) || $inner < $count - 1} {
+      error "$edge edge: end gaps $first and $last um leave $inner um for [expr {$count - 1}] gaps"
+    }
+  }
   set index 0
   foreach wrapper $pads($edge) {
-    set offset [expr {round(($index + 1) * $spare / ($count + 1)) + $index * $pad_width}]
-    place_pad -row $row -location [expr {$ring_start + $offset}] [[pad_instance $wrapper] getName]
+    if {[dict exists $pad_end_gaps $edge]} {
+      set offset [expr {$first + round($index * $inner / ($count - 1)) + $index * $pad_width}]
+    } else {
+      set offset [expr {round(($index + 1) * $spare / ($count + 1)) + $index * $pad_width}]
+    }
+    place_pad -row $row -location [expr {$start + $offset}] [[pad_instance $wrapper] getName]
     incr index
   }
 }

@@ -11,11 +11,13 @@ source [file join [file dirname [info script]] stitch.tcl]
 
 # buffer trees and electrical repair, the scan enable's tree included
 estimate_parasitics -placement
+if {[info exists place_dont_use]} { set_dont_use $place_dont_use }
 if {[info exists place_max_wire]} {
   repair_design -max_wire_length $place_max_wire
 } else {
   repair_design
 }
+if {[info exists place_dont_use]} { unset_dont_use $place_dont_use }
 
 run_hook global_place
 save_stage global_place
