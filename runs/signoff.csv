@@ -27,17 +27,17 @@ cahaba4,bench_idle_start_ns,682085
 cahaba4,bench_load_end_ns,674046
 cahaba4,bench_load_start_ns,171338
 cahaba4,bench_samples_lost,0
-cahaba4,cell_area_um2,1.19161e+06
-cahaba4,core_area_um2,3.44038e+06
+cahaba4,cell_area_um2,1.18716e+06
+cahaba4,core_area_um2,3.37741e+06
 cahaba4,die_area_um2,6.79432e+06
-cahaba4,excepted_endpoints,23548
+cahaba4,excepted_endpoints,23544
 cahaba4,exceptions,20
-cahaba4,hold_slack_ns,0.06785
+cahaba4,hold_slack_ns,0.081438
 cahaba4,max_delays_ns,23.299
 cahaba4,multicycles,6
 cahaba4,period_ns,7.299
-cahaba4,power_mw,122.338
-cahaba4,setup_slack_ns,0.32064
+cahaba4,power_mw,121.058
+cahaba4,setup_slack_ns,0.084956
 cahaba4,synth_cells,44563
 cahaba4,timed_endpoints,64153
-cahaba4,wire_length_um,5.83859e+06
+cahaba4,wire_length_um,5.39529e+06
