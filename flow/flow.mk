@@ -64,6 +64,10 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/global_place.odb $(call sums,flow/place.t
 $(FLOW_BUILD)/place.rpt: $(FLOW_BUILD)/place.odb $(call sums,flow/report.tcl) $(FLOW_COMMON)
 	$(call layout_stage,report,$<)
 
+# the north port paths' setup slack on the placed layout
+$(FLOW_BUILD)/reports/place_ports.txt: $(FLOW_BUILD)/place.odb $(call sums,flow/place_ports.tcl) $(FLOW_COMMON)
+	$(call layout_stage,place_ports,$<)
+
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb $(call sums,flow/image.tcl)
 	@mkdir -p $(FLOW_BUILD)/logs
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/place.def IMAGE=$@ openroad -no_splash -exit flow/image.tcl \
