@@ -26,3 +26,7 @@ cahaba4-handoff-1,8de9960,hand-off,,,,,,,,"make handoff DESIGN=cahaba4 on the la
 pad-correlation,ab78b98,final,0.321,,0.068,,,,,"port nets carry the bond pad pin (1.62 pF) in the layout tool extraction, none in the open one; make final-report on the hand-off SPEF agrees with the sign-off within 9.1 ps on every port (both builds); final DEFs unchanged"
 mutants-3,ab78b98,mutants,,,,,,,,"again on the sign-off version 1.6d with patience = 5: every proof still at prlimit --cpu=20; unchanged 24 of 30 (three lanes) and 25 of 30 (four lanes), 20 of 20 control, same survivors"
 release-1.1,ab78b98,release,0.321,,0.068,0,0,44563,6794315,"make signoff DESIGN=cahaba4 from a clean checkout: SIGNOFF OPEN (29 passed; mutants 25 of 30 open), SIGNOFF FAIL with the release bars on mutants alone; own checks clean; handoff views read back, make bond fails at 38.1 deg; make check-release equal for cahaba"
+north-pads-1,000f57b,trial,0.013,,0.069,0,0,44563,6794315,"north pad row 38 um in, end pads of north and west edges 1 um from the corners, without place_dont_use and with the route floor at -0.3 ns in a copy of the settings: smallest bond angle 40.6 deg; route stage reads -0.225 ns at global route; signoff --only slack +0.013 ns (configuration word to lane 1 through two buf_1), spi_mosi +0.318 ns; not taken"
+north-pads-2,000f57b,trial,0.085,,0.081,0,0,44563,6794315,"the same with sg13g2_buf_1 left out of the placement's repair: +0.071 ns at global route as the route stage reads it; signoff --only slack +0.085 ns on spi_mosi (one more hold delay cell), worst clk path +0.350 ns; taken; final DEF a9c213ec"
+record-1.2,000f57b,sign-off,0.085,,0.081,0,0,44563,6794315,"whole sign-off with --record on the build of commit 000f57b (clean clone): SIGNOFF OPEN 28 passed, mutants open, record written and committed as 6019ef9; the same build's plain whole sign-off had failed record on setup, wire length and excepted endpoints"
+release-1.2,6019ef9,release,0.085,,0.081,0,0,44563,6794315,"make signoff DESIGN=cahaba4 from a clean checkout: SIGNOFF OPEN (29 passed; mutants 25 of 30 open), SIGNOFF FAIL with the release bars on mutants alone; own checks clean; make handoff status 0 with make bond passing at 40.6 deg, pinout equal to release 1.0's; make check-release equal for cahaba; final DEF a9c213ec = north-pads-2"
