@@ -173,7 +173,10 @@ the gap's corridor east of it, as at release 1.1.
 The north pads moved west by up to 32 um at the SPI end and east by up to 32 um at the supply end.
 ``spi_mosi``'s port path keeps its pad delay (0.803 ns) and wire; its routed margin fell by one hold
 delay cell (trials above).
-With the bond pad's 0.10 pF counted on the board's side it reads +0.022 ns (``doc/integration.rst``).
+With the bond pad's 0.10 pF counted on the board's side it reads +0.022 ns (``doc/integration.rst``;
+read in a session of the layout tool on the final database and the hand-off's SPEF, with
+``set_load -pin_load 0.10`` on ``spi_mosi``, ``spi_cs_n`` and ``spi_sclk``, as in run
+``pad-correlation``; no target of the project makes this figure).
 The strap current rose where the west ``VDD`` pad (pad 12, now at y = 1,352 um) feeds the core ring
 at a Metal1 rail's end (345.7, 1,357.0), within the limit.
 The north edge keeps its four supply pads, and the IR drop stays far inside 3%.
