@@ -18,10 +18,12 @@ The corners are extracted, modelled and reported in sessions of their own, which
 handoff`` runs side by side.
 The figures of ``cahaba`` below are those of run ``release-1``, ``make signoff`` and ``make
 handoff`` from a clean checkout of the release commit 518dcc8, on the layout of run ``route-14``.
-Those of ``cahaba4`` are from run ``cahaba4-handoff-1``, ``make handoff DESIGN=cahaba4`` on the
-sealed, filled layout of run ``cahaba4-route-1``; run ``release-1.1`` rebuilt that layout byte for
-byte from a clean checkout of the release commit ab78b98 and wrote the same pad lists, SRAM clock
-notes and bond diagram, byte for byte, with every view read back without a warning.
+Those of ``cahaba4`` are from run ``release-1.2``, ``make signoff`` and ``make handoff
+DESIGN=cahaba4`` from a clean checkout of the release commit 6019ef9, whose north pads stand
+further in than release 1.1's (Pads, below).
+Release 1.1's derivative (run ``cahaba4-handoff-1`` on the layout of run ``cahaba4-route-1``, and
+run ``release-1.1``, which rebuilt it byte for byte from commit ab78b98) is kept for comparison
+where a figure names it.
 
 In the table, TOP stands for the build's top module, ``cahaba`` or ``cahaba4``.
 
@@ -63,23 +65,28 @@ Figure                                        ``cahaba``            ``cahaba4``
 ============================================  ====================  ===========================
 Die                                           2,079 by 2,752 um     2,255 by 3,013 um
 SRAMs                                         6                     8
-Power, full load, typical                     94.0 mW               122.3 mW
+Power, full load, typical                     94.0 mW               121.1 mW
 Power in the pad cells                        4.4 mW                4.4 mW
-Core current, each of four ``VDD`` pads       about 19 mA           about 25 mA
-Static IR drop, worst rail                    0.54%                 0.61%
-SRAM clock pin ahead of its registers, slow   0.31 to 0.37 ns       0.16 to 0.46 ns
-Spread of ``clk``, registers and SRAM pins    0.384 ns              0.510 ns
+Core current, each of four ``VDD`` pads       about 19 mA           about 24 mA
+Static IR drop, worst rail                    0.54%                 0.68%
+SRAM clock pin ahead of its registers, slow   0.31 to 0.37 ns       0.15 to 0.42 ns
+Spread of ``clk``, registers and SRAM pins,   0.384 ns              0.536 ns (hand-off's
+slow, the worse of both counts                                      parasitics; 0.505 ns on the
+                                                                    open extractor's)
 Timed endpoints, both modes                   50,071                64,153
-Smallest bond wire angle (assumed rule 40)    40.6 degrees          38.1 degrees, under the
-                                                                    limit
+Smallest bond wire angle (assumed rule 40)    40.6 degrees          40.6 degrees
 ============================================  ====================  ===========================
 
-The spread is that of ``make check-clock`` at the slow corner, the worst of both modes.
-The figures of ``cahaba`` are those of run ``release-1``, and its spread was measured on release
-1.0's layout rebuilt from its commit (run ``cahaba3-equal``).
-Those of ``cahaba4`` are from run ``cahaba4-handoff-1``, except power, IR drop and the spread,
-which come from the sign-off and the clock check of run ``cahaba4-route-1`` on the same layout, and
-equal those of run ``release-1.1``.
+The spread is the worse of two counts at the slow corner where both exist: ``make check-clock``
+(the worst of both modes, on the open extractor's parasitics of the final DEF) and the SRAM clock
+note's own count (``func``, on the hand-off's SPEF).
+For ``cahaba`` it is that of ``make check-clock`` on release 1.0's layout rebuilt from its commit
+(run ``cahaba3-equal``); release 1.0's note (``runs/release1-sram-clock.txt``) was written before
+the note counted the spread.
+For ``cahaba4`` the note's count is the larger: 0.536 ns, against 0.505 ns from ``make
+check-clock``, both on run ``release-1.2`` (release 1.1: 0.538 and 0.510 ns).
+The other figures of ``cahaba`` are those of run ``release-1``, and those of ``cahaba4`` are those of
+run ``release-1.2``.
 
 The core current is the full-load power less the pads' share at 1.2 V, shared evenly by the four
 ``VDD`` pads, an estimate since the current of each pad was not analysed.
@@ -139,9 +146,10 @@ The check fails on any warning or error of a reader, on a session that does not 
 does not end within 10 minutes, on a driver with loads but no parasitics, on a net that the SPEF
 covers only in part, and on a port that the netlist, the LEF or a model has and another lacks.
 A driver without a load, or a port that runs straight into its pad cell under the bond pad, has no
-wire and is passed (5,344 drivers on run ``route-13``, 6,323 on run ``cahaba4-handoff-1``).
-On runs ``release-1`` and ``cahaba4-handoff-1`` every view read back without a warning, and the
-derivative's LEF read back as macro ``cahaba4`` of 2,255.0 by 3,013.0 um.
+wire and is passed (5,344 drivers on run ``route-13``, 6,323 on run ``cahaba4-handoff-1`` and
+6,322 on run ``release-1.2``).
+On runs ``release-1``, ``cahaba4-handoff-1`` and ``release-1.2`` every view read back without a
+warning, and the derivative's LEF read back as macro ``cahaba4`` of 2,255.0 by 3,013.0 um.
 ``make check-views-fault`` runs the same check on a copy of the views with three faults
 (``tests/cases/views_fault.tcl``): the slow model's ``fwd_clk`` arc related to ``fwd_clk`` itself,
 the typical SPEF of another netlist, and a LEF pin on a layer that the technology lacks.
@@ -167,8 +175,12 @@ pads' positions differ with the die.
 number in ring order (west edge south to north, then north, east and south), side, centre, cell,
 the port or supply that it carries, the port's direction in the netlist, and for an output the
 drive current that the cell's Liberty gives (16 mA for every output).
-``runs/release1-pads.txt`` is the pad list of run ``release-1`` and ``runs/cahaba4-pads.txt`` that
-of run ``cahaba4-handoff-1``.
+``runs/release1-pads.txt`` is the pad list of run ``release-1``, ``runs/cahaba4-pads.txt`` that of
+run ``cahaba4-handoff-1`` (release 1.1's derivative) and ``runs/release12-cahaba4-pads.txt`` that of
+run ``release-1.2``.
+Release 1.2 places the derivative's north pad row 38 um further in from the die edge than the other
+edges, with the end pads of the north and west edges 1 um from their corners, so that its bond
+wires meet the assumed angle rule (package manual, Lead frame fit of the derivative).
 
 ``make bond``, which ``make handoff`` runs, bonds the pads to the leads of an assumed 80-lead
 ceramic flat pack and writes the bond diagram (``bond.png``) and the pad-to-lead list
@@ -177,10 +189,13 @@ It fails when a wire breaks a bond rule, and when the pad list or the pad-to-lea
 or a lead another port, cell, instance, side, direction or drive than release 1.0's lists do.
 The package manual (Cahaba-LKD package and bond diagram) gives the assumed lead frame, the bond
 rules, the lead of every pad and the wire figures (``runs/release1-pad-leads.txt`` for run
-``release-1``, ``runs/cahaba4-pad-leads.txt`` for run ``cahaba4-handoff-1``).
-On run ``cahaba4-handoff-1`` the pinout matched release 1.0's in every pad and lead, and ``make
-bond`` failed on the angle of two wires of the north edge, which the package manual describes
-(Lead frame fit of the derivative).
+``release-1``, ``runs/cahaba4-pad-leads.txt`` for run ``cahaba4-handoff-1`` and
+``runs/release12-cahaba4-pad-leads.txt`` for run ``release-1.2``).
+On run ``cahaba4-handoff-1`` (release 1.1) the pinout matched release 1.0's in every pad and lead,
+and ``make bond`` failed on the angle of two wires of the north edge, at 38.1 degrees.
+On run ``release-1.2`` the pinout again matched release 1.0's in every pad and lead, and ``make
+bond`` passed, with 40.6 degrees as the smallest angle (package manual, Lead frame fit of the
+derivative).
 
 SRAM clock pins
 ---------------
@@ -226,12 +241,12 @@ Hold is closed by hold cells at both ends, and the worst hold slack of the whole
 ``release-1``) is +0.065 ns at the fast corner.
 
 In the derivative the eight SRAMs are hung on the tree by the same rule, at the net that brings
-each nearest 0.3 ns ahead of its port registers, and the two SRAMs of a lane no longer always share
-a net.
-In lanes 0, 1 and 3 the early-minus-late SRAM hangs higher up the tree than the prompt SRAM, which
-takes the clock about 0.17 ns later at the slow corner.
-In lane 2 both share a net.
-The figures are those of run ``cahaba4-handoff-1`` (``runs/cahaba4-sram-clock.txt``), taken as
+each nearest 0.3 ns ahead of its port registers, and the two SRAMs of a lane do not always share a
+net.
+On the layout of release 1.2 the two SRAMs of lanes 0 and 2 share a net, and in lanes 1 and 3 the
+prompt SRAM hangs lower on the tree than the early-minus-late SRAM and takes the clock about
+0.17 ns later at the slow corner.
+The figures are those of run ``release-1.2`` (``runs/release12-cahaba4-sram-clock.txt``), taken as
 for release 1.0, and the last three columns give each SRAM's lead, in ns, on the earliest and the
 latest of its launching and capturing registers:
 
@@ -239,25 +254,28 @@ latest of its launching and capturing registers:
 Lane  SRAM              Clock pin,  Ahead, slow   Ahead, typ    Ahead, fast
                         slow
 ====  ================  ==========  ============  ============  ============
-0     early-minus-late  1.912 ns    0.32 to 0.37  0.20 to 0.23  0.13 to 0.15
-0     prompt            2.080 ns    0.16 to 0.20  0.09 to 0.12  0.06 to 0.08
-1     early-minus-late  1.906 ns    0.34 to 0.38  0.20 to 0.23  0.13 to 0.16
-1     prompt            2.082 ns    0.17 to 0.20  0.09 to 0.12  0.05 to 0.08
-2     early-minus-late  1.891 ns    0.34 to 0.38  0.21 to 0.24  0.13 to 0.16
-2     prompt            1.892 ns    0.34 to 0.46  0.20 to 0.31  0.12 to 0.22
-3     early-minus-late  1.931 ns    0.34 to 0.41  0.22 to 0.25  0.14 to 0.16
-3     prompt            2.102 ns    0.17 to 0.33  0.10 to 0.22  0.05 to 0.16
+0     early-minus-late  1.898 ns    0.33 to 0.37  0.19 to 0.23  0.12 to 0.15
+0     prompt            1.898 ns    0.33 to 0.36  0.19 to 0.23  0.12 to 0.15
+1     early-minus-late  1.884 ns    0.33 to 0.39  0.20 to 0.23  0.13 to 0.15
+1     prompt            2.053 ns    0.16 to 0.21  0.10 to 0.12  0.06 to 0.08
+2     early-minus-late  1.933 ns    0.32 to 0.38  0.19 to 0.23  0.12 to 0.16
+2     prompt            1.932 ns    0.29 to 0.42  0.17 to 0.27  0.10 to 0.19
+3     early-minus-late  1.929 ns    0.33 to 0.36  0.20 to 0.23  0.12 to 0.15
+3     prompt            2.094 ns    0.15 to 0.24  0.08 to 0.14  0.04 to 0.08
 ====  ================  ==========  ============  ============  ============
 
-Every SRAM takes the clock 0.05 to 0.46 ns before all of its port registers.
-The largest lead, 0.46 ns at the slow corner, is that of lane 2's prompt SRAM on its latest
-launching register (2.350 ns).
-The note's own count of the spread, on the hand-off's parasitics, gives 0.538 ns at the slow corner
-(registers 0.269 ns, and the earliest SRAM pin 0.269 ns ahead of the earliest register), 0.357 ns
-at the typical and 0.251 ns at the fast.
-``scripts/check_clock.tcl`` on the same layout (run ``cahaba4-route-1``, on the open extractor's
-parasitics) gives 0.510, 0.357 and 0.266 ns in both modes.
-Both are within the 0.6 ns of the specification, with less to spare than release 1.0's 0.384 ns.
-At the fast corner an SRAM leads its latest capture register by at most 0.22 ns, against at least
+Every SRAM takes the clock 0.04 to 0.42 ns before all of its port registers.
+The largest lead, 0.42 ns at the slow corner, is that of lane 2's prompt SRAM on its latest
+launching register (2.349 ns).
+The note's own count of the spread, on the hand-off's parasitics, gives 0.536 ns at the slow corner
+(registers 0.245 ns, and the earliest SRAM pin 0.291 ns ahead of the earliest register), 0.325 ns
+at the typical and 0.213 ns at the fast.
+``scripts/check_clock.tcl`` on the same layout (on the open extractor's parasitics) gives 0.505,
+0.325 and 0.225 ns in both modes.
+The hand-off's figure is the worse one, 0.536 ns; both are within the 0.6 ns of the specification,
+with less to spare than release 1.0's 0.384 ns.
+Release 1.1's layout (run ``cahaba4-handoff-1``, ``runs/cahaba4-sram-clock.txt``) gave 0.538 ns in
+the note and 0.510 ns in ``make check-clock``.
+At the fast corner an SRAM leads its latest capture register by at most 0.19 ns, against at least
 1.85 ns of clock-to-output, and the worst hold slack of the derivative's sign-off (run
-``cahaba4-route-1``) is +0.068 ns at the fast corner.
+``release-1.2``) is +0.081 ns at the fast corner.

@@ -214,7 +214,8 @@ Metal2, is counted on the board's side, with the bond wire and the package lead.
 On the SPI inputs it is worth about 64 ps, because the constraints drive each input from an
 ``sg13g2_buf_4``.
 With 0.10 pF added on ``spi_mosi``, ``spi_cs_n`` and ``spi_sclk``, the setup margin of ``spi_mosi``
-falls from 0.245 ns to 0.181 ns (0.321 ns to 0.257 ns on the four-lane layout).
+falls from 0.245 ns to 0.181 ns (0.321 ns to 0.257 ns on release 1.1's four-lane layout, and
+0.086 ns to 0.022 ns on release 1.2's, where the port's path holds one more hold delay cell).
 A reader who times the hand-off netlist with its SPEF gets the same port loads unless the board's
 constraints add them.
 
@@ -407,3 +408,7 @@ handoff DESIGN=cahaba4``), with the same ports, pads, leads and constraints as r
 The figures of these notes are release 1.0's.
 The derivative's die, power, SRAM clock leads and fit in the assumed package are given in the
 hand-off notes (Hand-off, Builds) and the package manual (Lead frame fit of the derivative).
+From release 1.2 the derivative's north pads sit 38 um further in from the die edge than release
+1.0's and spread to 1 um from the corners, and the top pads of the west and east edges come down
+with the corners; each pad keeps its number, side, cell, port and lead, and only the centres in the
+pad list differ from release 1.1's.

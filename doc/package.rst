@@ -23,11 +23,11 @@ Item                 ``cahaba``                             ``cahaba4``
 ===================  =====================================  =====================================
 Die                  2,079 um (x) by 2,752 um (y)           2,255 um (x) by 3,013 um (y)
 Seal ring            25 to 36.4 um inside the die edge      the same
-Bond pads            70 by 70 um, centres 105 um inside     the same
-                     the die edge
-Pad pitch, west      about 81 um                            about 91 um
-Pad pitch, north     about 101 um                           113 um
-Pad pitch, east      about 88 um                            about 99 um
+Bond pads            70 by 70 um, centres 105 um inside     the same on the west, east and south
+                     the die edge                           edges, 143 um on the north edge
+Pad pitch, west      about 81 um                            about 90 um
+Pad pitch, north     about 101 um                           about 118 um
+Pad pitch, east      about 88 um                            about 97 um
 Pad pitch, south     about 117 um                           about 131 um
 ===================  =====================================  =====================================
 
@@ -158,54 +158,93 @@ this rule at the corner pads.
 Lead frame fit of the derivative
 --------------------------------
 
-Run ``cahaba4-handoff-1`` bonded the derivative's final layout in the same lead frame
-(``runs/cahaba4-pad-leads.txt``).
-Every pad keeps its lead, and ``make bond`` found each pad and each lead as in release 1.0's lists.
-The larger die brings every pad nearer its row of tips, so every wire is shorter than at release
-1.0:
+The derivative's die is 261 um taller than release 1.0's, while the package and its lead frame
+stay the same, so its north bond pads lie nearer the north row of tips.
+With the pads placed as in release 1.0, evenly along each edge with a gap at each end, two wires
+broke the angle rule in release 1.1 (runs ``cahaba4-handoff-1`` and ``release-1.1``,
+``runs/cahaba4-pad-leads.txt``): pads 27 (``spi_sclk``) to lead 77 and 40 (``IOVSS``) to lead 64
+left the north edge at 38.1 degrees, and ``make bond DESIGN=cahaba4`` failed.
+Release 1.2 places the derivative's pads for the frame (``flow/cahaba4.tcl``); release 1.0's pads
+stay as built.
+
+Placement of the pads
+~~~~~~~~~~~~~~~~~~~~~
+
+The end pads of the north edge bind.
+Pad 27 goes to lead 77, whose tip lies at x = -1,625 um, and pad 40 to lead 64 at x = +1,625 um.
+A wire from an end pad of the north edge, at a distance d below the tip row (y = +2,100 um) and x
+from the die's centre along the edge, leaves at atan(d / (1,625 - x)).
+With the north bond pads 105 um inside the die edge, d is 2,100 - (3,013 / 2 - 105) = 698.5 um, and
+40 degrees needs x >= 1,625 - 698.5 / tan 40 = 793 um.
+The pad cells of the north edge stand between the corner cells, 320 um from the die's west and east
+edges, so an end pad's centre lies at most 2,255 / 2 - 320 - 1 - 40 = 766.5 um from the centre, with
+a 1 um filler between it and the corner.
+That gives 39.1 degrees at best: spreading the north pads alone cannot meet the rule.
+
+The north pad row therefore also sits further in from the die edge, by s, with its corners and the
+core's north edge (the core gives up 11 rows, 41.6 um, and the die stays 2,255 by 3,013 um).
+This raises d to 698.5 + s, and the north end pads leave at atan((698.5 + s) / 858.5).
+The north-west corner moves down with the row, and with it the top of the west edge, whose last
+pad, 26 (``IOVSS``), goes round that corner to lead 78 (x = -1,875 um): its wire leaves the west
+edge at atan(852.5 / (2,100 - y)), for a pad centre y that now lies at most 1,186.5 - s - 41 um
+above the die's centre.
+The two angles move in opposite directions with s, and are about equal at s = 38 um:
+
+=========  =================================  ================================================
+s (um)     Pads 27 and 40 (north ends)        Pad 26 (west edge, to lead 78)
+=========  =================================  ================================================
+0          39.1 degrees                       41.8 degrees
+20         39.9 degrees                       41.2 degrees
+38         40.6 degrees                       40.7 degrees
+50         41.1 degrees                       40.3 degrees
+=========  =================================  ================================================
+
+The derivative's settings put the north row 38 um further in and the end pads of the north and west
+edges 1 um from their corners, with the other pads of those edges spread evenly between.
+The east and south edges keep release 1.0's even spread, and the east edge, whose top also ends at
+the lower corner, only shortens; its corner wires keep more than 47 degrees.
+The pads keep their order round the ring and their leads, every gap between pads and between a pad
+and a corner holds a filler, and the four supply pads of the north edge stay where the edge's order
+puts them.
+At the north edge's new 118 um pitch a wire at 40.6 degrees passes the next pad's centre at
+77 um, against the 47.5 um that the pad's half-width and the wire need.
+
+The smallest angle is 40.6 degrees, 0.6 degrees above the assumed limit, as at release 1.0.
+A frame with the north tips nearer the die, or a stricter rule, takes it under again; the north
+end pads have no more room along the edge, and a row further in costs the west corner's wire as
+much as it gives the north ones.
+
+Wires
+~~~~~
+
+Each wire of run ``release-1.2``, as ``scripts/bond_diagram.py`` measured it on the run's final
+DEF (``runs/release12-cahaba4-pad-leads.txt``):
 
 ============================  ==================  =====  ========  ==============
 Pads                          Leads               Wires  Longest   Smallest angle
 ============================  ==================  =====  ========  ==============
-West edge, own side           1 to 20             20     1,592 um  59.9 degrees
-West edge, round the corners  21 to 23, 78 to 80  6      1,773 um  41.5 degrees
-North edge                    64 to 77            14     1,132 um  38.1 degrees
-East edge, own side           41 to 60            20     1,559 um  62.1 degrees
-East edge, round the corners  39, 40, 61, 62      4      1,724 um  48.6 degrees
+West edge, own side           1 to 20             20     1,606 um  59.1 degrees
+West edge, round the corners  21 to 23, 78 to 80  6      1,790 um  40.7 degrees
+North edge                    64 to 77            14     1,131 um  40.6 degrees
+East edge, own side           41 to 60            20     1,575 um  61.0 degrees
+East edge, round the corners  39, 40, 61, 62      4      1,746 um  47.5 degrees
 South edge                    25 to 36            12     959 um    46.7 degrees
-All                           76 of 80            76     1,773 um  38.1 degrees
+All                           76 of 80            76     1,790 um  40.6 degrees
 ============================  ==================  =====  ========  ==============
 
-No two wires cross, no lead takes two wires, and the die keeps 0.39 mm to the north and south
-cavity walls.
-Two wires break the assumed angle rule: those of pad 27 (``spi_sclk``) to lead 77 and of pad 40
-(``IOVSS``) to lead 64 leave the north edge at 38.1 degrees, against 40.
-The die is 261 um taller than release 1.0's, so the north row of tips lies 699 um beyond the north
-bond pads instead of 829 um, while the end pads of the north edge sit 891 um short of their leads
-along the edge (967 um at release 1.0).
-Both wires lean toward the die's corner, away from their only neighbour on the edge, so the
-clearance to the next pad from which the 40 degrees were derived is not at stake.
-At the north edge's 113 um pitch a wire at 38.1 degrees would pass the next pad's centre at 70 um,
-against the 47.5 um that the pad's half-width and the wire need.
-The rule is an assumption all the same, and ``make bond DESIGN=cahaba4``, and with it ``make
-handoff DESIGN=cahaba4``, ends with status 1 after writing the diagram and the list.
-The package drawing and the assembly house's bond rules decide whether these two wires are
-acceptable.
+No two wires cross, no lead takes two wires, the die keeps 0.39 mm to the north and south cavity
+walls, and ``make bond`` found each pad and each lead as in release 1.0's lists.
+The three smallest angles are those of pads 40 and 27 (40.6 degrees) and 26 (40.7 degrees), where
+release 1.1 had 38.1, 38.1 and 41.5.
+The longest wire is that of pad 24 round the north-west corner to lead 80, 17 um longer than
+release 1.1's longest.
 
-The assumed frame has little room to move.
-With the north and south tip rows moved out to 2.15 mm from the die's centre, the two wires and
-those of the west edge's corner pads 1 and 26 all leave at 40.0 degrees.
-At 2.125 mm the north wires stay at 39.1 degrees, and at 2.175 mm the corner wires of pads 1 and
-26 fall to 39.4 degrees.
-These three frames were tried with ``scripts/bond_diagram.py`` and plans that set the tip rows, on
-the layout of run ``cahaba4-route-1``.
-
-.. figure:: ../runs/images/cahaba4-bond.png
+.. figure:: ../runs/images/release12-cahaba4-bond.png
    :width: 640
 
-   Bond diagram of run ``cahaba4-handoff-1``, drawn by ``scripts/bond_diagram.py`` from the final
-   DEF of ``cahaba4`` in the assumed lead frame.
-   The two wires that break the angle rule are red, and free leads are grey.
+   Bond diagram of run ``release-1.2``, drawn by ``scripts/bond_diagram.py`` from the final DEF of
+   ``cahaba4`` in the assumed lead frame.
+   Free leads are grey.
 
 Pad-to-lead list
 ----------------
@@ -285,12 +324,12 @@ Plan                       Fault
 
 On release 1.0's layout the pinout plan breaks no bond rule (its wire leaves at 40.2 degrees), so
 the pinout comparison alone fails it.
-On the derivative's layout the two north wires already break the angle rule, so every plan ends
-with status 1 on that alone, and the check tells the plans apart only by the fault that each must
-report.
-The steep plan's fault (pad 27 under 40 degrees) is then found on the good layout as well.
-Run ``cahaba4-handoff-1`` ran ``make check-bond-fault`` on both builds, and every plan's fault was
-found.
+On release 1.1's derivative layout the two north wires already broke the angle rule, so every plan
+ended with status 1 on that alone, and the check told the plans apart only by the fault that each
+must report; run ``cahaba4-handoff-1`` ran ``make check-bond-fault`` on both builds, and every
+plan's fault was found.
+On release 1.2's derivative layout no wire breaks a rule, and each plan fails only on what the plan
+changes, as on release 1.0's (run ``release-1.2``).
 
 The rules are checked in plan view only.
 Loop height, the wires' clearance to the cavity wall and the lid, wire sag, and the package's

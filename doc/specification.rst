@@ -773,4 +773,7 @@ The outline that joins the derivative's limits is the one that its floorplan mak
 netlist: a 3:2 core of 1,514.4 by 2,271.8 um at 52% of 872,115 um2 of cells, 170,971 um2 of scan
 growth and 745,444 um2 of SRAM, inside the 76-pad ring, which gives a die of 2,255 by 3,013 um,
 6,794,315 um2.
+From release 1.2 the derivative's north pad row stands 38 um further in from the die edge, so that
+its bond wires meet the package's assumed angle rule, and the core gives up 11 rows on its north
+edge (1,514.4 by 2,230.2 um) inside the same die.
 A later RTL change, in either build, needs a reason from a report, a review or a failing test.
