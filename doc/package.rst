@@ -188,7 +188,8 @@ The north-west corner moves down with the row, and with it the top of the west e
 pad, 26 (``IOVSS``), goes round that corner to lead 78 (x = -1,875 um): its wire leaves the west
 edge at atan(852.5 / (2,100 - y)), for a pad centre y that now lies at most 1,186.5 - s - 41 um
 above the die's centre.
-The two angles move in opposite directions with s, and are about equal at s = 38 um:
+The two angles move in opposite directions with s, and are about equal at s = 38 um (the table
+evaluates the two expressions, with the end pads 1 um from their corners):
 
 =========  =================================  ================================================
 s (um)     Pads 27 and 40 (north ends)        Pad 26 (west edge, to lead 78)
