@@ -66,6 +66,13 @@ set die_height [expr {int(ceil($core_y + $core_height + $margin))}]
 set core_top [expr {$core_y + $core_height}]
 set core_right [expr {$core_x + $core_width}]
 
+# A build's settings may put an edge's pad row further in than the ring's inset (pad_row_shift: um, by edge, a whole
+# number of pad sites), with the corners at its ends and the core's edge beside it moved in as far, and may give an
+# edge's pads set gaps at the ends of their row (pad_end_gaps: um, first and last in the listed order). An edge
+# without an entry keeps the ring's inset and spreads its pads with equal gaps, the end gaps included.
+if {![info exists pad_row_shift]} { set pad_row_shift {} }
+if {![info exists pad_end_gaps]} { set pad_end_gaps {} }
+
 # An edge whose pad row sits further in takes the core's edge in with it, by whole rows or sites, inside the same die.
 proc row_shift {edge} {
   global pad_row_shift

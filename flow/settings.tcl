@@ -17,12 +17,6 @@ set pad_corner sg13g2_Corner
 set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set bond_pad bondpad_70x70
 set bond_pad_offset {5.0 -70.0}
-# An edge's pad row may sit further in than the ring's inset (um, by edge, a whole number of pad sites), with the
-# corners at its ends and the core's edge beside it moved in as far; and an edge's pads may keep set gaps at the
-# ends of their row (um, first and last in the listed order). An edge without an entry keeps the ring's inset and
-# spreads its pads with equal gaps, the end gaps included.
-set pad_row_shift {}
-set pad_end_gaps {}
 
 # The cells' own grid is 0.48 um across and 0.42 um up, and the tracks of Metal1 to Metal5 keep to it.
 set cell_track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

@@ -2,6 +2,7 @@
 # Usage: openroad -exit scripts/check_floorplan.tcl, with LEF_FILES and DEF set; it ends with status 1 on a fault.
 source flow/settings.tcl
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
+if {![info exists pad_row_shift]} { set pad_row_shift {} }
 
 # targets: 52 % at the floorplan, with room for the buffers that placement adds
 set target_utilization {0.50 0.60}
