@@ -31,7 +31,11 @@ floorplan had put the worst setup path, a configuration word to lane 1 over 1.2 
 a trial (``runs/release-1.2.rst``).
 The floorplan check takes the core's aspect before the shift, and the derivative's sign-off record
 was renewed on the new layout.
-Release 1.0's settings, netlist and final DEF are unchanged (``make check-release``).
+Release 1.0's netlist and final DEF are unchanged (``make check-release``).
+At the release commit ``flow/settings.tcl`` holds two empty entries for the new floorplan items,
+which the three-lane chip leaves unset; commit 68b79d2 moves those defaults into the floorplan
+script, so that release 1.0's settings file is byte-equal again, and rebuilt the derivative's final
+DEF unchanged (run ``settings-equal``).
 
 Sign-off
 ~~~~~~~~

@@ -45,8 +45,11 @@ moved by more than the record's 2% (setup slack, wire length and the endpoints u
 A first release run on commit 000f57b had ended ``SIGNOFF FAIL`` on that record check alone and was
 stopped there, and a second on commit 6b497c1 was stopped in its sign-off for the same reason; the
 final DEF of both equals this run's.
-The flow of all three commits is the same, and the release 1.0 settings, netlist and final DEF are
-unchanged (step 0).
+The flow of all three commits is the same, and release 1.0's netlist and final DEF are unchanged
+(step 0).
+Its settings file, ``flow/settings.tcl``, holds at the release commit two empty entries for the new
+items; a later commit, 68b79d2, moved those defaults into the floorplan script and rebuilt this
+run's final DEF byte for byte (run ``settings-equal``).
 
 Trials before the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

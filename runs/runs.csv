@@ -30,3 +30,4 @@ north-pads-1,000f57b,trial,0.013,,0.069,0,0,44563,6794315,"north pad row 38 um i
 north-pads-2,000f57b,trial,0.085,,0.081,0,0,44563,6794315,"the same with sg13g2_buf_1 left out of the placement's repair: +0.071 ns at global route as the route stage reads it; signoff --only slack +0.085 ns on spi_mosi (one more hold delay cell), worst clk path +0.350 ns; taken; final DEF a9c213ec"
 record-1.2,000f57b,sign-off,0.085,,0.081,0,0,44563,6794315,"whole sign-off with --record on the build of commit 000f57b (clean clone): SIGNOFF OPEN 28 passed, mutants open, record written and committed as 6019ef9; the same build's plain whole sign-off had failed record on setup, wire length and excepted endpoints"
 release-1.2,6019ef9,release,0.085,,0.081,0,0,44563,6794315,"make signoff DESIGN=cahaba4 from a clean checkout: SIGNOFF OPEN (29 passed; mutants 25 of 30 open), SIGNOFF FAIL with the release bars on mutants alone; own checks clean; make handoff status 0 with make bond passing at 40.6 deg, pinout equal to release 1.0's; make check-release equal for cahaba; final DEF a9c213ec = north-pads-2"
+settings-equal,68b79d2,final,,,,,,,,"flow/settings.tcl back to release 1.0's bytes (the derivative's two floorplan entries default in flow/floorplan.tcl): the derivative rebuilt to its final DEF at eight threads gives a9c213ec as in release-1.2; make check-release equal (netlist proven, final DEF byte-equal); check-floorplan clean for both builds"
