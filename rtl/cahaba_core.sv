@@ -276,6 +276,7 @@ module cahaba_core #(
     cahaba_lane #(.LANE(k)) u_lane (
       .clk(lane_clk[k]),
       .rst_n(datapath_rst_n),
+      .scan_mode(scan_mode),
       .bcast_valid(bcast_valid),
       .bcast_i(bcast_i),
       .bcast_q(bcast_q),

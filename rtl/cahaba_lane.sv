@@ -3,6 +3,7 @@ module cahaba_lane #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_mode,
   input  logic             bcast_valid,
   input  logic [9:0]       bcast_i,
   input  logic [9:0]       bcast_q,
@@ -125,18 +126,40 @@ module cahaba_lane #(
     end
   end
 
-  // stage 1: phase index and offset phase advance
-  // the 32-bit advance is split over two ring positions, with the low half's carry and the slot's
-  // upper frequency bits held for one step. While fresh is set the head is loaded with zero, which
-  // clears the ring within five cycles.
-  logic              fresh;
-  logic [4:0][31:0]  offset_phase;
-  logic [16:0]       phase_low;
-  logic              phase_carry;
-  logic [15:0]       frequency_high;
-  logic [7:0]        phase_index;
+  // bank position: the banks stay in place, and at_head marks the bank that holds the slot at the head of
+  // the schedule in this cycle. It steps on every lane edge, so bank b holds the slot that a ring stepped on the
+  // same edges would hold at position (b - s) modulo 5, where s counts the steps. The tail (last written) is the
+  // bank one behind the head, and the dump register's bank two behind.
+  logic [4:0] at_head;
+  logic [4:0] at_head_next;
+  logic [4:0] at_tail;
+  logic [4:0] at_dump;
 
-  assign phase_low = {1'b0, offset_phase[0][15:0]} + {1'b0, frequency[15:0]};
+  assign at_head_next = {at_head[3:0], at_head[4]};
+  assign at_tail = {at_head[0], at_head[4:1]};
+  assign at_dump = {at_head[1:0], at_head[4:2]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      at_head <= 5'b00001;
+    end else begin
+      at_head <= at_head_next;
+    end
+  end
+
+  // stage 1: phase index and offset phase advance
+  // each slot's offset phase stays in its own phase bank, which takes a clock only in the cycle in which stage 1
+  // advances its slot, or in which it is cleared. While fresh is set, or in a cleared lane's first cycle, the head
+  // reads as zero, so every bank restarts from zero within five cycles.
+  logic              fresh;
+  logic              phase_zero;
+  logic [4:0]        phase_enable;
+  logic [4:0]        phase_clk;
+  logic [4:0][31:0]  phase_bank;
+  logic [31:0]       phase_selected;
+  logic [31:0]       phase_head;
+  logic [31:0]       phase_next;
+  logic [7:0]        phase_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,24 +171,44 @@ module cahaba_lane #(
     end
   end
 
+  always_comb begin
+    phase_selected = '0;
+    for (int b = 0; b < 5; b++) begin
+      phase_selected = phase_selected | (phase_bank[b] & {32{at_head[b]}});
+    end
+  end
+
+  assign phase_head = phase_zero ? 32'd0 : phase_selected;
+  assign phase_next = phase_head + frequency;
+
+  // the enables are decoded a cycle ahead; in reset they are set, so that every bank takes its reset on a clock
+  // edge too, and the first edge after reset writes zero, since the head and the frequency are zero then
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset_phase <= '0;
-      phase_carry <= 1'b0;
-      frequency_high <= '0;
+      phase_zero <= 1'b0;
+      phase_enable <= '1;
       phase_index <= '0;
     end else begin
-      if (fresh || lane_clear) begin
-        offset_phase[0] <= '0;
+      phase_zero <= fresh || lane_clear;
+      phase_enable <= at_head_next & {5{(|frequency_select) || fresh || lane_clear}};
+      phase_index <= fan_phase + phase_head[31:24];
+    end
+  end
+
+  for (genvar b = 0; b < 5; b++) begin : g_phase_bank
+    cahaba_clock_gate u_gate (
+      .clk(clk),
+      .enable(phase_enable[b]),
+      .test_enable(scan_mode),
+      .gated_clk(phase_clk[b])
+    );
+
+    always_ff @(posedge phase_clk[b] or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_bank[b] <= '0;
       end else begin
-        offset_phase[0] <= offset_phase[1];
+        phase_bank[b] <= phase_next;
       end
-      offset_phase[2:1] <= offset_phase[3:2];
-      offset_phase[3] <= {offset_phase[4][31:16] + frequency_high + {15'd0, phase_carry}, offset_phase[4][15:0]};
-      offset_phase[4] <= {offset_phase[0][31:16], phase_low[15:0]};
-      phase_carry <= phase_low[16];
-      frequency_high <= frequency[31:16];
-      phase_index <= fan_phase + offset_phase[0][31:24];
     end
   end
 
@@ -294,9 +337,10 @@ module cahaba_lane #(
     end
   end
 
-  // stage 5: accumulator rings, early, prompt and late for I and Q
-  // each ring steps every cycle, so slot h sits at the head exactly when its stage 5 runs. The sums
-  // are never cleared after a dump: the first sample of the next period reads the head as zero.
+  // stage 5: accumulator banks, early, prompt and late for I and Q
+  // each slot's six accumulators stay in its own bank, which takes a clock only in the cycle in which stage 5
+  // may change its slot: while a rotated sample is in flight or the slot restarts. The sums are never cleared
+  // after a dump: the first sample of the next period reads the head as zero.
   localparam int EARLY_I = 0;
   localparam int EARLY_Q = 1;
   localparam int PROMPT_I = 2;
@@ -304,11 +348,19 @@ module cahaba_lane #(
   localparam int LATE_I = 4;
   localparam int LATE_Q = 5;
 
-  logic [5:0][4:0][23:0] ring;
+  logic [4:0][5:0][23:0] bank;
+  logic [4:0]            bank_enable;
+  logic [4:0]            bank_clk;
+  logic [5:0][23:0]      head;
+  logic [5:0][23:0]      tail;
+  logic [5:0][23:0]      dump;
   logic [5:0][23:0]      ring_next;
   logic                  stage_5_valid;
   logic                  restart;
+  logic                  restart_next;
   logic                  restart_tap;
+  logic                  cosine_live;
+  logic                  product_live;
 
   assign stage_5_valid = |slot_step[8:4];
 
@@ -321,44 +373,71 @@ module cahaba_lane #(
     end
   end
 
+  assign restart_next = !lane_clear && (|slot_step[7:3]) && restart_tap;
+
+  // a rotated sample can differ from zero only three cycles after stage 2 ran, whatever a clear does to the steps
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart <= 1'b0;
+      cosine_live <= 1'b0;
+      product_live <= 1'b0;
+      bank_enable <= '1;
     end else begin
-      restart <= !lane_clear && (|slot_step[7:3]) && restart_tap;
+      restart <= restart_next;
+      cosine_live <= stage_2_valid;
+      product_live <= cosine_live;
+      bank_enable <= at_head_next & {5{product_live || restart_next}};
+    end
+  end
+
+  // the selections of the head, the tail and the dump register, each by its own one-hot select
+  always_comb begin
+    head = '0;
+    tail = '0;
+    dump = '0;
+    for (int b = 0; b < 5; b++) begin
+      head = head | (bank[b] & {144{at_head[b]}});
+      tail = tail | (bank[b] & {144{at_tail[b]}});
+      dump = dump | (bank[b] & {144{at_dump[b]}});
     end
   end
 
   always_comb begin
     for (int t = 0; t < 6; t++) begin
-      logic [23:0] head;
+      logic [23:0] operand;
       logic [23:0] addend;
       logic        chip;
-      head = restart ? 24'd0 : ring[t][0];
+      operand = restart ? 24'd0 : head[t];
       chip = tap_code[2 - t / 2];
       addend = (t % 2 == 0) ? 24'(signed'(rotated_i)) : 24'(signed'(rotated_q));
-      ring_next[t] = head + (addend ^ {24{chip}}) + {23'd0, chip};
+      ring_next[t] = operand + (addend ^ {24{chip}}) + {23'd0, chip};
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ring <= '0;
-    end else begin
-      for (int t = 0; t < 6; t++) begin
-        ring[t][3:0] <= ring[t][4:1];
-        ring[t][4] <= ring_next[t];
+  for (genvar b = 0; b < 5; b++) begin : g_bank
+    cahaba_clock_gate u_gate (
+      .clk(clk),
+      .enable(bank_enable[b]),
+      .test_enable(scan_mode),
+      .gated_clk(bank_clk[b])
+    );
+
+    always_ff @(posedge bank_clk[b] or negedge rst_n) begin
+      if (!rst_n) begin
+        bank[b] <= '0;
+      end else begin
+        bank[b] <= ring_next;
       end
     end
   end
 
-  // dump register: one step behind the tail, so it holds slot h one cycle after its last sum
-  assign dump_early_i = ring[EARLY_I][3];
-  assign dump_early_q = ring[EARLY_Q][3];
-  assign dump_prompt_i = ring[PROMPT_I][3];
-  assign dump_prompt_q = ring[PROMPT_Q][3];
-  assign dump_late_i = ring[LATE_I][3];
-  assign dump_late_q = ring[LATE_Q][3];
+  // dump register: the bank two behind the head, so it holds slot h one cycle after its last sum
+  assign dump_early_i = dump[EARLY_I];
+  assign dump_early_q = dump[EARLY_Q];
+  assign dump_prompt_i = dump[PROMPT_I];
+  assign dump_prompt_q = dump[PROMPT_Q];
+  assign dump_late_i = dump[LATE_I];
+  assign dump_late_q = dump[LATE_Q];
 
   // dump sequence, counted from the cycle in which slot 0's final sum sits at the tail
   logic        tail_valid;
@@ -405,10 +484,10 @@ module cahaba_lane #(
   logic [24:0] head_error_q;
   logic        scale_shift;
 
-  assign tail_error_i = {ring[EARLY_I][4][23], ring[EARLY_I][4]} - {ring[LATE_I][4][23], ring[LATE_I][4]};
-  assign tail_error_q = {ring[EARLY_Q][4][23], ring[EARLY_Q][4]} - {ring[LATE_Q][4][23], ring[LATE_Q][4]};
-  assign head_error_i = {ring[EARLY_I][0][23], ring[EARLY_I][0]} - {ring[LATE_I][0][23], ring[LATE_I][0]};
-  assign head_error_q = {ring[EARLY_Q][0][23], ring[EARLY_Q][0]} - {ring[LATE_Q][0][23], ring[LATE_Q][0]};
+  assign tail_error_i = {tail[EARLY_I][23], tail[EARLY_I]} - {tail[LATE_I][23], tail[LATE_I]};
+  assign tail_error_q = {tail[EARLY_Q][23], tail[EARLY_Q]} - {tail[LATE_Q][23], tail[LATE_Q]};
+  assign head_error_i = {head[EARLY_I][23], head[EARLY_I]} - {head[LATE_I][23], head[LATE_I]};
+  assign head_error_q = {head[EARLY_Q][23], head[EARLY_Q]} - {head[LATE_Q][23], head[LATE_Q]};
   assign scale_shift = |sequence_step[9:5];
 
   cahaba_block_scaler u_scale_prompt (
@@ -416,10 +495,10 @@ module cahaba_lane #(
     .rst_n(rst_n),
     .tail_valid(tail_valid),
     .tail_start(tail_start),
-    .tail_i(ring[PROMPT_I][4]),
-    .tail_q(ring[PROMPT_Q][4]),
-    .head_i(ring[PROMPT_I][0]),
-    .head_q(ring[PROMPT_Q][0]),
+    .tail_i(tail[PROMPT_I]),
+    .tail_q(tail[PROMPT_Q]),
+    .head_i(head[PROMPT_I]),
+    .head_q(head[PROMPT_Q]),
     .shift(scale_shift),
     .word(word_prompt)
   );
