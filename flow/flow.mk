@@ -400,39 +400,80 @@ check-views-fault: $(HANDOFF_VIEWS)
 	grep -m 1 'fault: lef: ' $(HANDOFF_LOGS)/check_views_fault.log
 	@echo "check_views: every fault found"
 
-# Release 1.0 rebuilt from its own commit beside a rebuild of this checkout's three-lane chip, both at the release
-# run's thread count: the synthesized netlists must be proven equal and the final DEFs must match byte for byte.
-RELEASE ?= 518dcc8
+# Each release is rebuilt from its own commit at the release runs' thread count, and its synthesized netlist and
+# final DEF must hash as recorded. The rebuild's make gets none of this make's variables, because an exported
+# FLOW_BUILD would send the derivative's build to the three-lane chip's folder.
+RELEASES := 1.0 1.2
+RELEASE_COMMIT_1.0 := 518dcc8
+RELEASE_DESIGN_1.0 := cahaba
+RELEASE_FILES_1.0 := build/flow/synth.v build/flow/final.def
+RELEASE_COMMIT_1.2 := 6019ef9
+RELEASE_DESIGN_1.2 := cahaba4
+RELEASE_FILES_1.2 := build/cahaba4/flow/synth.v build/cahaba4/flow/final.def
 RELEASE_BUILD := build/release
 RELEASE_THREADS := 8
-.PHONY: check-release check-release-fault
-check-release:
-	@test "$(TOP)" = cahaba || { echo "check-release compares the three-lane chip only"; exit 1; }
-	rm -rf $(RELEASE_BUILD) && mkdir -p $(RELEASE_BUILD)/source $(RELEASE_BUILD)/equal/inputs
-	git archive $(RELEASE) | tar -x -C $(RELEASE_BUILD)/source
-	$(MAKE) -C $(RELEASE_BUILD)/source final THREADS=$(RELEASE_THREADS) > $(RELEASE_BUILD)/release.log 2>&1 \
-	  || { tail -20 $(RELEASE_BUILD)/release.log; exit 1; }
-	$(MAKE) final FLOW_BUILD=$(RELEASE_BUILD)/current THREADS=$(RELEASE_THREADS) > $(RELEASE_BUILD)/current.log 2>&1 \
-	  || { tail -20 $(RELEASE_BUILD)/current.log; exit 1; }
-	cp $(RELEASE_BUILD)/source/build/flow/synth.v $(RELEASE_BUILD)/equal/inputs/release.v
-	cp $(RELEASE_BUILD)/current/synth.v $(RELEASE_BUILD)/equal/inputs/current.v
-	$(call netlist_equal,inputs/release.v,inputs/current.v,$(RELEASE_BUILD)/equal) \
-	  || { tail -20 $$(realpath $(RELEASE_BUILD))/equal/equal.log; echo "check-release: the netlists differ or the proof did not end"; exit 1; }
-	grep -h 'Verdict' $(RELEASE_BUILD)/equal/equal.log
-	cmp $(RELEASE_BUILD)/source/build/flow/final.def $(RELEASE_BUILD)/current/final.def \
-	  || { echo "check-release: the final DEFs differ"; exit 1; }
-	sha256sum $(RELEASE_BUILD)/source/build/flow/synth.v $(RELEASE_BUILD)/current/synth.v \
-	  $(RELEASE_BUILD)/source/build/flow/final.def $(RELEASE_BUILD)/current/final.def
-	@echo "check-release: the three-lane netlist is proven equal to release $(RELEASE)'s and its final DEF matches"
+RELEASE_HASHES := runs/releases.sha256
+RELEASE_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,FLOW_BUILD PLATFORM_DIR THREADS TOP LEF_FILES \
+  LIB_SLOW LIB_FAST SDC_FUNC SDC_SHIFT FLOW_SETTINGS NETLIST ECO_NETS RCX_RULES)
 
-# the same comparisons on copies with one gate changed and one placement moved, after check-release
+# release $(2)'s files below folder $(1) against the hash file $(3); a missing entry or file fails
+release_compare = ( cd $(1) || exit 1; status=0; \
+  for file in $(addprefix $(2)/,$(RELEASE_FILES_$(2))); do \
+    recorded=$$(awk -v file=$$file '$$2 == file { print $$1 }' $(3)); \
+    built=$$(sha256sum $$file 2>/dev/null | cut -d ' ' -f 1); \
+    if test -z "$$recorded"; then result="no recorded hash"; elif test "$$recorded" = "$$built"; then result=equal; \
+    else result=differs; fi; \
+    echo "$$file: recorded $${recorded:-none} built $${built:-none} $$result"; \
+    test "$$result" = equal || status=1; \
+  done; \
+  test $$status = 0 && verdict="PASS, netlist and final DEF as recorded" || verdict="FAIL, see above"; \
+  echo "check-release: release $(2) ($(RELEASE_DESIGN_$(2)) at $(RELEASE_COMMIT_$(2))) $$verdict"; exit $$status )
+
+RELEASE_CHECKS := $(addprefix check-release-,$(RELEASES))
+.PHONY: check-release check-release-fault release-hashes $(RELEASE_CHECKS)
+check-release:
+	@status=0; for release in $(RELEASES); do $(MAKE) --no-print-directory check-release-$$release || status=1; done; \
+	  exit $$status
+
+$(RELEASE_CHECKS): check-release-%:
+	@git rev-parse -q --verify '$(RELEASE_COMMIT_$*)^{commit}' > /dev/null \
+	  || { echo "check-release: release $* FAIL, no commit $(RELEASE_COMMIT_$*)"; exit 1; }
+	rm -rf $(RELEASE_BUILD)/$* $(RELEASE_BUILD)/$*.tar $(RELEASE_BUILD)/$*.log && mkdir -p $(RELEASE_BUILD)/$*
+	git archive -o $(RELEASE_BUILD)/$*.tar $(RELEASE_COMMIT_$*)
+	tar -xf $(RELEASE_BUILD)/$*.tar -C $(RELEASE_BUILD)/$*
+	$(RELEASE_ENV) make -C $(RELEASE_BUILD)/$* final DESIGN=$(RELEASE_DESIGN_$*) THREADS=$(RELEASE_THREADS) \
+	  > $(RELEASE_BUILD)/$*.log 2>&1 || { tail -20 $(RELEASE_BUILD)/$*.log; echo "check-release: release $* FAIL, the rebuild failed"; exit 1; }
+	@$(call release_compare,$(RELEASE_BUILD),$*,$(CURDIR)/$(RELEASE_HASHES))
+
+# the recorded hashes, written from the rebuilds that check-release leaves
+release-hashes:
+	{ echo "# written by make release-hashes from the rebuilds of make check-release, read by make check-release"; \
+	  cd $(RELEASE_BUILD) && sha256sum $(foreach release,$(RELEASES),$(addprefix $(release)/,$(RELEASE_FILES_$(release)))); \
+	} > $(RELEASE_HASHES).new
+	mv $(RELEASE_HASHES).new $(RELEASE_HASHES)
+
+# The comparison on copies, after check-release: one hash changed, one entry left out and one placement moved. Each
+# must fail at its own file only.
+RELEASE_FAULT := $(RELEASE_BUILD)/fault
 check-release-fault:
-	rm -rf $(RELEASE_BUILD)/fault && mkdir -p $(RELEASE_BUILD)/fault/inputs
-	cp $(RELEASE_BUILD)/equal/inputs/release.v $(RELEASE_BUILD)/fault/inputs/release.v
-	python3 tests/cases/release_fault.py $(RELEASE_BUILD)/equal/inputs/current.v $(RELEASE_BUILD)/fault/inputs/current.v \
-	  $(RELEASE_BUILD)/current/final.def $(RELEASE_BUILD)/fault/final.def
-	$(call netlist_equal,inputs/release.v,inputs/current.v,$(RELEASE_BUILD)/fault); \
-	  test $$? = 1 || { tail -20 $$(realpath $(RELEASE_BUILD))/fault/equal.log; echo "the netlist proof passed a changed gate"; exit 1; }
-	grep -h 'Verdict' $(RELEASE_BUILD)/fault/equal.log
-	! cmp -s $(RELEASE_BUILD)/source/build/flow/final.def $(RELEASE_BUILD)/fault/final.def
-	@echo "check-release: the changed gate and the moved cell were found"
+	rm -rf $(RELEASE_FAULT) && mkdir -p $(RELEASE_FAULT)/1.0/build/flow
+	cp $(RELEASE_BUILD)/1.0/build/flow/synth.v $(RELEASE_FAULT)/1.0/build/flow/synth.v
+	python3 tests/cases/release_fault.py $(RELEASE_HASHES) 1.2/build/cahaba4/flow/synth.v $(RELEASE_FAULT)/changed.sha256 \
+	  1.2/build/cahaba4/flow/final.def $(RELEASE_FAULT)/dropped.sha256 \
+	  $(RELEASE_BUILD)/1.0/build/flow/final.def $(RELEASE_FAULT)/1.0/build/flow/final.def
+	@$(call release_compare,$(RELEASE_BUILD),1.2,$(CURDIR)/$(RELEASE_FAULT)/changed.sha256) > $(RELEASE_FAULT)/changed.log; \
+	  test $$? = 1 || { cat $(RELEASE_FAULT)/changed.log; echo "check-release passed a changed hash"; exit 1; }
+	@cat $(RELEASE_FAULT)/changed.log
+	grep -q '^1.2/build/cahaba4/flow/synth.v: .* differs$$' $(RELEASE_FAULT)/changed.log
+	grep -q '^1.2/build/cahaba4/flow/final.def: .* equal$$' $(RELEASE_FAULT)/changed.log
+	@$(call release_compare,$(RELEASE_BUILD),1.2,$(CURDIR)/$(RELEASE_FAULT)/dropped.sha256) > $(RELEASE_FAULT)/dropped.log; \
+	  test $$? = 1 || { cat $(RELEASE_FAULT)/dropped.log; echo "check-release passed a missing entry"; exit 1; }
+	@cat $(RELEASE_FAULT)/dropped.log
+	grep -q '^1.2/build/cahaba4/flow/synth.v: .* equal$$' $(RELEASE_FAULT)/dropped.log
+	grep -q '^1.2/build/cahaba4/flow/final.def: recorded none .* no recorded hash$$' $(RELEASE_FAULT)/dropped.log
+	@$(call release_compare,$(RELEASE_FAULT),1.0,$(CURDIR)/$(RELEASE_HASHES)) > $(RELEASE_FAULT)/moved.log; \
+	  test $$? = 1 || { cat $(RELEASE_FAULT)/moved.log; echo "check-release passed a moved cell"; exit 1; }
+	@cat $(RELEASE_FAULT)/moved.log
+	grep -q '^1.0/build/flow/synth.v: .* equal$$' $(RELEASE_FAULT)/moved.log
+	grep -q '^1.0/build/flow/final.def: .* differs$$' $(RELEASE_FAULT)/moved.log
+	@echo "check-release: the changed hash, the missing entry and the moved cell were found"

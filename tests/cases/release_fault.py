@@ -1,16 +1,28 @@
-"""Copies a netlist with its first two-input NAND made a NOR, and a DEF with its first placed cell moved one site."""
+"""Copies a hash file with one entry's hash changed and with another entry left out, and a DEF with its first
+placed cell moved one site."""
 import re
 import sys
 
-netlist_in, netlist_out, def_in, def_out = sys.argv[1:5]
+hashes_in, changed_entry, changed_out, dropped_entry, dropped_out, def_in, def_out = sys.argv[1:8]
 
-with open(netlist_in) as source:
-    text = source.read()
-text, count = re.subn(r'\bsg13g2_nand2_1\b', 'sg13g2_nor2_1', text, count=1)
-if count != 1:
-    sys.exit('release_fault: no sg13g2_nand2_1 in ' + netlist_in)
-with open(netlist_out, 'w') as target:
-    target.write(text)
+with open(hashes_in) as source:
+    lines = source.readlines()
+entries = [line.split()[1] if not line.startswith('#') and len(line.split()) == 2 else None for line in lines]
+for entry in (changed_entry, dropped_entry):
+    if entries.count(entry) != 1:
+        sys.exit('release_fault: no single entry for ' + entry + ' in ' + hashes_in)
+
+with open(changed_out, 'w') as target:
+    for line, entry in zip(lines, entries):
+        if entry == changed_entry:
+            digit = '1' if line[0] == '0' else '0'
+            print('release_fault: hash of', entry, 'changed from', line[:8] + '... to', digit + line[1:8] + '...')
+            line = digit + line[1:]
+        target.write(line)
+
+with open(dropped_out, 'w') as target:
+    target.writelines(line for line, entry in zip(lines, entries) if entry != dropped_entry)
+print('release_fault: entry of', dropped_entry, 'left out')
 
 moved = False
 with open(def_in) as source, open(def_out, 'w') as target:
@@ -19,6 +31,7 @@ with open(def_in) as source, open(def_out, 'w') as target:
             match = re.search(r'\+ PLACED \( (\d+) (\d+) \)', line)
             if match:
                 x = int(match.group(1)) + 480
+                print('release_fault: moved one site east:', line.strip())
                 line = line[:match.start(1)] + str(x) + line[match.end(1):]
                 moved = True
         target.write(line)
