@@ -37,20 +37,3 @@ flow-equivalence: $(FLOW_BUILD)/global_place.odb $(NETLIST)
 check-tools:
 	@missing=0; for tool in signoff $(firstword $(SYNTHESIS)) $(firstword $(LAYOUT)) $(EQUIVALENCE) poppy openroad verilator yosys; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; missing=1; }; done; exit $$missing
-
-# One synthesized netlist against another, register by register, run in the real folder with the inputs below it.
-# With three clocks the control rule is off, and the spi unit's clock mux, which the scan mode selects, needs
-# logic that cancels to be allowed, as in the rtl.
-netlist_equal = cd $$(realpath $(3)) && { \
-  echo "input_paths: ['$(1)', '$(2)']"; \
-  echo "verilog_design1_top: '$(TOP)'"; \
-  echo "verilog_design2_top: '$(TOP)'"; \
-  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(LIB_SLOW),'$(lib)'))]"; \
-  echo "registers: paired"; \
-  echo "clock: ['clk', 'adc_clk', 'spi_sclk']"; \
-  echo "control_rule: off"; \
-  echo "logic_that_cancels: allow"; \
-  echo "threads: $(THREADS)"; \
-  echo "budget_wall_s: 1800"; \
-  echo "report_json: report.json"; } > job.yaml && $(EQUIVALENCE) --config job.yaml > equal.log 2>&1
-comma := ,
