@@ -2,8 +2,14 @@
 set top cahaba4
 
 # floorplan
+# the released core, before the north pad row's shift
+set core_size {1514.4 2271.78}
+
 # The spi band and the lane bands are sized for this share of their cells' area, the global placement's density.
 set band_density 0.6
+# The lanes' banks and their selections make each lane about 15% larger than at release 1.2, in the same outline.
+# Their bands are packed closer, so that the middle band keeps its room for capture and the gap's units.
+set lane_band_density 0.7
 
 # The die is 261 um taller than the three-lane chip's, so the north row of lead tips lies nearer the north bond pads
 # than the package's angle rule allows for the edge's end pads (doc/package.rst, "Lead frame fit of the

@@ -84,11 +84,73 @@ set_cts_config -skip_nets $trunk_nets
 clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
 report_clock_latency -clock clk -scenes func > $reports/cts_latency.txt
 with_output_to_variable latest { report_clock_latency -clock clk -scenes func }
 if {[regexp {([^ ]+/CLK)\s*\n-+\n} $latest -> latest_pin]} {
   report_checks -scenes func -path_delay max -from [get_pins $latest_pin] -format full_clock_expanded -digits 3 >> $reports/cts_latency.txt
 }
+
+# The lanes' bank gates and the srams' clock pins leave some branches of the tree well behind the rest. The slowest
+# stage on the way to the latest register is sized up, one step at a time, until the latest register comes within
+# clock_late_margin of the median arrival or no stage can grow. It runs before the srams are hung and again after.
+proc clock_driver {term} {
+  foreach pin [[$term getNet] getITerms] {
+    if {[$pin getIoType] eq "OUTPUT"} { return $pin }
+  }
+  return NULL
+}
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} { lappend arrivals [list $arrival $pin] }
+  }
+  lsort -real -index 0 $arrivals
+}
+proc size_late_branches {file} {
+  global block clock_late_margin clock_late_resizes clock_sizes
+  set_mode func
+  set arrivals [register_arrivals]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}] 0]
+  set out [open $file w]
+  puts $out [format "median %.3f ns, latest %.3f ns" $median [lindex $arrivals end 0]]
+  set sized 0
+  while {$sized < $clock_late_resizes} {
+    lassign [lindex $arrivals end] latest pin
+    if {$latest - $median <= $clock_late_margin} break
+    set term [$block findITerm [get_full_name $pin]]
+    set slowest NULL
+    set slowest_delay 0.0
+    while {1} {
+      set driver [clock_driver $term]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [string match clock_trunk_* [$inst getName]]} break
+      set delay [expr {[get_property [get_pins [$inst getName]/X] arrival_max_rise] - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+      set next [lsearch -exact $clock_sizes $master]
+      if {$next >= 0 && $next < [llength $clock_sizes] - 1 && $delay > $slowest_delay} {
+        set slowest $inst
+        set slowest_delay $delay
+      }
+      set term $input
+    }
+    if {$slowest eq "NULL"} break
+    set master [[$slowest getMaster] getName]
+    set bigger [lindex $clock_sizes [expr {[lsearch -exact $clock_sizes $master] + 1}]]
+    $slowest swapMaster [[ord::get_db] findMaster $bigger]
+    estimate_parasitics -placement
+    set arrivals [register_arrivals]
+    puts $out [format "%-40s %s to %s (%.3f ns), latest now %.3f ns" [$slowest getName] $master $bigger $slowest_delay \
+      [lindex $arrivals end 0]]
+    incr sized
+  }
+  puts $out [format "%d cells sized, latest %.3f ns" $sized [lindex $arrivals end 0]]
+  close $out
+}
+size_late_branches $reports/cts_late_branches.txt
 
 # Each sram goes onto the net of its port registers' tree whose arrival comes closest to the planned lead,
 # walking up from the leaf of the first capture register.
@@ -143,7 +205,34 @@ foreach sram $srams {
   }
   lassign $best net arrival levels
   $sram_term connect $net
-  puts $out [format "%-48s %9.3f %9.3f %9.3f %6d" [plain_name $sram] $registers $target $arrival $levels]
+
+  # The levels of the tree lie 0.2 to 0.3 ns apart, so a pin can land well ahead of its target. Such a pin gets a
+  # buffer of its own in front of it, kept only where that brings the pin nearer the target.
+  set buffered 0
+  if {$target - $arrival > $sram_clock_tolerance} {
+    set name [string map {. _ \\ {} [ _ ] _} [plain_name $sram]]
+    set box [$sram getBBox]
+    set pin [get_pins [$sram getName]/$sram_clock_pin]
+    set location [list [microns [[$sram_term getBBox] xMin]] [microns [[$sram_term getBBox] yMin]]]
+    insert_buffer -load_pins [list $pin] -buffer_cell $sram_clock_buffer -location $location \
+      -buffer_name sram_clock_$name -net_name sram_clock_$name
+    estimate_parasitics -placement
+    set delayed [clock_arrival $sram_term]
+    if {abs($delayed - $target) < abs($arrival - $target)} {
+      set arrival $delayed
+      set buffered 1
+    } else {
+      set buffer [$block findInst sram_clock_$name]
+      $sram_term disconnect
+      foreach term [$buffer getITerms] { $term disconnect }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy [$block findNet sram_clock_$name]
+      $sram_term connect $net
+      estimate_parasitics -placement
+    }
+  }
+  puts $out [format "%-48s %9.3f %9.3f %9.3f %6d %s" [plain_name $sram] $registers $target $arrival $levels \
+    [expr {$buffered ? "buffered" : ""}]]
 }
 close $out
 
@@ -223,30 +312,33 @@ foreach name $clock_test_muxes {
 }
 
 # Scan mode times the ports from the ideal edge of clk, so hold repair delays each input by about the domain's
-# insertion in that mode. Delay cells ahead of the functional input bring the functional clock about as late, which
-# gives the same inputs that much more setup room. Spi data changes on the falling edge, so the later sample costs
-# hold nothing in functional mode.
+# insertion in that mode. Delay cells ahead of the functional input bring the functional clock later than that,
+# which gives the same inputs that much more setup room. Spi data changes on the falling edge, so the later sample
+# costs hold nothing in functional mode.
 puts $out [format "\n%-44s %9s %9s %6s" mux test functional cells]
 foreach name $clock_test_muxes {
   set test_pin [get_pins $name/$clock_test_pin]
   set functional_pin [get_pins $name/$clock_functional_pin]
   set term [[$block findInst $name] findITerm $clock_functional_pin]
-  set cells 0
-  while {[get_property $test_pin arrival_max_rise] - [get_property $functional_pin arrival_max_rise] > $clock_balance_step} {
+  set cells {}
+  while {[get_property $functional_pin arrival_max_rise] - [get_property $test_pin arrival_max_rise] < $clock_balance_lead} {
     set box [[$term getInst] getBBox]
-    set buffer [insert_buffer -net [[$term getNet] getName] -buffer_cell $clock_balance_cell \
+    lappend cells [insert_buffer -net [[$term getNet] getName] -buffer_cell $clock_balance_cell \
       -location [list [microns [$box xMin]] [microns [$box yMin]]]]
-    set_dont_touch $buffer
     estimate_parasitics -placement
-    incr cells
   }
+  foreach buffer $cells { set_dont_touch $buffer }
   puts $out [format "%-44s %9.3f %9.3f %6d" $name [get_property $test_pin arrival_max_rise] \
-    [get_property $functional_pin arrival_max_rise] $cells]
+    [get_property $functional_pin arrival_max_rise] [llength $cells]]
 }
 close $out
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency -clock clk -scenes func >> $reports/cts_latency.txt
+
+size_late_branches $reports/cts_late_branches_srams.txt
+detailed_placement
+estimate_parasitics -placement
 
 # timing behind the tree
 propagate_clocks

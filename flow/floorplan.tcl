@@ -55,8 +55,17 @@ foreach {edge scale} [list west $core_aspect east $core_aspect north 1.0 south 1
 }
 set core_width [snap_up $core_width $site_width]
 set core_height [snap_up [expr {$core_width * $core_aspect}] $row_height]
-puts [format "core: %.0f um2 of cells, %.0f of scan growth, %.0f of sram, %.1f by %.1f um" \
-  $cell_area $scan_growth $sram_area $core_width $core_height]
+
+# A released outline stays as it was released: core_size gives its core before any pad row's shift, in place of
+# the size that the cells would ask for.
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+  set core_width [snap_up $core_width $site_width]
+  set core_height [snap_up $core_height $row_height]
+}
+puts [format "core: %.0f um2 of cells, %.0f of scan growth, %.0f of sram, %.1f by %.1f um, utilization %.1f %%" \
+  $cell_area $scan_growth $sram_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $scan_growth + $sram_area) / ($core_width * $core_height)}]]
 
 # die
 set core_x [snap_up $margin $site_width]
@@ -345,6 +354,7 @@ if {$lanes - $south_lanes < 2} {
   }
 
   set strip_width [expr {$strip_right - $core_x}]
+  if {![info exists lane_band_density]} { set lane_band_density $band_density }
   set north_prefixes [concat [dict get $unit_regions spi] [dict get $unit_regions control]]
   set north_height [snap_up [expr {[unit_area $north_prefixes] / ($strip_width * $band_density)}] $row_height]
   set north_bottom [expr {$core_top - $north_height}]
@@ -353,7 +363,7 @@ if {$lanes - $south_lanes < 2} {
   make_region control [list [list $spi_right $north_bottom $strip_right $core_top]] [dict get $unit_regions control]
 
   for {set lane 0} {$lane < $lanes} {incr lane} {
-    set height($lane) [snap_up [expr {[unit_area [list [format $lane_prefix $lane]]] / ($strip_width * $band_density)}] $row_height]
+    set height($lane) [snap_up [expr {[unit_area [list [format $lane_prefix $lane]]] / ($strip_width * $lane_band_density)}] $row_height]
     set channel_bottom [expr {[lindex $pair($lane) 0] + $sram_height}]
     set channel($lane) [list $column_x $channel_bottom $core_right [expr {$channel_bottom + $sram_channel}]]
   }

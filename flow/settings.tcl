@@ -11,6 +11,8 @@ set sram_names {u_sram_prompt.u_macro u_sram_error.u_macro}
 # floorplan
 set core_utilization 0.52
 set core_aspect 1.5
+# the released core, before any pad row's shift
+set core_size {1338.24 2010.96}
 set pad_ring_inset 140.0
 set core_ring_space 50.0
 set pad_corner sg13g2_Corner
@@ -114,21 +116,37 @@ set clock_root_gates {
 set clock_leaf_fanout 8
 set clock_max_skew 0.25
 
+# Branches that the tree leaves later than the median register by more than this get their slowest buffer sized up.
+set clock_late_margin 0.08
+set clock_late_resizes 60
+set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # The spi clock mux takes clk from as high up the tree as the spread of clk in shift mode allows, and spi_sclk
-# through delay cells to about the same arrival.
+# through delay cells to a later arrival.
 set clock_test_muxes {u_core.u_clocking.u_spi_clock_mux.u_cell}
-set clock_test_skew 0.3
+set clock_test_skew 0.45
 set clock_test_pin A1
 set clock_functional_pin A0
 set clock_mux_output X
 set clock_balance_cell sg13g2_dlygate4sd3_1
-set clock_balance_step 0.3
+# Hold repair sizes the spi inputs' delay at the fast corner, with its margin and in whole delay cells, which are
+# 2.7 times slower at the slow corner, and the spi_mosi pad passes a falling edge there 0.7 ns slower than the
+# spi_sclk pad passes a rising one. Matched to the test clock, the functional clock left spi_mosi 0.085 ns of setup
+# in release 1.2. At 0.3 ns later it left 0.65 ns with four delay cells on spi_mosi, but 0.06 ns where a later test
+# branch took six, so it is brought at least 0.6 ns later, about two delay cells.
+set clock_balance_lead 0.6
 
 # The tree builder picks its own buffer spacing. A set distance of 300 um or 600 um made the tree 0.6 or 0.2 ns later.
 
-# Each sram clock pin is hung on the register tree about 0.3 ns ahead of its port registers. That eases the read
-# path into the capture flops and hold into the macro, and stays far inside the read data's own hold margin.
-set sram_clock_lead 0.3
+# Each sram clock pin is hung on the register tree ahead of its port registers. That eases the read path into the
+# capture flops and hold into the macro, and stays far inside the read data's own hold margin. The lead is set as
+# the placement's estimate reads it. Routing adds more to the registers' leaves than to the srams' nets, and with
+# the lanes' bank gates a lead of 0.3 ns read 0.32 ns after routing and a spread of 0.55 ns over the registers and
+# srams, so 0.15 ns is asked. A pin that the tree's levels leave more than sram_clock_tolerance ahead of its target
+# gets a buffer of its own.
+set sram_clock_lead 0.15
+set sram_clock_tolerance 0.1
+set sram_clock_buffer sg13g2_buf_2
 set sram_clock_pin A_CLK
 set sram_output_pattern A_DOUT*
 
