@@ -177,3 +177,17 @@ check-current-fault:
 	  test $$? = 1 || { echo "check-current passed currents of another layout"; exit 1; }
 	grep '^check_current: tests/cases/current_fault.def is not the layout of the currents' $(CHECKS_BUILD)/current_other.log
 	@echo "check-current: the segment over its limit and the currents of another layout were found"
+
+# Power by group on the placed layout with its clock tree, before routing, from the workload's full-load window.
+# FLOW_BUILD may name another release's build, with CHECK_RTL set to its rtl for the workload's windows.
+GROUP_POWER_BUILD := $(CHECKS_BUILD)/group_power
+.PHONY: group-power
+group-power:
+	@test -f $(FLOW_BUILD)/cts.v -a -f $(FLOW_BUILD)/cts.def || { echo "group-power: no cts.v and cts.def in $(FLOW_BUILD)"; exit 1; }
+	@$(MAKE) --no-print-directory CHECKS_BUILD=$(GROUP_POWER_BUILD) POWER_NETLIST=$(FLOW_BUILD)/cts.v \
+	  $(GROUP_POWER_BUILD)/power/window.load.saif
+	LEF_FILES="$(LEF_FILES)" LIB_TYPICAL="$(LIB_TYPICAL)" DEF=$(FLOW_BUILD)/cts.def SDC_FUNC=$(SDC_FUNC) \
+	  SAIF_SCOPE=$(POWER_SCOPE) LOAD_SAIF=$(GROUP_POWER_BUILD)/power/window.load.saif REPORT=$(GROUP_POWER_BUILD)/group_power.txt \
+	  openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/group_power.tcl > $(GROUP_POWER_BUILD)/group_power.log 2>&1 \
+	  || { tail -20 $(GROUP_POWER_BUILD)/group_power.log; exit 1; }
+	@sed -n '/^group /,$$p' $(GROUP_POWER_BUILD)/group_power.txt
