@@ -5,8 +5,12 @@ The plan was reviewed before design work from the requirements and the plan alon
 set of cases was raised later from the same two documents.
 The plan of the four-lane derivative ``cahaba4`` was reviewed once more, from the requirements and
 the whole plan, for faults across the derivative and the released three-lane chip.
+The plan of release 1.3, which changes how each lane stores its five hypotheses to lower the power
+of both builds, was reviewed a third time, once, from the requirements and the whole plan, for
+faults that the change brings in normal operation, at limits and mode changes, and against the
+budgets.
 Each row gives the failing case, its severity, the fix that the specification now carries, and
-the testbench run (``+test=NAME``) or flow run that covers it.
+the testbench run (``+test=NAME``), check or flow run that covers it.
 Runs are named as in the run table (``runs/runs.csv``).
 The review eased no requirement.
 
@@ -120,13 +124,15 @@ Rows 19 to 23 continue the first review's numbering.
 ==  ====================================  ========  ===================================  =======================
 #   Failing case                          Severity  Fix                                  Test or run
 ==  ====================================  ========  ===================================  =======================
-19  A register stage made for four lanes  serious   release 1.0 stays as built. Logic    ``cahaba3-equal``:
-    in the common RTL would rebuild                 that only four lanes need is         ``make check-release``
-    release 1.0: at least 144 flops                 selected by ``LANES`` (the energy    proves the three-lane
-    (about 7,000 um2) against 592 um2               unit's setting stage), and the       netlist equal to
-    left under its locked outline, a new            derivative's own flow settings sit   release 1.0's and
-    placement and hold margin, and no               in ``flow/cahaba4.tcl``              compares the final DEFs
-    database for a later ECO of 1.0                                                      byte for byte
+19  A register stage made for four lanes  serious   release 1.0 stays as built. Logic    ``make check-release``
+    in the common RTL would rebuild                 that only four lanes need is         rebuilds release 1.0
+    release 1.0: at least 144 flops                 selected by ``LANES`` (the energy    from commit 518dcc8
+    (about 7,000 um2) against 592 um2               unit's setting stage), and the       and release 1.2 from
+    left under its locked outline, a new            derivative's own flow settings sit   commit 6019ef9, and
+    placement and hold margin, and no               in ``flow/cahaba4.tcl``              each netlist and final
+    database for a later ECO of 1.0                                                      DEF must match the
+                                                                                         hashes recorded in
+                                                                                         ``runs/releases.sha256``
 20  The latency table summed to 13        serious   the table is traced register by      ``false_locks`` in both
     cycles against 14 measured, one                 register from both netlists: 7       builds: a false lock at
     false lock at one phase can read                stages to the lock state machine, a  each of the four phases
@@ -161,4 +167,76 @@ Rows 19 to 23 continue the first review's numbering.
                                                     registers' spread and planned at     layout: 0.384 ns
                                                     0.3 ns, and the rest of the inputs'  (``clk``, slow corner,
                                                     hold is closed with hold cells       both modes)
+==  ====================================  ========  ===================================  =======================
+
+Release 1.3
+-----------
+
+Rows 24 to 29 continue the numbering.
+
+==  ====================================  ========  ===================================  =======================
+#   Failing case                          Severity  Fix                                  Test or run
+==  ====================================  ========  ===================================  =======================
+24  A bank shared by a slot's phase and   serious   separate phase and accumulator       every run of the locked
+    sums is written in two cycles four              banks, each with its own gate (ten   testbench in both
+    apart, and waits in slot 0 vary the             a lane), enabled from its own stage  builds, the
+    gap, so one gate and one read select            and read through its own             ``workload`` with its
+    cannot serve both stages                        selections. The one-hot pointer      waits in slot 0, and
+                                                    steps every cycle, because a wait    the lane proof in
+                                                    in slot 0 lasts whole schedules of   ``make check-formal``
+                                                    five cycles                          (``lane-equal-1``)
+25  The idle ratio was not rechecked      serious   idle power stays as measured (7.08   ``make check-power`` in
+    against the lower full load. Idle               mW in release 1.0, 6.94 mW in        both builds on the
+    power does not fall with the change,            release 1.2), since the lane gate    release 1.3 layouts
+    so the ratio rises as full load                 stops every bank of a parked lane,   (``release-1.3``)
+    falls                                           which is about 10.5% (``cahaba``)
+                                                    and 7.9% (``cahaba4``) of the
+                                                    expected full load of the standard
+                                                    cells, against 15%
+26  The expected saving was overstated.   minor     about 30 mW expected in ``cahaba4``  ``lane-power-1``
+    A gated flop still follows its D                and 23 mW in ``cahaba``, against     (``cahaba4``, typical,
+    input in its master latch, every                the 24.3 and 18.8 mW that the power  placed with its clock
+    accumulator bank sees the adders'               targets need, and the saving         tree and estimated
+    output change on every cycle, and               measured on the rebuilt derivative   wires): chip 108.4 to
+    only the gated leaves of the clock              with the workload's activity         80.5 mW. The rings'
+    tree save                                                                            36.0 and 7.6 mW became
+                                                                                         banks of 9.0 and 2.2 mW
+                                                                                         and gates of 0.16 mW,
+                                                                                         the lanes'
+                                                                                         combinational cells
+                                                                                         rose from 8.3 to 13.9
+                                                                                         mW and the clock tree
+                                                                                         fell from 19.1 to 14.3
+                                                                                         mW. The first synthesis
+                                                                                         was not used, because
+                                                                                         its analysis spreads a
+                                                                                         gated clock net's
+                                                                                         toggle rate over its
+                                                                                         loads (6.1e7 against
+                                                                                         2.74e8 transitions/s)
+27  The read selection lengthens the      minor     no unchanged adder path is claimed.  placed timing at the
+    accumulate stage. The words still               The selects are one-hot registers,   slow corner in both
+    pass a five-way selection before the            so only the AND-OR lies in front of  builds, with the
+    24-bit adders, and the sums drive               the adders, and the stage is held    accumulate stage's
+    five banks across the lane's band               to one cycle at the slow corner      worst path in the
+                                                                                         record
+                                                                                         (``release-1.3``)
+28  Latch banks break the plan's rules.   minor     the banks are gated                  ``make check-scan``
+    A latch open late in the accumulate             ``sg13g2_sdfrbp_1`` scan flops in    through both chains on
+    cycle feeds its new sum back into               the chains, and no latch is used     the routed netlists of
+    the adder, one open early in the                                                     both builds
+    next cycle takes the next slot's                                                     (``release-1.3``)
+    sum, and latches leave the scan
+    chains
+29  No fixed map from ring positions to   minor     the map is stated for every s.       the lane proof in
+    banks closes an induction. Position             After s steps of the pointer, bank   ``make check-formal``
+    p holds slot (p + s) mod 5, where s             b holds ring position (b - s) mod    (``lane-equal-1``),
+    counts the slot steps, so a fixed               5, and for the phase banks           against release 1.2's
+    pairing holds in one schedule state             positions 0 to 3                     lane at every output,
+    of five                                                                              the SRAM pins included,
+                                                                                         from reset with
+                                                                                         ``scan_mode`` low. Its
+                                                                                         report says whether it
+                                                                                         closed by induction or
+                                                                                         only to a listed depth
 ==  ====================================  ========  ===================================  =======================

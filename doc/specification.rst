@@ -93,9 +93,9 @@ PN generator               ``cahaba_pn_gen``       ``clk``            code NCO, 
                                                                       chips, period end
 Carrier NCO and fan-out    ``cahaba_nco``          ``clk``            slot schedule, sample register, carrier
                                                                       NCO, broadcast register
-Doppler lane (``LANES``)   ``cahaba_lane``         lane gate          fan-out register, five hypotheses,
-                                                                      accumulators, dump register, block
-                                                                      scaler, SRAM port
+Doppler lane (``LANES``)   ``cahaba_lane``         lane gate,         fan-out register, five hypotheses,
+                                                   bank gates         phase and accumulator banks, dump
+                                                                      selection, block scaler, SRAM port
 Energy and discriminator   ``cahaba_energy``       energy gate        squares, per-dump comparison, loop
                                                                       errors
 Loop filters               ``cahaba_loops``        loop gate          carrier and code loop filters, steering
@@ -149,7 +149,7 @@ In slot 0 the core takes the next sample when the FIFO is not empty.
 A sample that becomes available in slot 1 to 4 waits for the next slot 0, so one sample is taken
 every five cycles at most (27.4 Msps against the ADC's 24.56 Msps, an 11.6% margin for clock
 tolerance).
-The free-running counter lets every rotating register step every cycle without an enable.
+Because the counter runs freely, every wait for slot 0 lasts whole schedules of five cycles.
 
 When a sample is taken, the sample register is loaded with the sample, the carrier NCO phase and
 the three code chips, and the carrier and code NCOs advance.
@@ -210,18 +210,93 @@ The stages of one hypothesis are one cycle each:
 5. The rotated sample is added to the slot's early, prompt and late accumulators (I and Q, 24 bits
    each), negated where that tap's chip is 1.
 
-The offset phases and accumulators sit in five-deep rotating registers that step once per
-hypothesis, so no register is read and written in the same cycle.
-A cycle in which no sample was taken passes through the ring without adding.
+Each slot keeps its offset phase in a phase bank and its six accumulators in an accumulator bank of
+its own, five of each in every lane, and no word moves from one bank to another.
+A one-hot pointer (``at_head``) marks the bank at the head, which holds the slot whose stage 1
+(phase banks) or stage 5 (accumulator banks) runs in that cycle.
+The pointer steps to the next bank on every lane clock edge without an enable, because a sample
+that waits for slot 0 waits whole schedules of five cycles, so every slot comes back to the head
+in the cycle of its own stage.
+The bank at the head is read in that cycle and loaded with its slot's new value at the end of it.
+A bank is clocked only when its slot can change.
 Hypothesis 0's offset frequency is zero, and that of every other hypothesis g is the register
 ``OFFSET_FREQ[g]``.
-Offset phases are cleared by ``datapath_reset`` and when the lane is unparked.
 
-When the sample ends an integration period, each slot hands its six sums, including this sample,
-to the lane's dump register in its own cycle, and its accumulators restart from zero.
-The dump register therefore holds slot h one cycle after slot h's last accumulation.
+Release 1.2 kept the slots in five-deep rotating registers that moved every word on every cycle,
+although a slot's words change only once in five cycles.
+The sign-off's power check of run ``release-1.2`` put the derivative at 121.1 mW, of which the
+accumulator rings took 39.6 mW and the offset phase rings 8.6 mW, and release 1.3 stores the
+slots in gated banks to save much of that power.
+Idle power does not change, since the lane gate already stops every bank of a parked lane.
+
+Banks and selections
+~~~~~~~~~~~~~~~~~~~~
+
+====================  ==========  =============================================================
+Register              Flops       Function
+====================  ==========  =============================================================
+``bank``              5 by 144    accumulator banks. Bank b holds early, prompt and late I and
+                                  Q of one slot (24 bits each) and loads the adders' outputs
+                                  through its gate ``g_bank[b].u_gate``
+``phase_bank``        5 by 32     phase banks. Bank b holds the offset phase of one slot and
+                                  loads the head plus the slot's offset frequency through its
+                                  gate ``g_phase_bank[b].u_gate``
+``at_head``           5           pointer to the head bank, reset to bank 0, steps every cycle
+``bank_enable``       5           enables of the accumulator banks' gates, reset to all ones
+``phase_enable``      5           enables of the phase banks' gates, reset to all ones
+``phase_zero``        1           the phase head reads as zero
+``cosine_live``,      1 each      stage 2 ran one and two cycles before
+``product_live``
+====================  ==========  =============================================================
+
+With the head at bank s, the selections read these banks, modulo 5:
+
+==========  ===========================  ====================================================
+Selection   Bank                         Read by
+==========  ===========================  ====================================================
+Head        s                            stage 1 (phase banks), the adders, the block
+                                         scalers' mantissas and the error terms
+                                         (accumulator banks)
+Tail        s - 1, the bank last         the block scalers' exponent and the error terms
+            written
+Dump        s - 2                        the dump outputs to the energy unit
+==========  ===========================  ====================================================
+
+Each selection is an AND-OR of the five banks under its own one-hot select, which is the pointer
+or the pointer rotated by one or two banks, so every select is a register and adds no decode to
+the paths into the adders and the phase advance.
+After s steps of the pointer, bank b holds what release 1.2's rotating registers held at position
+(b - s) modulo 5, so the head, the tail and the dump selection read its positions 0, 4 and 3.
+The 32-bit phase advance is now done in one step, where release 1.2 split it over positions 4 and
+3, so for the phase banks that map holds at positions 0 to 3.
+
+The enables are decoded one cycle ahead and registered, so every gate's enable comes from a flop:
+
+- accumulator bank b is clocked when it is at the head and either a rotated sample that can differ
+  from zero is in stage 5 (stage 2 ran three cycles before) or its slot restarts. In every other
+  cycle the adders' outputs equal the head, so the bank keeps the value that it would have been
+  loaded with;
+- phase bank b is clocked when it is at the head and either stage 1 takes an offset frequency or
+  the lane is being cleared.
+
+Offset phases are cleared by ``datapath_reset`` and when the lane is unparked.
+From an unpark until the lane's first live sample has passed stage 1 of slot 4, the phase head
+reads as zero and the bank at the head is loaded in every cycle, so every phase bank restarts from
+zero within five cycles.
+Both enables reset to all ones, so every bank also sees clock edges in reset, which a two-state
+simulation that starts in reset needs to apply the banks' asynchronous reset.
+The first edge after reset loads zero into every bank.
+
+When the sample ends an integration period, the dump selection presents each slot's six sums,
+including this sample, one cycle after the slot's last accumulation, and the slot's accumulators
+restart from zero with the next period's first sample.
+The dump outputs, the block scalers and the error terms read the same values in the same cycles
+as in release 1.2, so no latency at the ports changes.
 
 Every stage closes in one cycle at the slow corner.
+The head selection lies in front of the 24-bit adders, and their sums drive all five accumulator
+banks across the lane's band, so the accumulate stage's worst path is read at the slow corner in
+both builds.
 
 Latency from the ADC
 ~~~~~~~~~~~~~~~~~~~~
@@ -238,7 +313,7 @@ Sample register (taken in slot 0)                    3 at the earliest
 Fan-out register at the lane                         4
 Stage 1 to stage 5 of slot 0                         5 to 9
 Stage 5 of slot 4 (last slot's final accumulation)   13
-Dump register of slot 4                              14
+Dump selection of slot 4                             14
 ===================================================  ===========
 
 So the last slot's final accumulation of a sample lies at the earliest 12 cycles after edge 1.
@@ -383,15 +458,22 @@ dump's last sample, which is edge 0.
 The names are those of the synthesized netlist below ``u_core`` and hold for both builds
 (``build/flow/synth.v`` and ``build/cahaba4/flow/synth.v``), where synthesis flattens each vector
 into bits and appends the cell kind (``power[0]$_DFF_PN0_``).
-The lane's accumulator ring is six vectors of five 24-bit positions, so position 3 of prompt I is
-``ring[312]`` to ``ring[335]`` and of prompt Q ``ring[432]`` to ``ring[455]``.
+The lane's accumulator banks are one vector ``bank`` of five banks of 144 bits, bank b at bits 144b
+to 144b + 143, so prompt I of bank b is ``bank[144b+48]`` to ``bank[144b+71]`` and prompt Q
+``bank[144b+72]`` to ``bank[144b+95]``.
+The last slot's final sums are loaded at edge 0 into the bank at the head, which is the tail until
+edge 1 and the dump selection's bank from edge 1 to edge 2.
+They stay in the same flops throughout, and the edges are those of release 1.2, whose ring held
+them at position 4 and then at position 3.
 
 ================================  ===========================================  =========  ===========
 Stage                             Registers                                    Cycles     Edge
 ================================  ===========================================  =========  ===========
-Last slot's final accumulation    ``g_lane[k].u_lane.ring``, position 4                   0
-Dump register                     ``g_lane[k].u_lane.ring``, position 3,       1          1
-                                  and ``dump_valid``
+Last slot's final accumulation    ``g_lane[k].u_lane.bank``, the bank last                0
+                                  written (tail)
+Dump selection                    ``g_lane[k].u_lane.bank``, the same bank     1          1
+                                  read by the dump selection, and
+                                  ``dump_valid``
 Scaling by ``ENERGY_SHIFT``       ``u_energy.scaled_i``, ``scaled_q``,         1          2
                                   ``scaled_valid``
 Squares                           ``u_energy.power``, ``power_valid``          1          3
@@ -566,7 +648,7 @@ Clock gates
 
 Each lane, the energy unit, the loops and the statistics sit behind a ``cahaba_clock_gate``
 (``sg13g2_slgcp_1``, test enable on ``scan_mode``).
-A gate opens and closes only between dumps, so no strobe is left high behind a closed gate.
+A unit's gate opens and closes only between dumps, so no strobe is left high behind a closed gate.
 A lane's gate closes when it is parked, the energy unit's and the statistics' when every lane is
 parked, and the loops' when they are frozen, each once the unit has finished the work of the last
 dump.
@@ -580,6 +662,28 @@ Unparking a lane clears its accumulators and offset phases, and its first dump c
 integration period.
 A lane unparked while samples flow sits out the period that is running and writes an all-zero word
 at that period's dump, so its first accumulated word comes with the next dump.
+
+Below its lane gate every lane has ten bank gates, one for each accumulator bank
+(``g_bank[b].u_gate``) and one for each phase bank (``g_phase_bank[b].u_gate``).
+They are ``cahaba_clock_gate`` instances like the unit gates, with the test enable on
+``scan_mode``, and are placed with their banks in the lane's band.
+
+============================  ==============================================================
+Gate                          Passes the clock
+============================  ==============================================================
+``g_bank[b].u_gate``          in the cycle in which bank b is at the head and a rotated
+                              sample that can differ from zero is in stage 5, or its slot
+                              restarts
+``g_phase_bank[b].u_gate``    in the cycle in which bank b is at the head and stage 1 takes
+                              an offset frequency, or the lane is being cleared
+============================  ==============================================================
+
+A bank gate opens for at most one cycle in five, within the schedule, and its banks drive no
+strobe.
+The enables (``bank_enable`` and ``phase_enable``, see `Lane pipeline`_) reset to all ones, so the
+bank gates pass the clock while ``datapath_reset`` or ``rst_n`` holds the lane in reset.
+The banks are ``sg13g2_sdfrbp_1`` scan flops like every other register of the lane and lie in the
+scan chains, and in ``shift`` their gates pass the clock.
 
 Modes
 ~~~~~
@@ -615,6 +719,9 @@ The core is a 3:2 rectangle with its long edges west and east, sized at 52% util
 standard cells, with the growth of every flop into a scan flop, and the SRAMs from the first
 synthesis.
 Where the pads of an edge need a longer core edge, the core is widened at the same aspect.
+From release 1.3 each build keeps its released core (``core_size``) instead of one sized from the
+cells, and the lanes' banks and selections raise the starting utilization to 53.0% (``cahaba``)
+and 54.4% (``cahaba4``).
 The pad ring sits 140 um inside the die edge (bond pad and seal ring), and the core ring leaves
 about 50 um inside the pads, so the core lies 370 um inside the die on every side.
 
