@@ -17,6 +17,7 @@ design -stash gate
 # every output and register but the fan-out copy of the code must match
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
+script formal/lane_gates.ys
 equiv_make -blacklist formal/bcast_code_lane.blacklist gold gate equiv
 hierarchy -top equiv
 async2sync

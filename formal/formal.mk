@@ -6,6 +6,8 @@ PDK_ROOT ?= /opt/pdk
 FORMAL_CELLS := $(FORMAL_BUILD)/cells/sg13g2_stdcell.v
 FORMAL_PROOFS := scan_out tap_live sram_read bcast_code word_valid hist_pending
 FORMAL_DRIVE := lanes3 lanes4 cover3
+LANE_RELEASE := 6019ef9
+LANE_TIMEOUT ?= 1800
 FORMAL_JOBS ?= 3
 FORMAL_TIMEOUT ?= 900
 
@@ -18,7 +20,7 @@ $(FORMAL_CELLS):
 # the proofs run side by side, at most FORMAL_JOBS at a time
 check-formal: $(FORMAL_CELLS)
 	@$(MAKE) --no-print-directory -f formal/formal.mk -k -j $(FORMAL_JOBS) \
-	  $(addprefix formal-proof-,$(FORMAL_PROOFS)) $(addprefix formal-drive-,$(FORMAL_DRIVE)) \
+	  formal-lane-equal $(addprefix formal-proof-,$(FORMAL_PROOFS)) $(addprefix formal-drive-,$(FORMAL_DRIVE)) \
 	  && echo "check-formal: every proof passed"
 
 formal-proof-%: $(FORMAL_CELLS)
@@ -35,6 +37,26 @@ formal-drive-%: $(FORMAL_CELLS)
 	then echo "pass drive $* in $$(( $$(date +%s) - start )) s: $$(grep -m 1 'successful proof\|reached cover' $(FORMAL_BUILD)/drive_$*.log | sed 's/.*summary: *//')"; \
 	else echo "FAIL drive $*: $$(grep -m 1 'failed assertion\|unreached cover\|ERROR' $(FORMAL_BUILD)/drive_$*.log)"; exit 1; fi
 
+# the new lane against release 1.2's lane, which is taken from its commit on every run
+$(FORMAL_BUILD)/cahaba_lane_release.sv: FORCE
+	@mkdir -p $(dir $@)
+	@git show $(LANE_RELEASE):rtl/cahaba_lane.sv > $@.git \
+	  || { rm -f $@.git; echo "FAIL lane_equal: no rtl/cahaba_lane.sv at release commit $(LANE_RELEASE)"; exit 1; }
+	@sed 's/^module cahaba_lane /module cahaba_lane_release /' $@.git > $@ && rm -f $@.git
+	@grep -q '^module cahaba_lane_release ' $@ || { echo "FAIL lane_equal: release lane not renamed"; exit 1; }
+
+FORCE:
+
+formal-lane-equal: $(FORMAL_BUILD)/cahaba_lane_release.sv
+	@start=$$(date +%s); log=$(FORMAL_BUILD)/lane_equal.log; \
+	timeout $(LANE_TIMEOUT) sby -f -d $(FORMAL_BUILD)/lane_equal formal/lane_equal.sby equal > $$log 2>&1; \
+	depth=$$(sed -n 's/^depth //p' formal/lane_equal.sby); \
+	if grep -q 'DONE (PASS, rc=0)' $$log && grep -q 'successful proof by k-induction' $$log; \
+	then echo "pass lane_equal by induction (depth $$depth) in $$(( $$(date +%s) - start )) s"; \
+	elif grep -q 'DONE (PASS, rc=0)' $$log; \
+	then echo "pass lane_equal bounded to depth $$depth only, in $$(( $$(date +%s) - start )) s"; \
+	else echo "FAIL lane_equal after $$(( $$(date +%s) - start )) s: $$(grep -m 1 'failed assertion\|ERROR\|DONE' $$log | sed 's/.*summary: *//')"; exit 1; fi
+
 # each proof on a bad input must fail at the named signal
 formal_fault = timeout $(FORMAL_TIMEOUT) yosys -q -l $(FORMAL_BUILD)/$(1).log tests/cases/$(1).ys > /dev/null 2>&1 \
   && { echo "$(1): the proof passed a bad input"; exit 1; }; \
@@ -46,12 +68,21 @@ drive_fault = timeout $(FORMAL_TIMEOUT) sby -f -d $(FORMAL_BUILD)/$(1) tests/cas
   line=$$(grep -n '$(2)' formal/drive_unit.sv | cut -d: -f1); \
   grep -m 1 "failed assertion .* at drive_unit.sv:$$line\." $(FORMAL_BUILD)/$(1).log || { echo "$(1): no failure of $(2)"; exit 1; }
 
-FORMAL_FAULTS := scan_out_tail_fault tap_live_gap_fault sram_read_scan_fault bcast_code_model_fault \
+FORMAL_FAULTS := lane_tail_fault scan_out_tail_fault tap_live_gap_fault sram_read_scan_fault bcast_code_model_fault \
   bcast_code_rule_fault word_valid_reset_fault hist_pending_request_fault drive_shift_fault drive_mode_fault
 
 check-formal-fault: $(FORMAL_CELLS)
 	@$(MAKE) --no-print-directory -f formal/formal.mk -k -j $(FORMAL_JOBS) $(addprefix formal-fault-,$(FORMAL_FAULTS)) \
 	  && echo "check-formal: every bad input was found"
+
+# and the new lane with the fault of the patch must differ from release 1.2's lane at the named assertion
+formal-fault-lane_tail_fault: $(FORMAL_BUILD)/cahaba_lane_release.sv
+	@patch -s -p1 -o - rtl/cahaba_lane.sv < tests/cases/lane_tail_fault.patch > $(FORMAL_BUILD)/cahaba_lane_tail_fault.sv \
+	  || { echo "lane_tail_fault: the patch does not apply"; exit 1; }
+	@log=$(FORMAL_BUILD)/lane_tail_fault.log; \
+	timeout $(LANE_TIMEOUT) sby -f -d $(FORMAL_BUILD)/lane_tail_fault formal/lane_equal.sby tail_fault > $$log 2>&1 \
+	  && { echo "lane_tail_fault: the proof passed a bad input"; exit 1; }; \
+	grep -m 1 'failed assertion .*u_miter\.same_scale_prompt ' $$log || { echo "lane_tail_fault: no failure of same_scale_prompt"; exit 1; }
 
 formal-fault-scan_out_tail_fault: $(FORMAL_CELLS) ; @$(call formal_fault,scan_out_tail_fault,u_scan_out_1)
 formal-fault-tap_live_gap_fault: $(FORMAL_CELLS) ; @$(call formal_fault,tap_live_gap_fault,u_lane.restart)

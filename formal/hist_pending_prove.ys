@@ -17,6 +17,7 @@ design -stash gate
 # pending request issue past a dump write and prefetch
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
+script formal/lane_gates.ys
 equiv_make -blacklist formal/hist_pending.blacklist gold gate equiv
 hierarchy -top equiv
 async2sync

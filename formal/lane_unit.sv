@@ -71,8 +71,10 @@ module lane_unit #(
   logic        lane_word_valid;
   logic [63:0] hist_data;
 
+  // functional mode, in which each bank gate passes the clock only with its enable
   cahaba_lane #(.LANE(2)) u_lane (
     .*,
+    .scan_mode(1'b0),
     .word_valid(lane_word_valid)
   );
 

@@ -17,6 +17,7 @@ design -stash gate
 # flushes the slot steps and the dump sequence of any start state
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
+script formal/lane_gates.ys
 equiv_make -blacklist formal/sram_read.blacklist gold gate equiv
 hierarchy -top equiv
 async2sync

@@ -15,6 +15,7 @@ design -stash gate
 # every output and register but tap_live and its one reader must match; ten cycles flush the slot steps
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
+script formal/lane_gates.ys
 equiv_make -blacklist formal/tap_live.blacklist gold gate equiv
 hierarchy -top equiv
 async2sync

@@ -17,6 +17,7 @@ design -stash gate
 # outside its reset; the window flushes the dump sequence
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
+script formal/lane_gates.ys
 equiv_make -blacklist formal/word_valid.blacklist gold gate equiv
 hierarchy -top equiv
 async2sync

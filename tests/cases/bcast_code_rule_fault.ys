@@ -1,6 +1,6 @@
 # deliberate test case: the lane may see the survivor's inverted early chip at every edge, also where the core
 # proves it true, so the lane proof must fail at the code that a sample holds
-read_slang --keep-hierarchy --top lane_unit -G CODE_RULE=0 rtl/cahaba_sine_table.sv rtl/cahaba_block_scaler.sv rtl/cahaba_sram.sv rtl/cahaba_lane.sv formal/lane_unit.sv formal/sram_stand_in.sv
+read_slang --keep-hierarchy --top lane_unit -G CODE_RULE=0 rtl/cahaba_sine_table.sv rtl/cahaba_block_scaler.sv rtl/cahaba_sram.sv rtl/cahaba_clock_gate.sv tb/sg13g2_slgcp_1.v rtl/cahaba_lane.sv formal/lane_unit.sv formal/sram_stand_in.sv
 hierarchy -top lane_unit
 proc
 memory

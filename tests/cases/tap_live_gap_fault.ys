@@ -1,6 +1,6 @@
 # deliberate test case: samples may reach the lane on consecutive edges, which the core never does, so
 # the mutant of tap_live shows and the proof must fail
-read_slang --keep-hierarchy --top lane_unit -G GAP=0 rtl/cahaba_sine_table.sv rtl/cahaba_block_scaler.sv rtl/cahaba_sram.sv rtl/cahaba_lane.sv formal/lane_unit.sv formal/sram_stand_in.sv
+read_slang --keep-hierarchy --top lane_unit -G GAP=0 rtl/cahaba_sine_table.sv rtl/cahaba_block_scaler.sv rtl/cahaba_sram.sv rtl/cahaba_clock_gate.sv tb/sg13g2_slgcp_1.v rtl/cahaba_lane.sv formal/lane_unit.sv formal/sram_stand_in.sv
 hierarchy -top lane_unit
 proc
 memory
