@@ -22,5 +22,6 @@ equiv_make -blacklist formal/hist_pending.blacklist gold gate equiv
 hierarchy -top equiv
 async2sync
 equiv_simple -seq 4
+script formal/equiv_merge.ys
 equiv_induct -seq 24 w:u_lane.port_enable* w:u_lane.hist_* %u w:u_lane.u_sram_*.enable* %u w:u_lane.u_sram_*.u_macro.A_MEN* %u %ci*
 equiv_status -assert

@@ -22,5 +22,6 @@ equiv_make -blacklist formal/sram_read.blacklist gold gate equiv
 hierarchy -top equiv
 async2sync
 equiv_simple -seq 5
+script formal/equiv_merge.ys
 equiv_induct -seq 26
 equiv_status -assert

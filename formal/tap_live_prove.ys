@@ -20,5 +20,6 @@ equiv_make -blacklist formal/tap_live.blacklist gold gate equiv
 hierarchy -top equiv
 async2sync
 equiv_simple -seq 5
+script formal/equiv_merge.ys
 equiv_induct -seq 10
 equiv_status -assert

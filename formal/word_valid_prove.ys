@@ -22,5 +22,6 @@ equiv_make -blacklist formal/word_valid.blacklist gold gate equiv
 hierarchy -top equiv
 async2sync
 equiv_simple -seq 4
+script formal/equiv_merge.ys
 equiv_induct -seq 4
 equiv_status -assert
