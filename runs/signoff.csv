@@ -6,20 +6,20 @@ cahaba,bench_idle_start_ns,649589
 cahaba,bench_load_end_ns,641544
 cahaba,bench_load_start_ns,158840
 cahaba,bench_samples_lost,0
-cahaba,cell_area_um2,914354
+cahaba,cell_area_um2,982322
 cahaba,core_area_um2,2.69115e+06
 cahaba,die_area_um2,5.72141e+06
-cahaba,excepted_endpoints,18658
+cahaba,excepted_endpoints,18680
 cahaba,exceptions,20
-cahaba,hold_slack_ns,0.064991
+cahaba,hold_slack_ns,0.083547
 cahaba,max_delays_ns,23.299
 cahaba,multicycles,6
 cahaba,period_ns,7.299
-cahaba,power_mw,93.9948
-cahaba,setup_slack_ns,0.244711
-cahaba,synth_cells,34795
-cahaba,timed_endpoints,50071
-cahaba,wire_length_um,3.73677e+06
+cahaba,power_mw,72.7904
+cahaba,setup_slack_ns,0.630816
+cahaba,synth_cells,40411
+cahaba,timed_endpoints,50149
+cahaba,wire_length_um,4.2884e+06
 cahaba4,bench_cycles_per_sample,5
 cahaba4,bench_false_lock_cycles,15
 cahaba4,bench_idle_end_ns,702085
@@ -27,17 +27,17 @@ cahaba4,bench_idle_start_ns,682085
 cahaba4,bench_load_end_ns,674046
 cahaba4,bench_load_start_ns,171338
 cahaba4,bench_samples_lost,0
-cahaba4,cell_area_um2,1.18716e+06
+cahaba4,cell_area_um2,1.29008e+06
 cahaba4,core_area_um2,3.37741e+06
 cahaba4,die_area_um2,6.79432e+06
-cahaba4,excepted_endpoints,23544
+cahaba4,excepted_endpoints,23572
 cahaba4,exceptions,20
-cahaba4,hold_slack_ns,0.081438
+cahaba4,hold_slack_ns,0.067229
 cahaba4,max_delays_ns,23.299
 cahaba4,multicycles,6
 cahaba4,period_ns,7.299
-cahaba4,power_mw,121.058
-cahaba4,setup_slack_ns,0.084956
-cahaba4,synth_cells,44563
-cahaba4,timed_endpoints,64153
-cahaba4,wire_length_um,5.39529e+06
+cahaba4,power_mw,92.8076
+cahaba4,setup_slack_ns,0.223763
+cahaba4,synth_cells,53137
+cahaba4,timed_endpoints,64257
+cahaba4,wire_length_um,6.18444e+06
