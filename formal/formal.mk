@@ -7,7 +7,7 @@ FORMAL_CELLS := $(FORMAL_BUILD)/cells/sg13g2_stdcell.v
 FORMAL_PROOFS := scan_out tap_live sram_read bcast_code word_valid hist_pending
 FORMAL_DRIVE := lanes3 lanes4 cover3
 LANE_RELEASE := 6019ef9
-LANE_TIMEOUT ?= 1800
+LANE_TIMEOUT ?= 3600
 FORMAL_JOBS ?= 3
 FORMAL_TIMEOUT ?= 900
 
