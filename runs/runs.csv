@@ -31,3 +31,14 @@ north-pads-2,000f57b,trial,0.085,,0.081,0,0,44563,6794315,"the same with sg13g2_
 record-1.2,000f57b,sign-off,0.085,,0.081,0,0,44563,6794315,"whole sign-off with --record on the build of commit 000f57b (clean clone): SIGNOFF OPEN 28 passed, mutants open, record written and committed as 6019ef9; the same build's plain whole sign-off had failed record on setup, wire length and excepted endpoints"
 release-1.2,6019ef9,release,0.085,,0.081,0,0,44563,6794315,"make signoff DESIGN=cahaba4 from a clean checkout: SIGNOFF OPEN (29 passed; mutants 25 of 30 open), SIGNOFF FAIL with the release bars on mutants alone; own checks clean; make handoff status 0 with make bond passing at 40.6 deg, pinout equal to release 1.0's; make check-release equal for cahaba; final DEF a9c213ec = north-pads-2"
 settings-equal,68b79d2,final,,,,,,,,"flow/settings.tcl back to release 1.0's bytes (the derivative's two floorplan entries default in flow/floorplan.tcl): the derivative rebuilt to its final DEF at eight threads gives a9c213ec as in release-1.2; make check-release equal (netlist proven, final DEF byte-equal); check-floorplan clean for both builds"
+lane-synth-1,9f6f83c,synthesis,,,,,,53163,,"the banked lanes at four lanes: 53,163 cells (44,589 at release 1.2), about 20,500 um2 more a lane for the head, tail and dump selections and the bank enables and gates; three lanes 40,435; the twelve bench runs pass in both builds"
+outline-1,9f6f83c,trial,-0.935,,,,,,,"layouts sized from the cells at 52%: dies grew to 2,094 x 2,771 and 2,290 x 3,066 um, and the three-lane global route missed setup by 0.94 ns on a detoured net from lane 1's history mux, with 11 gcell edges short of tracks; the released cores are kept from then on (core_size)"
+bands-1,9f6f83c,trial,,,,,,,,"the derivative in its released core: global placement stopped at 101.7% in the capture region, since the larger lane bands left 147 um of middle band; lane bands at 0.7 of their cells' area left 404 um"
+clock-late-1,9f6f83c,trial,0.430,,0.078,0,0,,6794315,"bank gates balanced by the tree builder alone: clk spread over registers and SRAM pins 0.63 ns at the tree, 0.56 ns routed (release 1.2: 0.505); late branches' slowest buffers sized up and a lead of 0.3 ns left 0.55 ns, the SRAM pins 0.32 ns ahead"
+clock-late-2,9f6f83c,trial,0.058,,0.080,0,0,,6794315,"SRAM lead 0.15 ns at placement with a buffer for a pin left far ahead: spread 0.41 ns; spi_mosi +0.058 ns, since the later test branch took six hold delay cells where four had stood"
+spi-hold-1,9bd9a70,trial,0.650,,0.086,0,0,,6794315,"release 1.2's flow with the functional spi_sclk at least 0.3 ns after the test clock at the spi clock mux: spi_mosi +0.085 to +0.650 ns (+0.586 with the bond pad's 0.10 pF), shift hold +0.183 ns on its path, three-lane spi_mosi +0.245 to +0.776 ns"
+spi-hold-2,57a9fc0,trial,0.224,,0.067,0,0,53137,6794315,"test clock taken from a net whose registers lie up to 0.45 ns from the rest, functional spi_sclk at least 0.6 ns after it: spi_mosi +0.781 ns (three lanes +0.697), worst setup +0.224 ns on a clk path; signoff --only slack,clocks,electrical passes both builds"
+lane-power-1,57a9fc0,placement,,,,,,,,"make group-power before routing: three lanes 95.38 to 73.81 mW (release 1.0 to 1.3), four lanes 121.65 to 94.01 mW; banks keep 33% of the accumulator rings' power and 38% of the phase rings'"
+mutants-4,9f6f83c,sign-off,,,,,,,,"signoff --only mutants on the banked RTL: cahaba 24 of 30 (survivors 0, 5, 14, 21, 25, 27), cahaba4 25 of 30 (4, 13, 21, 23, 29), 20 of 20 in control logic; the same kinds as before, each on its own proof"
+lane-equal-1,a5aa298,formal,,,,,,,,"make check-formal: the banked lane equal to release 1.2's lane at every output and SRAM pin by k-induction at depth 4 (1,111 s on a loaded machine, 674 s alone), and every mutant stand-in proof passes (sram_read 348 s, hist_pending 189 s after the merge); make check-formal-fault finds every bad input"
+record-1.3,773f802,sign-off,0.224,,0.067,0,0,53137,6794315,"signoff --record with --only size, sdc, constrained, exceptions, power, slack, routing, placement, macros, grid, frozen and levels on both builds from a clean clone: power 72.79 and 92.81 mW, setup +0.631 and +0.224 ns, hold +0.084 and +0.067 ns; committed as e79a16a"
