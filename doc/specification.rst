@@ -49,12 +49,12 @@ Besides the number of lanes, SRAMs and offset words, the lane count selects one 
 from four lanes on the energy unit registers its three settings locally (see
 `The false-lock path`_).
 
-Release 1.0 is frozen.
-Every change made for the derivative must leave the three-lane synthesis equal to release 1.0's
-netlist and the three-lane final DEF byte-equal to release 1.0's, so that its database can be
-rebuilt for a later fix or ECO.
-Logic that only four lanes need is therefore selected by ``LANES``, and a flow setting that differs
-is set in ``flow/cahaba4.tcl``, which is read after the common settings.
+Releases 1.0 and 1.2 stay buildable from their own commits (518dcc8 and 6019ef9), which
+``make check-release`` rebuilds to their recorded netlists and final DEFs.
+Release 1.3 is the next revision of both builds from one RTL, so its three-lane netlist differs
+from release 1.0's.
+Logic that only four lanes need is selected by ``LANES``, and a flow setting that differs is set in
+``flow/cahaba4.tcl``, which is read after the common settings.
 
 Data flow
 ---------
@@ -802,9 +802,15 @@ into the capture flops and hold into the macro's inputs.
 Because the SRAM pins count in the spread, a pin's lead over the earliest register of its tree is
 bounded by 0.6 ns less the registers' own spread, and hold into the SRAM inputs beyond what that
 lead gives is closed with hold cells.
-The flow hangs each SRAM pin on the tree 0.3 ns ahead of its port registers (``sram_clock_lead``),
-which stays within the bound while the registers spread by no more than 0.3 ns, the case where the
-port registers are the tree's earliest.
+The flow hangs each SRAM pin on the tree 0.15 ns ahead of its port registers as the placement's
+estimate reads it (``sram_clock_lead``), and a pin that the tree's levels leave more than 0.1 ns
+ahead of that gets a buffer of its own.
+Routing adds more delay to the registers' leaves than to the SRAMs' nets, and in release 1.3 the
+earliest SRAM pin lies 0.12 ns (``cahaba``) and 0.19 ns (``cahaba4``) ahead of the earliest register
+in ``func`` at the slow corner, inside the bound.
+Since release 1.3 the lanes' bank gates make some branches later than the rest, and the flow sizes
+up the slowest buffer on the way to the latest register until that register lies within 0.08 ns
+of the median arrival.
 The read data keeps its hold margin while the SRAM clock leads the capture flops by less than the
 fast-corner clock-to-output (about 1.85 ns) less the flops' hold, far beyond this bound.
 
@@ -834,7 +840,7 @@ Stream gap threshold                   8 cycles, between 7 (normal step) and 10 
 False-lock latency                     15 cycles to the pin register, 16 at the pin, of the 20
                                        allowed, in both builds
 Clock spread                           0.6 ns over registers and SRAM clock pins, with a planned
-                                       SRAM lead of 0.3 ns
+                                       SRAM lead of 0.15 ns at placement
 =====================================  =============================================================
 
 The physical sizes below come from the synthesis and floorplan of each build.
@@ -862,6 +868,15 @@ Western strip                          513.8 um                     689.9 um
 Release 1.0's sign-off counts its synthesized cells as 34,795, and its utilization after routing is
 54.8%.
 
+From release 1.3 the outlines are kept as released (``core_size`` in the settings) and no longer
+sized from the cells.
+The banked lanes' netlists (40,435 and 53,163 cells after synthesis, 734,573 and 954,073 um2 of
+cells) fill them to 53.0% and 54.4% at the floorplan, against the 52% that sized them.
+The derivative's lane bands are sized at 70% of their cells' area (``lane_band_density``), so that
+the middle band of its western strip keeps 404 um for capture and the gap's units.
+The routed layouts are held to 62% utilization: the start and the 8 points that the clock tree and
+the repairs add.
+
 RTL freeze
 ----------
 
@@ -884,3 +899,7 @@ From release 1.2 the derivative's north pad row stands 38 um further in from the
 its bond wires meet the package's assumed angle rule, and the core gives up 11 rows on its north
 edge (1,514.4 by 2,230.2 um) inside the same die.
 A later RTL change, in either build, needs a reason from a report, a review or a failing test.
+Release 1.3's lane change (commit 9f6f83c, the last commit that changed ``rtl/``) has the power
+report of run ``release-1.2`` for its reason, and changes the three-lane netlist too, so from it on
+release 1.0 and 1.2 are rebuilt from their own commits (``make check-release``) and no longer from
+this tree.
