@@ -16,14 +16,12 @@ Build          Command                             Views
 
 The corners are extracted, modelled and reported in sessions of their own, which ``make -j 3
 handoff`` runs side by side.
-The figures of ``cahaba`` below are those of run ``release-1``, ``make signoff`` and ``make
-handoff`` from a clean checkout of the release commit 518dcc8, on the layout of run ``route-14``.
-Those of ``cahaba4`` are from run ``release-1.2``, ``make signoff`` and ``make handoff
-DESIGN=cahaba4`` from a clean checkout of the release commit 6019ef9, whose north pads stand
-further in than release 1.1's (Pads, below).
-Release 1.1's derivative (run ``cahaba4-handoff-1`` on the layout of run ``cahaba4-route-1``, and
-run ``release-1.1``, which rebuilt it byte for byte from commit ab78b98) is kept for comparison
-where a figure names it.
+The figures below are those of run ``release-1.3``, ``make signoff`` and ``make handoff`` for
+both builds from a clean checkout of the release commit e79a16a, unless they name another run.
+Releases 1.0 (run ``release-1``, commit 518dcc8) and 1.2 (run ``release-1.2``, commit 6019ef9) are
+kept for comparison where a figure names them, and release 1.1's derivative (run
+``cahaba4-handoff-1`` on the layout of run ``cahaba4-route-1``, and run ``release-1.1``) where a
+figure names it.
 
 In the table, TOP stands for the build's top module, ``cahaba`` or ``cahaba4``.
 
@@ -58,35 +56,44 @@ Builds
 ------
 
 The derivative has the same pinout, package, clocks, modes and constraints as release 1.0.
-The figures that differ at the hand-off are these:
+The figures that differ at the hand-off are these, on release 1.3:
 
-============================================  ====================  ===========================
-Figure                                        ``cahaba``            ``cahaba4``
-============================================  ====================  ===========================
-Die                                           2,079 by 2,752 um     2,255 by 3,013 um
-SRAMs                                         6                     8
-Power, full load, typical                     94.0 mW               121.1 mW
-Power in the pad cells                        4.4 mW                4.4 mW
-Core current, each of four ``VDD`` pads       about 19 mA           about 24 mA
-Static IR drop, worst rail                    0.54%                 0.68%
-SRAM clock pin ahead of its registers, slow   0.31 to 0.37 ns       0.15 to 0.42 ns
-Spread of ``clk``, registers and SRAM pins,   0.384 ns              0.536 ns (hand-off's
-slow, the worse of both counts                                      parasitics; 0.505 ns on the
-                                                                    open extractor's)
-Timed endpoints, both modes                   50,071                64,153
-Smallest bond wire angle (assumed rule 40)    40.6 degrees          40.6 degrees
-============================================  ====================  ===========================
+============================================  ==========================  ==========================
+Figure                                        ``cahaba``                  ``cahaba4``
+============================================  ==========================  ==========================
+Die                                           2,079 by 2,752 um           2,255 by 3,013 um
+SRAMs                                         6                           8
+Power, full load, typical                     72.79 mW                    92.81 mW
+Power in the pad cells                        4.38 mW                     4.39 mW
+Core current, each of four ``VDD`` pads,      14 mA                       18 mA
+an estimate
+Static IR drop, worst rail                    0.42%                       0.50%
+SRAM clock pin ahead of its registers, slow   0.135 to                    0.138 to
+                                              0.267 ns                    0.377 ns
+Spread of ``clk``, registers and SRAM pins,   0.334 ns                    0.455 ns
+slow, hand-off's parasitics (SRAM clock
+note)
+The same on the open extractor's parasitics   0.418 ns                    0.474 ns
+(``make check-clock``, worst of both modes)
+Timed endpoints, both modes                   50,149                      64,257
+Smallest bond wire angle (assumed rule 40)    40.6                        40.6
+                                              degrees                     degrees
+============================================  ==========================  ==========================
 
-The spread is the worse of two counts at the slow corner where both exist: ``make check-clock``
-(the worst of both modes, on the open extractor's parasitics of the final DEF) and the SRAM clock
-note's own count (``func``, on the hand-off's SPEF).
-For ``cahaba`` it is that of ``make check-clock`` on release 1.0's layout rebuilt from its commit
-(run ``cahaba3-equal``); release 1.0's note (``runs/release1-sram-clock.txt``) was written before
-the note counted the spread.
-For ``cahaba4`` the note's count is the larger: 0.536 ns, against 0.505 ns from ``make
-check-clock``, both on run ``release-1.2`` (release 1.1: 0.538 and 0.510 ns).
-The other figures of ``cahaba`` are those of run ``release-1``, and those of ``cahaba4`` are those of
-run ``release-1.2``.
+The power comes from a simulation without cell delays, so glitch power is not counted.
+In releases 1.0 and 1.2 the full load was 94.0 mW (``cahaba``) and 121.1 mW (``cahaba4``), 4.4 mW
+of it in the pad cells of each, which gave about 19 mA and 24 mA for each ``VDD`` pad, and the IR
+drop 0.54% and 0.68%.
+
+The spread is given in two counts at the slow corner: the SRAM clock note's own (``func``, on the
+hand-off's SPEF) and that of ``make check-clock`` (the worst of both modes, on the open extractor's
+parasitics of the final DEF).
+The larger of the two is the one that the specification's 0.6 ns is held to.
+In release 1.0 it was 0.384 ns (``make check-clock`` on the layout rebuilt from its commit, run
+``cahaba3-equal``; release 1.0's note, ``runs/release1-sram-clock.txt``, was written before the
+note counted the spread), and in release 1.2's derivative 0.536 ns in the note against 0.505 ns
+from ``make check-clock`` (release 1.1: 0.538 and 0.510 ns).
+In release 1.3 ``make check-clock`` gives the larger in both builds, on ``clk`` in ``shift``.
 
 The core current is the full-load power less the pads' share at 1.2 V, shared evenly by the four
 ``VDD`` pads, an estimate since the current of each pad was not analysed.
@@ -146,10 +153,11 @@ The check fails on any warning or error of a reader, on a session that does not 
 does not end within 10 minutes, on a driver with loads but no parasitics, on a net that the SPEF
 covers only in part, and on a port that the netlist, the LEF or a model has and another lacks.
 A driver without a load, or a port that runs straight into its pad cell under the bond pad, has no
-wire and is passed (5,344 drivers on run ``route-13``, 6,323 on run ``cahaba4-handoff-1`` and
-6,322 on run ``release-1.2``).
+wire and is passed (5,344 drivers on run ``route-13``, 6,323 on run ``cahaba4-handoff-1``, 6,322
+on run ``release-1.2``, and 5,797 (``cahaba``) and 7,013 (``cahaba4``) on run ``release-1.3``).
 On runs ``release-1``, ``cahaba4-handoff-1`` and ``release-1.2`` every view read back without a
 warning, and the derivative's LEF read back as macro ``cahaba4`` of 2,255.0 by 3,013.0 um.
+On run ``release-1.3`` every view of both builds read back without a warning.
 ``make check-views-fault`` runs the same check on a copy of the views with three faults
 (``tests/cases/views_fault.tcl``): the slow model's ``fwd_clk`` arc related to ``fwd_clk`` itself,
 the typical SPEF of another netlist, and a LEF pin on a layer that the technology lacks.
@@ -196,6 +204,9 @@ and ``make bond`` failed on the angle of two wires of the north edge, at 38.1 de
 On run ``release-1.2`` the pinout again matched release 1.0's in every pad and lead, and ``make
 bond`` passed, with 40.6 degrees as the smallest angle (package manual, Lead frame fit of the
 derivative).
+Release 1.3 keeps both dies and pad rings as released.
+On run ``release-1.3`` ``make bond`` compared the pinout with release 1.0's lists and found no
+difference in either build, and gave 40.6 degrees as the smallest angle in both.
 
 SRAM clock pins
 ---------------
@@ -203,6 +214,64 @@ SRAM clock pins
 Each SRAM's clock pin is hung one or two levels up its port registers' branch of the tree, so that
 it takes the clock before the registers that launch its address, data and controls and the
 registers that capture its read data.
+
+Release 1.3
+~~~~~~~~~~~
+
+In release 1.3 each SRAM clock pin is hung at the net of the tree that brings it nearest 0.15 ns
+ahead of its port registers, as the placement's estimate reads it, and a pin that the tree's levels
+leave more than 0.1 ns ahead of that gets a buffer of its own.
+Routing then adds more delay to the registers' leaves than to the SRAMs' nets, so most routed
+leads at the slow corner are larger than the planned one, and the smallest, on an SRAM's earliest
+register, is 0.135 ns (``cahaba``) and 0.138 ns (``cahaba4``).
+The figures are the late arrivals, with the sign-off's 5% derate, in ``func`` mode on the extracted
+final layout of run ``release-1.3``, each corner in a session of its own with its own SPEF (the
+hand-off's ``sram_clock_slow.txt``, ``sram_clock_typ.txt`` and ``sram_clock_fast.txt``).
+The fourth column gives the smallest and the largest lead of any SRAM on the earliest and the latest
+of its own launching and capturing registers.
+
+``cahaba``, six SRAMs:
+
+======  =======================  ==================  =======================  =====================
+Corner  SRAM clock pins, ns      Earliest SRAM pin   Each SRAM ahead of its   Spread over registers
+                                 ahead of earliest   registers, ns            and SRAM pins, ns
+                                 register, ns
+======  =======================  ==================  =======================  =====================
+slow    2.432                    0.126               0.135                    0.334
+        to 2.531                                     to 0.267
+typ     1.555                    0.062               0.080                    0.214
+        to 1.614                                     to 0.166
+fast    1.039                    0.031               0.049                    0.153
+        to 1.077                                     to 0.113
+======  =======================  ==================  =======================  =====================
+
+``cahaba4``, eight SRAMs:
+
+======  =======================  ==================  =======================  =====================
+Corner  SRAM clock pins, ns      Earliest SRAM pin   Each SRAM ahead of its   Spread over registers
+                                 ahead of earliest   registers, ns            and SRAM pins, ns
+                                 register, ns
+======  =======================  ==================  =======================  =====================
+slow    2.298                    0.211               0.138                    0.455
+        to 2.440                                     to 0.377
+typ     1.466                    0.136               0.087                    0.292
+        to 1.567                                     to 0.241
+fast    0.982                    0.083               0.049                    0.196
+        to 1.054                                     to 0.164
+======  =======================  ==================  =======================  =====================
+
+The spread over registers and SRAM pins is within the 0.6 ns of the specification in both builds,
+and ``make check-clock`` on the open extractor's parasitics gives 0.418 ns and 0.474 ns at the
+slow corner, the worse of both modes.
+At the fast corner an SRAM leads its registers by at most 0.113 ns (``cahaba``) and 0.164 ns
+(``cahaba4``), against at least 1.85 ns of clock-to-output in the SRAM's Liberty, so the read data
+keeps its hold margin.
+Hold is closed by hold cells at both ends, and the worst hold slack of the sign-off is +0.084 ns
+(``cahaba``) and +0.067 ns (``cahaba4``).
+
+Releases 1.0 and 1.2
+~~~~~~~~~~~~~~~~~~~~
+
 In release 1.0 the two SRAMs of a lane share a clock net.
 The arrivals are the late ones, with the sign-off's 5% derate, in ``func`` mode on the extracted
 final layout of run ``release-1``, each corner in a session of its own with its own SPEF

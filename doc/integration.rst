@@ -12,6 +12,8 @@ supply, and each output is timed into 10 pF.
 The figures below come from the whole sign-off of run ``release-1`` (``make signoff`` from a clean
 checkout of the release commit 518dcc8) on the layout of run ``route-14``, unless a section names
 another source.
+The power and the core current are those of release 1.3 (run ``release-1.3``, commit e79a16a),
+whose lanes keep their slots in gated banks with every port's cycle timing, pad and lead unchanged.
 Pads are numbered in ring order as in the pad list of the hand-off notes (Hand-off, Pads): the west
 edge from south to north (1 to 26), then the north edge from west to east (27 to 40), the east edge
 from north to south (41 to 64) and the south edge from east to west (65 to 76).
@@ -35,12 +37,17 @@ The timing models and the sign-off cover VDD from 1.08 V at 125 C to 1.32 V at -
 from 3.0 V to 3.6 V, with 1.2 V, 3.3 V and 25 C as the typical corner.
 No order of power-up between VDD and IOVDD was analysed.
 
-Power at full load is 94.0 mW at the typical corner, over the full-load window of the testbench's
-workload, and 4.4 mW of it is in the pad cells.
-The remaining 89.6 mW is about 75 mA at 1.2 V, or about 19 mA for each VDD pad if the four share
+Power at full load in release 1.3 is 72.79 mW at the typical corner, over the full-load window of
+the testbench's workload, and 4.38 mW of it is in the pad cells.
+The remaining 68.41 mW is about 57 mA at 1.2 V, or about 14 mA for each VDD pad if the four share
 it evenly.
-This is an estimate from the total, since the current of each pad and of the I/O supply was not
+The four-lane derivative takes 92.81 mW, 4.39 mW of it in the pad cells, and its remaining
+88.42 mW is about 74 mA, or about 18 mA for each VDD pad.
+These are estimates from the totals, since the current of each pad and of the I/O supply was not
 analysed.
+The power comes from a simulation without cell delays, so glitch power is not counted.
+Release 1.0 took 94.0 mW (about 19 mA for each VDD pad) and release 1.2's derivative 121.1 mW
+(about 24 mA).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -59,6 +66,8 @@ VSS    5.03 mV  0.42%      a clock buffer at (731.8, 506.9) um
 =====  =======  =========  ======================================
 
 The specification allows 3% on each rail.
+These are release 1.0's figures.
+In release 1.3 the worst rail reads 0.42% (``cahaba``) and 0.50% (``cahaba4``).
 
 Strap and via current
 ~~~~~~~~~~~~~~~~~~~~~
@@ -81,6 +90,8 @@ Vias, Via1 to TopVia2      1.7% at most    1.3% at most    0.4 to 10 mA
 =========================  ==============  ==============  ==============
 
 The worst Metal1 segment carries 0.442 mA/um, in a followpin at (1707.4, 502.7) um.
+In release 1.3 the worst segment is a VDD segment on Metal1 in both builds, at 34.7% of its limit
+(``cahaba``) and 41.3% (``cahaba4``).
 
 Power-up and reset
 ------------------
@@ -167,8 +178,12 @@ period.
 - The host changes ``spi_cs_n`` and ``spi_mosi`` after the falling edge of ``spi_sclk``, at most
   22.5 ns (45% of the period) after it.
   The chip samples them on the rising edge.
-  The sign-off meets this with 0.245 ns of setup margin at the slow corner (``spi_mosi`` into the
-  command register), the smallest setup margin of the chip, so the 22.5 ns bound is firm.
+  The sign-off meets this with 0.245 ns of setup margin at the slow corner in release 1.0
+  (``spi_mosi`` into the command register), the smallest setup margin of that release, so the
+  22.5 ns bound is firm.
+  In release 1.3 the functional ``spi_sclk`` reaches the test clock mux at least 0.6 ns after the
+  test clock, so the SPI registers take it later, and the margin is +0.697 ns (``cahaba``) and
+  +0.781 ns (``cahaba4``).
 - The chip changes ``spi_miso`` after each rising edge, and the host samples it on the next rising
   edge with at most 22.5 ns of setup time and no hold time.
   The sign-off meets this with 20.12 ns of setup margin at the slow corner and 2.25 ns of hold margin
@@ -216,6 +231,7 @@ On the SPI inputs it is worth about 64 ps, because the constraints drive each in
 With 0.10 pF added on ``spi_mosi``, ``spi_cs_n`` and ``spi_sclk``, the setup margin of ``spi_mosi``
 falls from 0.245 ns to 0.181 ns (0.321 ns to 0.257 ns on release 1.1's four-lane layout, and
 0.086 ns to 0.022 ns on release 1.2's, where the port's path holds one more hold delay cell).
+This was not read on release 1.3's layouts.
 A reader who times the hand-off netlist with its SPEF gets the same port loads unless the board's
 constraints add them.
 
@@ -405,9 +421,11 @@ SRAM clock note            each SRAM's clock arrival against its port registers 
 
 The four-lane derivative ``cahaba4`` hands over the same views under its own names (``make
 handoff DESIGN=cahaba4``), with the same ports, pads, leads and constraints as release 1.0.
-The figures of these notes are release 1.0's.
-The derivative's die, power, SRAM clock leads and fit in the assumed package are given in the
-hand-off notes (Hand-off, Builds) and the package manual (Lead frame fit of the derivative).
+The figures of these notes are release 1.0's, except the power and where a section names release
+1.3.
+Both builds' die, power and SRAM clock leads in release 1.3 are given in the hand-off notes
+(Hand-off, Builds and SRAM clock pins), and the derivative's fit in the assumed package in the
+package manual (Lead frame fit of the derivative).
 From release 1.2 the derivative's north pads sit 38 um further in from the die edge than release
 1.0's and spread to 1 um from the corners, and the top pads of the west and east edges come down
 with the corners; each pad keeps its number, side, cell, port and lead, and only the centres in the

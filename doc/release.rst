@@ -1,6 +1,187 @@
 Cahaba-LKD releases
 ===================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit e79a16a.
+It holds both builds of one RTL, ``cahaba`` (three lanes) and ``cahaba4`` (four lanes), whose
+lanes keep each slot's accumulators and offset phase in gated banks to lower the power at full
+load.
+It replaces release 1.0 for ``cahaba`` and release 1.2 for ``cahaba4``, with the same function at
+every port cycle for cycle, the same outlines, pad rings, pinout and package, and the same limits.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's power report of run ``release-1.2`` put the derivative at 121.1 mW at the typical
+corner under the workload, of which the lanes' accumulator rings took 39.6 mW and their offset
+phase rings 8.6 mW.
+Every ring flop took a clock on every cycle, although each slot's words change only once in five
+cycles.
+The targets of release 1.3 are 75.2 mW for ``cahaba`` (release 1.0: 94.0 mW) and 96.8 mW for
+``cahaba4`` (release 1.2: 121.1 mW), with idle power at most 15% of full load.
+
+- Lanes (commit 9f6f83c, the last change to ``rtl/``): each slot keeps its six accumulators in an
+  accumulator bank and its offset phase in a phase bank, each behind its own
+  ``cahaba_clock_gate`` with the test enable on ``scan_mode``, ten gates a lane.
+  A one-hot pointer marks the bank at the head, and the head, tail and dump selections read the
+  banks through it (``doc/specification.rst``, Lane pipeline and Clock gates).
+  Run ``lane-power-1`` measured a saving of 21.6 mW (``cahaba``) and 27.6 mW (``cahaba4``) on the
+  placed layouts before routing.
+- Proof (commits 773f802 and c947117): ``formal/lane_equal.sby`` proves the banked lane equal to
+  release 1.2's lane at every output and both SRAMs' pins, on every cycle from reset, with
+  ``scan_mode`` low and the clock gates as their latch model.
+  It closes by k-induction at depth 4, in 1111 s in ``make check-formal``.
+  The mutant proofs on the lane take every gated flop on ``clk`` with its gate's enable.
+- Floorplan (commit 57a9fc0): each build keeps its released core and die.
+  The banked netlists start at 53.0% (``cahaba``) and 54.4% (``cahaba4``) utilization there,
+  against the 52% that sized the outlines, and the derivative's lane bands are sized at 70% of
+  their cells' area, so that capture keeps its room in the middle band.
+  The utilization check's budget is re-derived as the start and the 8 points that the clock tree
+  and the repairs add, 62% where it was 60%, since trial layouts of the derivative read 60.2 to
+  60.4%.
+- Clock tree (commit 57a9fc0): the bank gates make some branches of ``clk`` later than the rest,
+  so the slowest buffer on the way to the latest register is sized up until that register lies
+  within 0.08 ns of the median.
+  Each SRAM clock pin is hung 0.15 ns ahead of its port registers as the placement reads it, where
+  it was 0.3 ns, and gets a buffer of its own where the tree's levels leave it more than 0.1 ns
+  ahead.
+- ``spi_mosi`` (commit 57a9fc0): in ``shift`` the port is timed from the ideal edge of ``clk`` at
+  the pin, so the hold repair put delay cells on its path, which cost about 2.7 times as much
+  setup at the slow corner in ``func``.
+  This set release 1.2's worst setup path (+0.085 ns).
+  The functional ``spi_sclk`` now reaches the test clock mux at least 0.6 ns after the test clock,
+  so the port's flops take their clock later in ``func``.
+  Trial layouts identical to the release's gave about +0.70 ns (``cahaba``) and +0.78 ns
+  (``cahaba4``).
+- Release check (commit c9a24ee): ``make check-release`` rebuilds release 1.0 from 518dcc8 and
+  release 1.2 from 6019ef9, each from its own commit, and compares each synthesized netlist and
+  final DEF with the hashes in ``runs/releases.sha256``.
+  Up to release 1.2 the check proved this tree's three-lane netlist equal to release 1.0's and its
+  final DEF byte-equal.
+  That comparison ends here, because the lane change changes the three-lane netlist, so this tree
+  no longer rebuilds release 1.0's netlist.
+- Sign-off record (commit e79a16a, run ``record-1.3``): renewed from ``signoff run --record`` on
+  both builds, since power, cell count and slack moved by more than the record's 2%.
+
+Sign-off
+~~~~~~~~
+
+Run ``release-1.3`` (``runs/release-1.3.rst``) built both builds from a clean checkout of the
+release commit: ``make signoff`` and ``make signoff DESIGN=cahaba4`` (synthesis, the layout to a
+sealed, filled GDS, the whole sign-off with the outline goal, the own checks), the sign-off with
+the release bars on each build, ``make handoff`` for each, and ``make check-release``.
+
+=============  ==============================  ==============================  ====================
+Build          Whole sign-off                  With the release bars           Source
+=============  ==============================  ==============================  ====================
+``cahaba``     ``SIGNOFF OPEN``:               ``SIGNOFF FAIL``                ``release-1.3``,
+               28 pass,                                                        e79a16a
+               mutants caught:
+               24 of 30
+``cahaba4``    ``SIGNOFF OPEN``:               ``SIGNOFF FAIL``                ``release-1.3``,
+               28 pass,                                                        e79a16a
+               mutants caught:
+               25 of 30
+=============  ==============================  ==============================  ====================
+
+Neither build is signed off.
+With the release bars the sign-off of each build failed on the mutant check alone, with the same 28
+checks passing.
+``make handoff`` ended with status 0 (``cahaba``) and 0 (``cahaba4``), and ``make check-release``
+with status 0.
+The power figures come from a simulation without cell delays, so glitch power is not counted.
+
+Against the releases that it replaces, on the same checks:
+
+================================  ==================  ============================
+``cahaba``                        Release 1.0         Release 1.3
+================================  ==================  ============================
+Power, full load, typical         94.0 mW             72.79 mW
+of it in combinational cells      10.01 mW            17.27 mW
+Idle power, standard cells        7.8%                10.0%
+Setup / hold, both modes          +0.245 / +0.065 ns  +0.631 / +0.084 ns
+``spi_mosi`` setup, ``func``      +0.245 ns           +0.697 ns
+Insertion, ``clk``                2.286 ns            2.688 ns
+Insertion, ``spi_sclk``, func     1.831 ns            3.130 ns
+Spread over registers and SRAM    0.384 ns            0.418 ns
+pins, worst
+Hold cells, of cell area          1.56%               1.68%
+Utilization after routing         54.8%               57.3%
+Cells after synthesis             34,795              40,411
+================================  ==================  ============================
+
+================================  ==================  ============================
+``cahaba4``                       Release 1.2         Release 1.3
+================================  ==================  ============================
+Power, full load, typical         121.1 mW            92.81 mW
+of it in combinational cells      13.37 mW            22.36 mW
+Idle power, standard cells        5.9%                7.7%
+Setup / hold, both modes          +0.085 / +0.081 ns  +0.224 / +0.067 ns
+``spi_mosi`` setup, ``func``      +0.085 ns           +0.781 ns
+Insertion, ``clk``                2.343 ns            2.656 ns
+Insertion, ``spi_sclk``, func     not recorded        3.067 ns
+Spread over registers and SRAM    0.536 ns            0.474 ns
+pins, worst
+Hold cells, of cell area          1.65%               1.81%
+Utilization after routing         57.2%               60.3%
+Cells after synthesis             44,563              53,137
+================================  ==================  ============================
+
+The five-way selections add combinational cells (run ``lane-power-1`` read the combinational
+group at 9.17 to 16.28 mW and 12.34 to 21.34 mW on the placed layouts), and glitch power, which the
+simulation leaves out, falls mainly on that group.
+The combinational power of releases 1.0 and 1.2 was read by the sign-off's power check alone
+(``signoff run --only power``) on the rebuilds that ``make check-release`` makes of 518dcc8 and
+6019ef9, whose totals (93.99 and 121.06 mW) round to those of their release runs.
+The spread is the worse of the two counts, that of the SRAM clock note on the hand-off's
+parasitics and that of ``make check-clock``.
+In release 1.3 it is ``make check-clock``'s in both builds (``clk`` in ``shift`` at the slow
+corner), where the note gives 0.334 ns (``cahaba``) and 0.455 ns (``cahaba4``).
+For release 1.0 the spread is that of run ``cahaba3-equal`` on its rebuilt layout.
+
+Open items
+~~~~~~~~~~
+
+- Mutants, both builds (``signoff/pending``): run ``mutants-4`` drew again on release 1.3's RTL and
+  caught 24 of 30 in ``cahaba`` (survivors 0, 5, 14, 21, 25 and 27) and 25 of 30 in ``cahaba4``
+  (survivors 4, 13, 21, 23 and 29) over all modules, 26 needed, and 20 of 20 in control logic,
+  the same kinds of survivor as in releases 1.0 and 1.2.
+  The sign-off's proofs of the survivors stop at a 20 s CPU limit, which the configuration's
+  ``patience = 5`` does not raise: a ``tool:`` item.
+  Each survivor stands on a proof of its own in ``make check-formal``, with ``scan_mode`` held
+  low and the lane's gated flops taken on ``clk`` with their gates' enables.
+- Figures that release 1.3 leaves weaker than releases 1.0 and 1.2, within every limit (tables
+  above):
+
+  - utilization after routing, against a budget re-derived from 60% to 62% (the header of
+    ``scripts/check_utilization.tcl``), because the outlines are kept as released;
+  - the insertion of ``clk``, since the bank gate lies in every banked register's clock path;
+  - the insertion of ``spi_sclk`` in ``func``, from the balance cells that give ``spi_mosi`` its
+    setup margin back;
+  - the hold slack of ``cahaba4``;
+  - the share of hold cells in cell area;
+  - the idle power as a share of full load, since the idle power stays about as it was while the
+    full load falls;
+  - the clock spread of ``cahaba`` over registers and SRAM clock pins in ``shift``, and the clock
+    skew that the sign-off reads in both builds, since the SPI domain's test clock may now come
+    from higher up the tree to take hold delay off ``spi_mosi``.
+
+Not run or not checked:
+
+- The sign-off's lock check in run ``release-1.3``, not applicable in a clean checkout without the
+  locked files beside it; in the working checkout ``signoff run --only lock`` passed on both
+  configurations and ``signoff lock`` gave ``LOCK PASS``.
+- The kit's extra DRC rules, and DRC and LVS inside the kit's SRAM and pad layouts.
+- The real package drawing: lead frame and bond rules are assumed for both builds.
+- Glitch power, which the sign-off's simulation without cell delays leaves out.
+- The assumptions of the mutant proofs and of the lane proof (``scan_mode`` held low), which no
+  bench assertion checks.
+- The ``spi_mosi`` margin with the bond pad's metal counted on the board's side, which was read on
+  release 1.2's layout alone (``doc/integration.rst``).
+- Power at the slow and fast corners.
+
 Release 1.2
 -----------
 
