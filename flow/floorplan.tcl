@@ -12,6 +12,11 @@ proc master_area {master} {
   expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
 }
 
+# A flop's growth in the scan swap, to the scan master that it will take
+proc scan_growth {inst} {
+  expr {[master_area [find_master [scan_target $inst]]] - [master_area [$inst getMaster]]}
+}
+
 proc snap_up {value step} {
   expr {ceil($value / $step - 1e-9) * $step}
 }
@@ -22,19 +27,18 @@ set sram_width [microns [$sram getWidth]]
 set sram_height [microns [$sram getHeight]]
 set cell_area 0.0
 set sram_area 0.0
-set flops 0
+set scan_growth 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {$master eq $sram} {
     set sram_area [expr {$sram_area + [master_area $master]}]
   } elseif {[string match CORE* [$master getType]]} {
     set cell_area [expr {$cell_area + [master_area $master]}]
-    if {[$master getName] eq $scan_source_master} { incr flops }
+    if {[$master getName] eq $scan_source_master} { set scan_growth [expr {$scan_growth + [scan_growth $inst]}] }
   }
 }
 
 # The core is sized for the cells after the scan swap, which makes every flop larger.
-set scan_growth [expr {$flops * ([master_area [find_master $scan_master]] - [master_area [find_master $scan_source_master]])}]
 set core_area [expr {($cell_area + $scan_growth + $sram_area) / $core_utilization}]
 set site [[find_master sg13g2_inv_1] getSite]
 set site_width [microns [$site getWidth]]
@@ -336,8 +340,7 @@ if {$lanes - $south_lanes < 2} {
   # of the western strip sized from its cells, the south stack's lanes from the south edge up and the north stack's
   # from that band down. The middle of the strip is left to capture and the units of the gap.
   proc unit_area {prefixes} {
-    global block scan_master scan_source_master
-    set scan_growth [expr {[master_area [find_master $scan_master]] - [master_area [find_master $scan_source_master]]}]
+    global block scan_source_master
     set area 0.0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
@@ -345,7 +348,7 @@ if {$lanes - $south_lanes < 2} {
       foreach prefix $prefixes {
         if {[string first $prefix [plain_name $inst]] == 0} {
           set area [expr {$area + [master_area $master]}]
-          if {[$master getName] eq $scan_source_master} { set area [expr {$area + $scan_growth}] }
+          if {[$master getName] eq $scan_source_master} { set area [expr {$area + [scan_growth $inst]}] }
           break
         }
       }

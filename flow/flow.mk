@@ -91,7 +91,9 @@ check-floorplan-fault: $(FLOW_BUILD)/place.odb
 	  > $(FLOW_BUILD)/logs/check_floorplan_fault.log 2>&1; test $$? = 1
 	grep -q 'fault: u_core.g_lane.1..u_lane.u_sram_error.u_macro is MX, not R0' $(FLOW_BUILD)/logs/check_floorplan_fault.log
 	grep -q 'fault: chain [01] ends at' $(FLOW_BUILD)/logs/check_floorplan_fault.log
-	@echo "check_floorplan: both faults found"
+	name=$$(sed -n 's/^floorplan_fault: \(.*\) taken out of its chain$$/\1/p' $(FLOW_BUILD)/logs/floorplan_fault.log); \
+	  test -n "$$name" && grep -qF "fault: $$name (sg13g2_sdfrbpq_1) has no driver on SCD" $(FLOW_BUILD)/logs/check_floorplan_fault.log
+	@echo "check_floorplan: all three faults found"
 
 # back end: clock tree, routing and the final database
 FLOW_BACKEND := $(call sums,flow/backend.tcl) $(FLOW_COMMON)

@@ -83,6 +83,11 @@ set spi_corner {300.0 120.0}
 # scan
 set scan_source_master sg13g2_dfrbp_1
 set scan_master sg13g2_sdfrbp_1
+# A flop whose Q_N nothing reads takes the scan twin that has Q alone, 5.4 um2 smaller. Every script that finds scan
+# flops by their cell takes the list of both.
+set scan_master_q sg13g2_sdfrbpq_1
+set scan_source_unread_pin Q_N
+set scan_masters [list $scan_master $scan_master_q]
 set scan_enable_pad u_pad_scan_en
 set scan_in_pad {g_scan[%d].u_pad_scan_in}
 set scan_out_pad {g_scan[%d].u_pad_scan_out}

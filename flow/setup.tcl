@@ -34,6 +34,43 @@ set_dont_use {
 # The database keeps the netlist's escapes, as in g_adc\[0\], and names are matched without them.
 proc plain_name {object} { string map {\\ {}} [$object getName] }
 
+# The scan master that the scan swap gives a plain flop: the Q-only twin where Q_N is read by nothing.
+proc scan_target {inst} {
+  global scan_master scan_master_q scan_source_unread_pin
+  set pin [$inst findITerm $scan_source_unread_pin]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { return $scan_master_q }
+  set net [$pin getNet]
+  foreach term [$net getITerms] {
+    if {$term ne $pin} { return $scan_master }
+  }
+  if {[llength [$net getBTerms]] > 0} { return $scan_master }
+  return $scan_master_q
+}
+
+proc term_location {term} {
+  set box [[$term getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc net_loads {net} {
+  lmap term [$net getITerms] { if {[$term isInputSignal]} { set term } else continue }
+}
+
+# Loads are cut in two along the longer side of their box, in shares of whole clusters, until each share fits
+# one buffer.
+proc split_loads {items fanout} {
+  set count [llength $items]
+  if {$count <= $fanout} { return [list $items] }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set clusters [expr {($count + $fanout - 1) / $fanout}]
+  set first [expr {($clusters / 2) * $fanout}]
+  concat [split_loads [lrange $sorted 0 [expr {$first - 1}]] $fanout] [split_loads [lrange $sorted $first end] $fanout]
+}
+
 proc microns {value} { return [ord::dbu_to_microns $value] }
 proc dbu {value} { return [ord::microns_to_dbu $value] }
 

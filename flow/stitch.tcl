@@ -1,7 +1,7 @@
 # scan flops by place
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $scan_master} continue
+  if {[[$inst getMaster] getName] ni $scan_masters} continue
   set box [$inst getBBox]
   lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

@@ -217,14 +217,22 @@ proc reached_pins {net} {
   return $pins
 }
 
-set scan_flops 0
-set plain_flops 0
+# Flops are found by their pins, clock and Q, so that a flop of any cell is counted, not only the scan masters.
+set flops {}
+set scan_flops {}
+set other_flops 0
 foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {$name eq $scan_master} { incr scan_flops }
-  if {$name eq $scan_source_master} { incr plain_flops }
+  set master [$inst getMaster]
+  if {![string match CORE* [$master getType]] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm Q] eq "NULL"} continue
+  lappend flops $inst
+  if {[$master getName] in $scan_masters} {
+    lappend scan_flops $inst
+  } else {
+    incr other_flops
+  }
 }
-if {$plain_flops} { fault "$plain_flops flops were not swapped for scan flops" }
+if {$other_flops} { fault "$other_flops flops were not swapped for scan flops" }
+set flop_count [llength $flops]
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set pad [pad_of [format $scan_in_pad $chain]]
@@ -242,7 +250,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set next NULL
     foreach term [reached_pins $net] {
       set inst [$term getInst]
-      if {[[$term getMTerm] getName] eq "SCD" && [[$inst getMaster] getName] eq $scan_master} { set next $inst }
+      if {[[$term getMTerm] getName] eq "SCD" && [[$inst getMaster] getName] in $scan_masters} { set next $inst }
       foreach pin [$inst getITerms] {
         if {[$pin isOutputSignal] && [$pin getNet] eq $end_net} { set reaches 1 }
       }
@@ -250,8 +258,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$next eq "NULL"} break
     set reaches 0
     incr length
-    if {$length > $scan_flops} { fault "chain $chain loops"; break }
+    if {$length > $flop_count} { fault "chain $chain loops"; break }
     set last $next
+    set chained($next) 1
     set net [[$next findITerm Q] getNet]
   }
   if {$last eq "NULL"} {
@@ -265,8 +274,36 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 if {[llength $lengths] == $target_chains} {
   if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} { fault "chains of unequal length: $lengths" }
-  if {[tcl::mathop::+ {*}$lengths] != $scan_flops} { fault "the chains hold [tcl::mathop::+ {*}$lengths] of $scan_flops scan flops" }
 }
+
+# every flop in a chain, and every scan input driven
+set unchained {}
+foreach inst $flops {
+  if {![info exists chained($inst)]} { lappend unchained $inst }
+}
+if {[llength $unchained]} {
+  set first [lindex $unchained 0]
+  fault "[llength $unchained] of $flop_count flops lie in no chain, the first [plain_name $first] ([[$first getMaster] getName])"
+}
+proc driven {net} {
+  if {$net eq "NULL"} { return 0 }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return 1 }
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "INPUT"} { return 1 }
+  }
+  return 0
+}
+set undriven 0
+foreach inst $scan_flops {
+  foreach pin {SCD SCE} {
+    if {[driven [[$inst findITerm $pin] getNet]]} continue
+    if {[incr undriven] <= 10} { fault "[plain_name $inst] ([[$inst getMaster] getName]) has no driver on $pin" }
+  }
+}
+if {$undriven > 10} { fault "[expr {$undriven - 10}] more scan inputs without a driver" }
+puts "scan: [llength $scan_flops] scan flops of $flop_count flops, [expr {$flop_count - [llength $unchained]}] in the chains"
 
 if {[llength $faults]} {
   puts "check_floorplan: [llength $faults] faults"

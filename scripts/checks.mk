@@ -66,8 +66,9 @@ check-scan: $(CHECK_CELLS) $(SCAN_NETLIST)
 	  if [ $$status = 0 ] && grep -q '^SCAN PASS' $(CHECKS_BUILD)/scan.log; then grep '^SCAN PASS' $(CHECKS_BUILD)/scan.log; \
 	  echo "check-scan: passed"; else tail -20 $(CHECKS_BUILD)/scan.log; echo "check-scan: FAILED"; exit 1; fi
 
-# a copy of the netlist with one link of chain 0 cut, where the trace and the shift must both fail, and one in which
-# chain 0 skips ten flops, which the trace must find unequal
+# a copy of the netlist with one link of chain 0 cut, where the trace and the shift must both fail, one in which
+# chain 0 skips ten flops, which the trace must find unequal, and one in which chain 0 leaves out one Q-only flop,
+# which the trace must find in no chain and with its scan input undriven
 check-scan-fault: $(CHECK_CELLS) $(SCAN_NETLIST)
 	@mkdir -p $(CHECKS_BUILD)
 	python3 tests/cases/scan_fault.py $(SCAN_NETLIST) $(CHECKS_BUILD)/scan_fault.v $(CHECK_CELLS)
@@ -82,7 +83,12 @@ check-scan-fault: $(CHECK_CELLS) $(SCAN_NETLIST)
 	python3 scripts/scan_chains.py $(CHECKS_BUILD)/scan_short.v $(CHECK_CELLS) > $(CHECKS_BUILD)/scan_short_trace.log; \
 	  test $$? = 1 || { echo "the chain trace passed chains of unequal length"; exit 1; }
 	grep 'scan_chains: chains of .* flops differ by 1[01]$$' $(CHECKS_BUILD)/scan_short_trace.log
-	@echo "check-scan: the cut chain and the short chain were found"
+	python3 tests/cases/scan_fault.py --leave-out $(SCAN_NETLIST) $(CHECKS_BUILD)/scan_left_out.v $(CHECK_CELLS)
+	python3 scripts/scan_chains.py $(CHECKS_BUILD)/scan_left_out.v $(CHECK_CELLS) > $(CHECKS_BUILD)/scan_left_out_trace.log; \
+	  test $$? = 1 || { echo "the chain trace passed a chain that leaves out a flop"; exit 1; }
+	grep 'scan_chains: 1 of [0-9]* flops lie in no chain, the first .* (sg13g2_sdfrbpq_1)$$' $(CHECKS_BUILD)/scan_left_out_trace.log
+	grep 'scan_chains: 1 scan inputs have no driver, the first .*\.SCD$$' $(CHECKS_BUILD)/scan_left_out_trace.log
+	@echo "check-scan: the cut chain, the short chain and the left-out flop were found"
 
 # idle against full-load standard-cell power: the workload's windows from its rtl run, then the same run on the
 # routed netlist with its nets dumped through a pipe into per-window activity, and power at the typical corner

@@ -2,28 +2,30 @@
 """usage: scan_chains.py [--order N] NETLIST CELL_MODEL...
 
 Prints 'chain N LENGTH FIRST LAST POLARITY' for each chain from scan_in[N] to scan_out[N],
-or with --order the flops of chain N in shift order. The chains must be of equal length, within one flop.
+or with --order the flops of chain N in shift order. The chains must be of equal length, within one flop,
+and hold every flop of the netlist, with no scan input of a scan flop undriven.
 """
 import re
 import sys
 from collections import defaultdict
 
-SCAN_FLOP = re.compile(r"sg13g2_sdfrbp_\d+$")
+SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d+$")
+SCAN_INPUTS = ("SCD", "SCE")
 FOLLOWED = re.compile(r"sg13g2_(buf|dlygate\w*|IOPadIn|IOPadOut\w*)")
 INVERTING = re.compile(r"sg13g2_inv_\d+$")
 
 
-def output_pins(model_files):
-    outputs = defaultdict(set)
+def cell_pins(model_files):
+    pins = {"input": defaultdict(set), "output": defaultdict(set)}
     for path in model_files:
         module = None
         for line in open(path):
             found = re.match(r"\s*module\s+(\w+)", line)
             if found:
                 module = found.group(1)
-            for name in re.findall(r"\boutput\s+(?:wire\s+|reg\s+)?(?:\[[^\]]*\]\s*)?([\w\s,]+);", line):
-                outputs[module].update(part.strip() for part in name.split(",") if part.strip())
-    return outputs
+            for direction, name in re.findall(r"\b(input|output)\s+(?:wire\s+|reg\s+)?(?:\[[^\]]*\]\s*)?([\w\s,]+);", line):
+                pins[direction][module].update(part.strip() for part in name.split(",") if part.strip())
+    return pins
 
 
 def read_netlist(path):
@@ -47,23 +49,32 @@ def read_netlist(path):
     return instances
 
 
-def trace_chains(netlist, model_files, count=2):
-    """Returns, for each chain, its flops in shift order and its count of inversions, or the fault found."""
-    outputs = output_pins(model_files)
+def read_design(netlist, model_files):
+    """Returns the instances, the cells' pins by direction, and the driver and loads of each net."""
+    pins = cell_pins(model_files)
+    outputs = pins["output"]
     instances = read_netlist(netlist)
-    if not instances:
-        return {chain: (None, f"no instances in {netlist}") for chain in range(count)}
-
     loads = defaultdict(list)
     drivers = {}
-    for name, (cell, pins) in instances.items():
+    for name, (cell, connections) in instances.items():
         if cell not in outputs:
             continue
-        for pin, net in pins.items():
+        for pin, net in connections.items():
             if pin in outputs[cell]:
                 drivers[net] = (name, pin)
             else:
                 loads[net].append((name, pin))
+    return {"netlist": netlist, "instances": instances, "pins": pins, "drivers": drivers, "loads": loads}
+
+
+def trace_chains(design, count=2):
+    """Returns, for each chain, its flops in shift order and its count of inversions, or the fault found."""
+    instances = design["instances"]
+    outputs = design["pins"]["output"]
+    drivers = design["drivers"]
+    loads = design["loads"]
+    if not instances:
+        return {chain: (None, f"no instances in {design['netlist']}") for chain in range(count)}
 
     def single_output(name):
         cell, pins = instances[name]
@@ -132,6 +143,29 @@ def trace_chains(netlist, model_files, count=2):
     return {chain: trace(chain) for chain in range(count)}
 
 
+def unchained(design, chains):
+    """Returns the count of flops, those in no chain and the scan inputs of scan flops that nothing drives.
+
+    A flop is any cell with a clock input CLK and an output Q, so that a flop of a cell other than the scan
+    masters is counted too."""
+    inputs = design["pins"]["input"]
+    outputs = design["pins"]["output"]
+    chained = {flop for flops in chains for flop in flops}
+    flops = [name for name, (cell, _) in sorted(design["instances"].items())
+             if "CLK" in inputs.get(cell, ()) and "Q" in outputs.get(cell, ())]
+    loose = [name for name in flops if name not in chained]
+    undriven = []
+    for name in flops:
+        cell, connections = design["instances"][name]
+        if not SCAN_FLOP.match(cell):
+            continue
+        for pin in SCAN_INPUTS:
+            net = connections.get(pin)
+            if net is None or not (net in design["drivers"] or re.match(r"\d+'b[01]$", net)):
+                undriven.append(f"{name}.{pin}")
+    return len(flops), loose, undriven
+
+
 def main():
     arguments = sys.argv[1:]
     order = None
@@ -142,15 +176,18 @@ def main():
         print(__doc__)
         return 2
 
+    design = read_design(arguments[0], arguments[1:])
     faults = 0
     lengths = []
-    for chain, (result, fault) in trace_chains(arguments[0], arguments[1:]).items():
+    chains = []
+    for chain, (result, fault) in trace_chains(design).items():
         if fault or not result[0]:
             print(f"scan_chains: chain {chain} {fault or 'holds no flop'}")
             faults += 1
             continue
         flops, inversions = result
         lengths.append(len(flops))
+        chains.append(flops)
         if order is None:
             polarity = "inverted" if inversions % 2 else "true"
             print(f"chain {chain} {len(flops)} {flops[0]} {flops[-1]} {polarity}")
@@ -158,6 +195,16 @@ def main():
             print("\n".join(flops))
     if not faults and max(lengths) - min(lengths) > 1:
         print(f"scan_chains: chains of {' and '.join(map(str, lengths))} flops differ by {max(lengths) - min(lengths)}")
+        faults += 1
+
+    # every flop in a chain, and every scan input driven
+    count, loose, undriven = unchained(design, chains)
+    if loose:
+        print(f"scan_chains: {len(loose)} of {count} flops lie in no chain, the first {loose[0]} "
+              f"({design['instances'][loose[0]][0]})")
+        faults += 1
+    if undriven:
+        print(f"scan_chains: {len(undriven)} scan inputs have no driver, the first {undriven[0]}")
         faults += 1
     return 1 if faults else 0
 

@@ -1,5 +1,7 @@
 # A layout with a clock fault that the clock check must find: one flop takes its clock through a chain of
 # eight delay cells, which puts it far behind the tree.
+source flow/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
 foreach lef $::env(LEF_FILES) { read_lef $lef }
 read_def $::env(DEF)
 set block [ord::get_db_block]
@@ -10,11 +12,12 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set flop NULL
 foreach inst [$block getInsts] {
-  if {[string match {u_core.u_lock_fsm.*} [string map {\\ {}} [$inst getName]]] && [[$inst getMaster] getName] eq "sg13g2_sdfrbp_1"} {
+  if {[string match {u_core.u_lock_fsm.*} [string map {\\ {}} [$inst getName]]] && [[$inst getMaster] getName] in $scan_masters} {
     set flop $inst
     break
   }
 }
+if {$flop eq "NULL"} { error "clock_fault: no scan flop in u_core.u_lock_fsm" }
 set clock [$flop findITerm CLK]
 set net [$clock getNet]
 lassign [$flop getLocation] x y
