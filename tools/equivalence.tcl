@@ -1,5 +1,8 @@
 # Writes an eqcheck job that proves a layout netlist equal to the rtl, in functional mode.
-# Usage: tclsh tools/equivalence.tcl NETLIST FOLDER, with TOP, RTL_FILES, LIBS, STAGES_DIR and THREADS set, and RTL_DEFINES if any.
+# Usage: tclsh tools/equivalence.tcl NETLIST FOLDER, from the repository, with TOP, RTL_FILES, LIBS, STAGES_DIR and
+# THREADS set, and RTL_DEFINES if any.
+source flow/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
 lassign $argv netlist folder
 set top $::env(TOP)
 set libs $::env(LIBS)
@@ -21,7 +24,7 @@ exec {*}$command {*}$::env(RTL_FILES) >@ stdout 2>@ stderr
 # eqcheck reads pads as boxes, so a constant on a port stops at its pad. A copy of the netlist therefore holds the
 # scan enable low behind its pad and ties the chain ends at the scan output gates low again, as the rtl does.
 set edit [open $inputs/functional.tcl w]
-puts $edit [string map [list NETLIST $netlist COPY $inputs/netlist.v] {
+puts $edit [string map [list NETLIST $netlist COPY $inputs/netlist.v SCAN_MASTERS $scan_masters] {
   foreach lef $::env(LEF_FILES) { read_lef $lef }
   read_verilog NETLIST
   link_design $::env(TOP)
@@ -51,7 +54,7 @@ puts $edit [string map [list NETLIST $netlist COPY $inputs/netlist.v] {
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} continue
       set master [[[$driver getInst] getMaster] getName]
-      if {$master eq "sg13g2_sdfrbp_1"} { return 1 }
+      if {$master in {SCAN_MASTERS}} { return 1 }
       if {![string match sg13g2_buf_* $master]} continue
       foreach input [[$driver getInst] getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} { return [scan_flop_behind [$input getNet]] }

@@ -5,7 +5,8 @@ foreach lib $::env(LIB_SLOW) { read_liberty $lib }
 foreach lef $::env(LEF_FILES) { read_lef $lef }
 
 # Pads, scan flops and clock gates are placed by hand or by the flow, never by mapping. Every flop is the plain
-# sg13g2_dfrbp_1, which the scan swap turns into sg13g2_sdfrbp_1 pin for pin. Delay cells are left to hold repair.
+# sg13g2_dfrbp_1, which the scan swap turns into sg13g2_sdfrbp_1, or into sg13g2_sdfrbpq_1 where nothing reads Q_N.
+# Delay cells are left to hold repair.
 set_dont_use {
   sg13g2_IOPad*
   sg13g2_sdf* sg13g2_dfrbpq_* sg13g2_dfrbp_2
