@@ -54,7 +54,7 @@ $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/floorplan.odb $(call sums,flow/scan.tcl) $
 $(FLOW_BUILD)/grid.odb: $(FLOW_BUILD)/scan.odb $(call sums,flow/grid.tcl) $(call settings,grid) $(FLOW_COMMON)
 	$(call layout_stage,grid,$<)
 
-$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/grid.odb $(call sums,flow/global_place.tcl flow/stitch.tcl) \
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/grid.odb $(call sums,flow/global_place.tcl flow/stitch.tcl flow/fanout_tree.tcl) \
     $(call settings,place) $(call settings,scan) $(FLOW_COMMON)
 	$(call layout_stage,global_place,$<)
 
@@ -101,7 +101,7 @@ FLOW_BACKEND := $(call sums,flow/backend.tcl) $(FLOW_COMMON)
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(call sums,flow/cts.tcl) $(call settings,cts) $(FLOW_BACKEND)
 	$(call layout_stage,cts,$<)
 
-$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb $(call sums,flow/global_route.tcl) $(call settings,cts) \
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb $(call sums,flow/global_route.tcl flow/share_ties.tcl) $(call settings,cts) \
     $(call settings,route) $(FLOW_BACKEND)
 	$(call layout_stage,global_route,$<)
 

@@ -9,7 +9,9 @@ foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 source [file join [file dirname [info script]] stitch.tcl]
 
-# buffer trees and electrical repair, the scan enable's tree included
+source [file join [file dirname [info script]] fanout_tree.tcl]
+
+# electrical repair
 estimate_parasitics -placement
 if {[info exists place_dont_use]} { set_dont_use $place_dont_use }
 if {[info exists place_max_wire]} {

@@ -39,6 +39,11 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental
 
+# Repair gives each tied pin its own tie cell. Once no repair follows, pins of one macro or unit share them again.
+global_route -start_incremental
+source [file join [file dirname [info script]] share_ties.tcl]
+global_route -end_incremental
+
 # antennas
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_antennas

@@ -107,6 +107,17 @@ set sram_strap {Metal5 2.4 12.0 2.0}
 # place
 set place_density 0.60
 
+# The datapath reset and the scan enable reach every flop and are static in each mode, so each gets a tree planned
+# from its loads' places before placement repair sees them, at most tree_fanout loads a buffer.
+set tree_drivers {
+  u_core.u_clocking.u_datapath_reset_mux.u_cell X datapath_reset
+  u_pad_scan_en.u_cell p2c scan_en
+}
+set tree_case_ports {scan_en}
+set tree_fanout 8
+set tree_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_max_slew 0.8
+
 # cts
 # The trunk runs north from the clock pad through the western strip and then east to the root, with a buffer
 # at every step. The lane and unit gates sit at the root, so that each gated branch starts where the free one does.
@@ -174,6 +185,11 @@ set route_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 set design_margin 25
 set design_max_wire 500
 set design_dont_use {sg13g2_buf_1}
+
+# Tie cells are shared by up to tie_fanout pins of one macro or unit whose places span at most tie_max_span.
+set tie_cells {sg13g2_tiehi sg13g2_tielo}
+set tie_fanout 8
+set tie_max_span 50.0
 # Detailed routing goes ahead only while setup misses by less than this at global route, since extracted wires
 # usually read better than the global routes.
 set route_setup_floor -0.2

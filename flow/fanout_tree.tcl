@@ -1,0 +1,107 @@
+# planned trees for the static high-fanout nets
+
+# Synthesis splits a large net with pairs of inverters. A pair whose first inverter drives nothing else is folded
+# back, so that the tree sees every load at once.
+proc fold_inverter_pairs {net} {
+  global block
+  set folded 0
+  foreach term [net_loads $net] {
+    set first [$term getInst]
+    if {![string match sg13g2_inv_* [[$first getMaster] getName]]} continue
+    set middle [[$first findITerm Y] getNet]
+    set loads [net_loads $middle]
+    if {[llength $loads] != 1} continue
+    set second [[lindex $loads 0] getInst]
+    if {![string match sg13g2_inv_* [[$second getMaster] getName]]} continue
+    set outer [[$second findITerm Y] getNet]
+    foreach load [net_loads $outer] {
+      $load disconnect
+      $load connect $net
+    }
+    odb::dbInst_destroy $first
+    odb::dbInst_destroy $second
+    odb::dbNet_destroy $middle
+    odb::dbNet_destroy $outer
+    incr folded
+  }
+  return $folded
+}
+
+proc build_tree {driver fanout buffer name} {
+  global block
+  set root [$driver getNet]
+  set master [[ord::get_db] findMaster $buffer]
+  set folded [fold_inverter_pairs $root]
+  set items [lmap term [net_loads $root] { concat [term_location $term] [list $term] }]
+  set loads [llength $items]
+  set levels {}
+  while {[llength $items] > $fanout} {
+    set level {}
+    foreach cluster [split_loads $items $fanout] {
+      set index [llength $::tree_buffers]
+      set net [odb::dbNet_create $block "${name}_tree_$index"]
+      set inst [odb::dbInst_create $block $master "${name}_tree_$index"]
+      [$inst findITerm X] connect $net
+      set x 0
+      set y 0
+      foreach item $cluster {
+        lassign $item load_x load_y term
+        $term disconnect
+        $term connect $net
+        incr x $load_x
+        incr y $load_y
+      }
+      set x [expr {$x / [llength $cluster] - [$master getWidth] / 2}]
+      set y [expr {$y / [llength $cluster] - [$master getHeight] / 2}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $root
+      lappend ::tree_buffers $inst
+      lappend level $inst
+    }
+    lappend levels $level
+    set items [lmap inst $level { concat [term_location [$inst findITerm A]] [list [$inst findITerm A]] }]
+  }
+  puts "tree $name: $loads loads, $folded inverter pairs folded, [llength $levels] levels of [lmap level $levels { llength $level }] buffers"
+  return $levels
+}
+
+# Each level is sized from the leaves up: a buffer grows one size at a time until its output slew at the slow
+# corner is within tree_max_slew. A second pass sizes every level again behind its parents' new sizes.
+proc size_tree {levels sizes max_slew} {
+  set masters [lmap size $sizes { [ord::get_db] findMaster $size }]
+  estimate_parasitics -placement
+  foreach level [concat $levels $levels] {
+    foreach inst $level { $inst swapMaster [lindex $masters 0] }
+    set pending $level
+    for {set step 1} {$step < [llength $masters] && [llength $pending]} {incr step} {
+      set late {}
+      foreach inst $pending {
+        if {[get_property [get_pins [$inst getName]/X] slew_max] > $max_slew} {
+          $inst swapMaster [lindex $masters $step]
+          lappend late $inst
+        }
+      }
+      set pending $late
+    }
+  }
+  foreach size $sizes { set count($size) 0 }
+  foreach level $levels { foreach inst $level { incr count([[$inst getMaster] getName]) } }
+  puts "tree sizes: [lmap size $sizes { format "%s %d" $size $count($size) }]"
+}
+
+# The scan enable is constant under the functional mode's case analysis, which leaves its net no slew, so the case
+# is lifted while the trees are sized, and the mode's constraints are read again afterwards.
+set_mode func
+unset_case_analysis [get_ports $tree_case_ports]
+
+set ::tree_buffers {}
+foreach {instance pin name} $tree_drivers {
+  set driver NULL
+  foreach inst [$block getInsts] {
+    if {[plain_name $inst] eq $instance} { set driver [$inst findITerm $pin] }
+  }
+  if {$driver eq "NULL" || [$driver getNet] eq "NULL"} { error "tree: no driver $instance/$pin" }
+  size_tree [build_tree $driver $tree_fanout [lindex $tree_sizes 0] $name] $tree_sizes $tree_max_slew
+}
+read_sdc $::env(SDC_FUNC)
