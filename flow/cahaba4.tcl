@@ -21,8 +21,8 @@ set pad_end_gaps {north {1 1} west {1 1}}
 
 # place
 # The register file's configuration words reach the gap and the capture strip from the north band, over 1 mm, so
-# long wires get buffers already at placement.
-set place_max_wire 400
+# long wires get buffers already at placement, at the same length as at global route.
+set place_max_wire 800
 # The weakest buffer is left out of that repair: on the long configuration wires into the south stack's lanes it
 # drove up to 0.2 pF at a 1.2 ns slew, on the derivative's worst setup path.
 set place_dont_use {sg13g2_buf_1}

@@ -181,9 +181,10 @@ set route_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
 # Slew and load are repaired with a margin on the global routes. Nets that cross the sram column from a channel
 # to the gap came out of detailed routing over 300 fF where the global routes had them well below, so long
-# wires are cut as well.
+# wires are cut as well. At 800 um a net of a 0.3 pF cell stays under its limit at twice its global route's
+# length, and repeaters of buf_2 and buf_4 are near their spacing of least delay (doc/wire_rule.txt).
 set design_margin 25
-set design_max_wire 500
+set design_max_wire 800
 set design_dont_use {sg13g2_buf_1}
 
 # Tie cells are shared by up to tie_fanout pins of one macro or unit whose places span at most tie_max_span.
