@@ -14,12 +14,46 @@ foreach line [split [read $in] \n] {
 }
 close $in
 puts "eco: [llength $names] nets to route again: $names"
+set nets {}
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco: no net $name in the routed database" }
+  lappend nets $net
+}
 
-if {[llength $names] > 0} {
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "eco: no net $name in the routed database" }
+# The detailed router's detours round the srams can take a net past its driver's load or slew limit where its
+# global route did not. Such nets are repaired on their extracted wires. Only new and resized cells may move, and
+# every net that touches them is routed again.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach inst [$block getInsts] { set masters($inst) [$inst getMaster] }
+global_route -start_incremental
+set_dont_use $design_dont_use
+repair_design -slew_margin $eco_margin -cap_margin $eco_margin
+unset_dont_use $design_dont_use
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[info exists masters($inst)] && $masters($inst) eq [$inst getMaster]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } elseif {![string match *SPACER* [[$inst getMaster] getType]]} {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} { lappend nets [$term getNet] }
+  }
+}
+set nets [lsort -unique $nets]
+puts "eco: [llength $changed] cells added or resized by the repair on extracted wires, [llength $nets] nets to route again"
+
+if {[llength $nets] > 0} {
+  foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
@@ -28,6 +62,8 @@ if {[llength $names] > 0} {
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $reports/route_eco_drc.rpt -droute_time_limit $route_time_limit
   check_antennas
+} else {
+  global_route -end_incremental
 }
 
 run_hook route_eco

@@ -90,12 +90,32 @@ proc size_tree {levels sizes max_slew} {
   puts "tree sizes: [lmap size $sizes { format "%s %d" $size $count($size) }]"
 }
 
+# Once placement repair has cured them, the trees are kept as they are: every buffer from the driver to the flops,
+# and its nets, are marked dont_touch, so that timing repair does not take them apart for area.
+proc keep_tree {driver} {
+  set count 0
+  set nets [list [$driver getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    $net setDoNotTouch 1
+    foreach term [net_loads $net] {
+      set inst [$term getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      $inst setDoNotTouch 1
+      incr count
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+  return $count
+}
+
 # The scan enable is constant under the functional mode's case analysis, which leaves its net no slew, so the case
 # is lifted while the trees are sized, and the mode's constraints are read again afterwards.
 set_mode func
 unset_case_analysis [get_ports $tree_case_ports]
 
 set ::tree_buffers {}
+set tree_roots {}
 foreach {instance pin name} $tree_drivers {
   set driver NULL
   foreach inst [$block getInsts] {
@@ -103,5 +123,6 @@ foreach {instance pin name} $tree_drivers {
   }
   if {$driver eq "NULL" || [$driver getNet] eq "NULL"} { error "tree: no driver $instance/$pin" }
   size_tree [build_tree $driver $tree_fanout [lindex $tree_sizes 0] $name] $tree_sizes $tree_max_slew
+  lappend tree_roots $driver $name
 }
 read_sdc $::env(SDC_FUNC)

@@ -20,6 +20,7 @@ if {[info exists place_max_wire]} {
   repair_design
 }
 if {[info exists place_dont_use]} { unset_dont_use $place_dont_use }
+foreach {driver name} $tree_roots { puts "tree $name: [keep_tree $driver] buffers kept" }
 
 run_hook global_place
 save_stage global_place

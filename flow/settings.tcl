@@ -108,9 +108,11 @@ set sram_strap {Metal5 2.4 12.0 2.0}
 set place_density 0.60
 
 # The datapath reset and the scan enable reach every flop and are static in each mode, so each gets a tree planned
-# from its loads' places before placement repair sees them, at most tree_fanout loads a buffer.
+# from its loads' places before placement repair sees them, at most tree_fanout loads a buffer. The core reset
+# gets one too: built by repair as a chain of sixteen buffers, its recovery path set the derivative's worst setup.
 set tree_drivers {
   u_core.u_clocking.u_datapath_reset_mux.u_cell X datapath_reset
+  u_core.u_clocking.u_core_reset_mux.u_cell X core_reset
   u_pad_scan_en.u_cell p2c scan_en
 }
 set tree_case_ports {scan_en}
@@ -195,6 +197,8 @@ set tie_max_span 50.0
 # usually read better than the global routes.
 set route_setup_floor -0.2
 set route_time_limit 5400
+# margin of the electrical repair on the routed and extracted wires
+set eco_margin 10
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

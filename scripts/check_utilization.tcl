@@ -1,9 +1,9 @@
-# Holds a routed layout to the floorplan's area budget: cells and srams over the core at most 62 %, and every row
-# closed by fill cells. The budget is the floorplan's start and the 8 points that the tree and repairs add. The
-# outlines were sized at 52 %, and from release 1.3 they are kept as released, which the lanes' banks fill to 53.0 %
-# (three lanes) and 54.4 % (four) at the first synthesis.
+# Holds a routed layout to the floorplan's area budget: cells and srams over the core at most 60 %, and every row
+# closed by fill cells. The budget is the 52 % that sized the outlines and the 8 points that the tree and repairs
+# add. The outlines are kept as released since release 1.3, and the floorplan starts them at 51.9 % (three lanes)
+# and 53.3 % (four) with the scan flops, where Q-only scan flops and shared ties make the room.
 # Usage: openroad -exit scripts/check_utilization.tcl, with LEF_FILES and DEF set; it ends with status 1 on a fault.
-set max_utilization 62.0
+set max_utilization 60.0
 
 foreach lef $::env(LEF_FILES) { read_lef $lef }
 read_def $::env(DEF)
