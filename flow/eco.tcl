@@ -22,13 +22,15 @@ foreach name $names {
 }
 
 # The detailed router's detours round the srams can take a net past its driver's load or slew limit where its
-# global route did not. Such nets are repaired on their extracted wires. Only new and resized cells may move, and
+# global route did not. Such nets are repaired on the open extractor's reading of the routed DEF (ECO_SPEF), as
+# the sign-off reads them, since the layout's own extraction misses the wire of a few such nets. The margin is the
+# global route's, and covers the slow corner's 12% of extra capacitance. Only new and resized cells may move, and
 # every net that touches them is routed again.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_spef $::env(ECO_SPEF)
 foreach inst [$block getInsts] { set masters($inst) [$inst getMaster] }
 global_route -start_incremental
 set_dont_use $design_dont_use
-repair_design -slew_margin $eco_margin -cap_margin $eco_margin
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 unset_dont_use $design_dont_use
 set changed {}
 set locked {}

@@ -120,6 +120,7 @@ $(FLOW_BUILD)/route_split.txt: $(FLOW_BUILD)/route.odb $(call sums,flow/extract_
 	python3 scripts/split_nets.py $(FLOW_BUILD)/route_open.spef $@; test $$? -le 1
 
 export ECO_NETS := $(FLOW_BUILD)/route_split.txt
+export ECO_SPEF := $(FLOW_BUILD)/route_open.spef
 $(FLOW_BUILD)/route_eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route_split.txt $(call sums,flow/eco.tcl) \
     $(call settings,route) $(FLOW_BACKEND)
 	$(call layout_stage,eco,$<)
@@ -166,6 +167,12 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb $(call sums,flow/image.tcl)
 	@mkdir -p $(FLOW_BUILD)/logs
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/final.def IMAGE=$@ openroad -no_splash -exit flow/image.tcl \
 	  > $(FLOW_BUILD)/logs/image_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/image_final.log; exit 1; }
+
+# the README's picture, 800 pixels wide
+$(FLOW_BUILD)/final_small.png: $(FLOW_BUILD)/final.odb $(call sums,flow/image.tcl)
+	@mkdir -p $(FLOW_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/final.def IMAGE=$@ IMAGE_WIDTH=800 openroad -no_splash -exit flow/image.tcl \
+	  > $(FLOW_BUILD)/logs/image_small.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/image_small.log; exit 1; }
 
 # GDS: the cells' layouts merged into the final DEF, then the kit's seal ring and its fill
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -276,7 +283,8 @@ check-utilization-fault: $(FLOW_BUILD)/final.odb
 	grep 'fault: .* of the rows hold no cell' $(FLOW_BUILD)/faults/check_utilization.log
 
 .PHONY: cts global_route route route_eco final flow-images
-flow-images: $(FLOW_BUILD)/channels_global_route.png $(FLOW_BUILD)/channels_final.png $(FLOW_BUILD)/final.png
+flow-images: $(FLOW_BUILD)/channels_global_route.png $(FLOW_BUILD)/channels_final.png $(FLOW_BUILD)/final.png \
+  $(FLOW_BUILD)/final_small.png
 cts: $(FLOW_BUILD)/cts.odb
 global_route: $(FLOW_BUILD)/global_route.odb
 route: $(FLOW_BUILD)/route.odb
@@ -304,7 +312,8 @@ HANDOFF_CAPACITANCE_fast := 0.88
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .v .lef _func.sdc _shift.sdc _model.sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF)/,$(TOP)_$(corner).spef $(TOP)_$(corner).lib))
-HANDOFF_NOTES := $(HANDOFF)/pads.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sram_clock_$(corner).txt)
+HANDOFF_NOTES := $(HANDOFF)/pads.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sram_clock_$(corner).txt \
+  $(HANDOFF)/reset_tree_$(corner).txt)
 
 .PHONY: handoff check-views check-views-fault
 handoff: $(HANDOFF)/views.ok $(HANDOFF_NOTES) $(FLOW_BUILD)/final.rpt bond report-exceptions
@@ -350,6 +359,13 @@ $(HANDOFF)/sram_clock_%.txt: $(HANDOFF)/$(TOP)_%.spef $(SDC_FUNC) scripts/report
 	CORNER=$* LIBS="$(HANDOFF_LIBS_$*)" DEF=$(FLOW_BUILD)/final.def SPEF=$< REPORT=$@.new \
 	  $(HANDOFF_SESSION) scripts/report_sram_clock.tcl > $(HANDOFF_LOGS)/sram_clock_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/sram_clock_$*.log; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF)/reset_tree_%.txt: $(HANDOFF)/$(TOP)_%.spef $(SDC_FUNC) scripts/report_reset_tree.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	CORNER=$* LIBS="$(HANDOFF_LIBS_$*)" DEF=$(FLOW_BUILD)/final.def SPEF=$< REPORT=$@.new \
+	  $(HANDOFF_SESSION) scripts/report_reset_tree.tcl > $(HANDOFF_LOGS)/reset_tree_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/reset_tree_$*.log; exit 1; }
 	mv $@.new $@
 
 $(HANDOFF)/pads.txt: $(FLOW_BUILD)/final.odb scripts/report_pads.tcl
@@ -405,18 +421,24 @@ check-views-fault: $(HANDOFF_VIEWS)
 # Each release is rebuilt from its own commit at the release runs' thread count, and its synthesized netlist and
 # final DEF must hash as recorded. The rebuild's make gets none of this make's variables, because an exported
 # FLOW_BUILD would send the derivative's build to the three-lane chip's folder.
-RELEASES := 1.0 1.2
+RELEASES := 1.0 1.2 1.3 1.3-cahaba4
 RELEASE_COMMIT_1.0 := 518dcc8
 RELEASE_DESIGN_1.0 := cahaba
 RELEASE_FILES_1.0 := build/flow/synth.v build/flow/final.def
 RELEASE_COMMIT_1.2 := 6019ef9
 RELEASE_DESIGN_1.2 := cahaba4
 RELEASE_FILES_1.2 := build/cahaba4/flow/synth.v build/cahaba4/flow/final.def
+RELEASE_COMMIT_1.3 := e79a16a
+RELEASE_DESIGN_1.3 := cahaba
+RELEASE_FILES_1.3 := build/flow/synth.v build/flow/final.def
+RELEASE_COMMIT_1.3-cahaba4 := e79a16a
+RELEASE_DESIGN_1.3-cahaba4 := cahaba4
+RELEASE_FILES_1.3-cahaba4 := build/cahaba4/flow/synth.v build/cahaba4/flow/final.def
 RELEASE_BUILD := build/release
 RELEASE_THREADS := 8
 RELEASE_HASHES := runs/releases.sha256
 RELEASE_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,FLOW_BUILD PLATFORM_DIR THREADS TOP LEF_FILES \
-  LIB_SLOW LIB_FAST SDC_FUNC SDC_SHIFT FLOW_SETTINGS NETLIST ECO_NETS RCX_RULES)
+  LIB_SLOW LIB_FAST SDC_FUNC SDC_SHIFT FLOW_SETTINGS NETLIST ECO_NETS ECO_SPEF RCX_RULES)
 
 # release $(2)'s files below folder $(1) against the hash file $(3); a missing entry or file fails
 release_compare = ( cd $(1) || exit 1; status=0; \
