@@ -197,8 +197,6 @@ set tie_max_span 50.0
 # usually read better than the global routes.
 set route_setup_floor -0.2
 set route_time_limit 5400
-# margin of the electrical repair on the routed and extracted wires
-set eco_margin 10
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
