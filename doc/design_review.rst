@@ -9,6 +9,8 @@ The plan of release 1.3, which changes how each lane stores its five hypotheses 
 of both builds, was reviewed a third time, once, from the requirements and the whole plan, for
 faults that the change brings in normal operation, at limits and mode changes, and against the
 budgets.
+The plan of release 1.4, which lowers the standard-cell area of both builds from the same netlists,
+was reviewed a fourth time, once, from the requirements, the whole plan and the built release 1.3.
 Each row gives the failing case, its severity, the fix that the specification now carries, and
 the testbench run (``+test=NAME``), check or flow run that covers it.
 Runs are named as in the run table (``runs/runs.csv``).
@@ -239,4 +241,41 @@ Rows 24 to 29 continue the numbering.
                                                                                          report says whether it
                                                                                          closed by induction or
                                                                                          only to a listed depth
+==  ====================================  ========  ===================================  =======================
+
+Release 1.4
+-----------
+
+Rows 30 to 33 continue the numbering.
+
+==  ====================================  ========  ===================================  =======================
+#   Failing case                          Severity  Fix                                  Test or run
+==  ====================================  ========  ===================================  =======================
+30  Q-only flops would drop out of the    serious   the scan swap picks the Q-only twin  fault cases of the
+    scan chains unseen. The stitch, the             from the plain flop's unread         floorplan check and of
+    band sizing, the chain checks, the              ``Q_N``, so synthesis and the        the chain trace that
+    shift check and the equivalence                 floorplan's inputs stay as they      leave one Q-only flop
+    job's chain-end rule each found                 were. Every script takes the list    out of its chain;
+    scan flops by ``sg13g2_sdfrbp_1``               of scan masters, and the floorplan   ``make check-scan`` on
+    alone                                           check and the chain trace count      the routed netlists and
+                                                    every flop in the chains and no      the equivalence job, in
+                                                    scan input undriven                  both builds
+                                                                                         (``release-1.4``)
+31  The area target had no mechanism for  serious   the cut is counted by class (Q-only  trial placements with
+    a quarter of the cut. Every net is              flops, shared ties, trees, long      the area by class
+    held to a fanout of 8, so planned               wires) and set at 4%; the long-wire  (``area-1``)
+    trees save little                               rule is derived from the slow
+                                                    corner's drive and wire delay
+                                                    (800 um) and read on timing
+32  Tie sharing before repair would be    minor     ties are shared after the last       the tie count and the
+    undone, since repair gives each                 electrical repair, at the end of     sign-off's electrical
+    tied pin its own tie cell                       global routing, at most eight pins   check in both builds
+                                                    of one macro or unit within 50 um    (``area-1``,
+                                                                                         ``release-1.4``)
+33  Recovery and removal of the reset     minor     they are timed in ``func`` from the  the sign-off's timing
+    tree cannot be timed at 137 MHz in              launching register at three          in both modes and the
+    shift, where the reset mux passes               corners, and the specification       reset tree's report at
+    the pad under a 16 ns maximum delay             states what the shift bound covers   each corner with the
+    with no hold check                              and what it does not                 hand-off
+                                                                                         (``release-1.4``)
 ==  ====================================  ========  ===================================  =======================

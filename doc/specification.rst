@@ -682,8 +682,8 @@ A bank gate opens for at most one cycle in five, within the schedule, and its ba
 strobe.
 The enables (``bank_enable`` and ``phase_enable``, see `Lane pipeline`_) reset to all ones, so the
 bank gates pass the clock while ``datapath_reset`` or ``rst_n`` holds the lane in reset.
-The banks are ``sg13g2_sdfrbp_1`` scan flops like every other register of the lane and lie in the
-scan chains, and in ``shift`` their gates pass the clock.
+The banks are scan flops like every other register of the lane and lie in the scan chains, and
+in ``shift`` their gates pass the clock.
 
 Modes
 ~~~~~
@@ -703,13 +703,38 @@ Each internal reset passes a ``cahaba_reset_mux`` (one ``sg13g2_mux2_2``) that s
 A bypass built of gates could glitch while its select and an input change together, and would hide
 the synchronizer from the crossing check.
 
+In ``func`` the datapath reset is launched by the register ``datapath_run`` on ``clk`` and reaches
+the flops through its mux and its buffer tree, so its recovery and removal are timed against
+``clk`` at 137 MHz at all three corners.
+In ``shift`` the mux passes the ``rst_n`` pad.
+The shift constraints bound that path by a maximum delay of 16 ns from the pin (0.4 of the 40 ns
+period, clock latency ignored) and make no hold or removal check on it, so they show only that
+``rst_n`` reaches every flop within 16 ns.
+They do not show that a release of ``rst_n`` meets recovery or removal at any ``clk`` edge.
+A tester must therefore release ``rst_n`` with ``clk`` stopped or at a falling edge of ``clk``.
+By the bound the release then reaches every flop within 16 ns, before the next rising edge and
+after the clock tree has passed the last one.
+
 Test
 ----
 
-Scan uses ``sg13g2_sdfrbp_1`` flops in two chains of equal length, stitched by location after the
-first global placement.
+Synthesis maps every register to the plain ``sg13g2_dfrbp_1``.
+After the floorplan the scan swap replaces each of them in place by its scan twin, which is
+``sg13g2_sdfrbpq_1`` (Q only, 63.5 um2) where nothing reads ``Q_N`` and ``sg13g2_sdfrbp_1``
+(68.9 um2) elsewhere.
+
+=============  ========================  ========================
+Build          ``sg13g2_sdfrbp_1``       ``sg13g2_sdfrbpq_1``
+=============  ========================  ========================
+``cahaba``     2,440                     5,738
+``cahaba4``    3,839                     6,635
+=============  ========================  ========================
+
+The flops form two chains of equal length, stitched by location after the first global placement.
 No chain ends on a synchronizer's first stage.
 ``scan_out`` is the chain's last flop ANDed with ``scan_mode``.
+The floorplan check and the chain trace count every flop of the design in the chains and find no
+scan input left undriven.
 A scan shift simulation flushes a pattern through both chains on the routed netlist.
 
 Floorplan
@@ -813,6 +838,63 @@ up the slowest buffer on the way to the latest register until that register lies
 of the median arrival.
 The read data keeps its hold margin while the SRAM clock leads the capture flops by less than the
 fast-corner clock-to-output (about 1.85 ns) less the flops' hold, far beyond this bound.
+
+Reset and scan enable trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The datapath reset (from ``u_core.u_clocking.u_datapath_reset_mux``) and ``scan_en`` (from its pad)
+reach nearly every flop and are static within each mode.
+Each gets a buffer tree planned from the places of its loads after the first global placement,
+before placement repair sees the nets.
+The loads are cut in two along the longer side of their bounding box, in shares of whole clusters
+of eight, until each cluster fits one buffer, which is placed at the cluster's centre.
+The buffers are clustered the same way, level by level, up to the driver.
+The pair of inverters that synthesis puts on the datapath reset is folded back first, so that the
+tree sees all of its loads.
+Each level is sized from the leaves up, from ``sg13g2_buf_1`` to ``sg13g2_buf_16``, until its
+output slew at the slow corner is at most 0.8 ns, a third of the library's limit.
+
+==========================  ==========================  ==========================
+Tree                        ``cahaba``                  ``cahaba4``
+==========================  ==========================  ==========================
+Datapath reset, loads       6,971                       9,105
+Datapath reset, buffers     872, 109, 14, 2             1,139, 143, 18, 3
+``scan_en``, loads          8,178                       10,474
+``scan_en``, buffers        1,023, 128, 16, 2           1,310, 164, 21, 3
+==========================  ==========================  ==========================
+
+Placement repair then adds buffers on the reset's leaves where it judges that switching neighbours
+could disturb a reset pin.
+After that repair every buffer of both trees and their nets are marked dont_touch, so that timing
+repair does not take the trees apart again.
+The recovery and removal of the datapath reset are reported at each corner with the hand-off
+(``reset_tree_<corner>.txt``).
+
+Ties
+~~~~
+
+Electrical repair gives every tied pin a tie cell of its own.
+Once the last repair has run, at the end of global routing, the tied pins of one macro or one unit
+share a tie cell again, at most eight pins whose places span at most 50 um.
+
+Long wires
+~~~~~~~~~~
+
+The electrical repair buffers a net for its slew, its load or its length.
+The length rule is 800 um at global routing in both builds (``design_max_wire``) and at placement in
+``cahaba4`` (``place_max_wire``), derived from the slow corner's library and the flow's wire values in
+``doc/wire_rule.txt``, which ``scripts/wire_rule.py`` writes.
+A cell of 0.3 pF load limit (``sg13g2_buf_1``, the flops and most gates) reaches its limit behind
+1,174 um of wire, and ``sg13g2_buf_2`` reaches the slew limit behind 2,226 um.
+Repeaters make a wire faster only beyond 1.3 to 1.65 mm, and a line of ``sg13g2_buf_2`` cut every
+800 um costs 0.864 ns/mm against 0.955 ns/mm cut every 400 um.
+The detailed router takes nets round the SRAM column at up to twice their global route's length (90th
+percentile, release 1.3), and at 800 um a net of a 0.3 pF cell stays under its limit at twice that
+length.
+A few nets detour further.
+The ECO stage therefore repairs slew and load once more on the extracted routed wires, with a
+margin of 10%, and routes again each net that touches a new or resized cell.
+These figures are estimates from a fitted drive and Elmore wires, and the slew figures err long.
 
 Power grid
 ~~~~~~~~~~
