@@ -39,7 +39,7 @@ proc build_tree {driver fanout buffer name} {
     set level {}
     foreach cluster [split_loads $items $fanout] {
       set index [llength $::tree_buffers]
-      set net [odb::dbNet_create $block "${name}_tree_$index"]
+      set net [odb::dbNet_create $block "${name}_tree_net_$index"]
       set inst [odb::dbInst_create $block $master "${name}_tree_$index"]
       [$inst findITerm X] connect $net
       set x 0
