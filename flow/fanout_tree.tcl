@@ -126,3 +126,6 @@ foreach {instance pin name} $tree_drivers {
   lappend tree_roots $driver $name
 }
 read_sdc $::env(SDC_FUNC)
+
+# the new buffers on the supplies
+global_connect
