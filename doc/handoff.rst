@@ -43,6 +43,9 @@ File                                Content
 ``sram_clock_slow.txt``,            clock arrival at each SRAM against its port registers at each
 ``sram_clock_typ.txt``,             corner (``scripts/report_sram_clock.tcl``)
 ``sram_clock_fast.txt``
+``reset_tree_slow.txt``,            recovery and removal of the datapath reset in ``func`` at each
+``reset_tree_typ.txt``,             corner, from its launching register through its tree
+``reset_tree_fast.txt``             (``scripts/report_reset_tree.tcl``)
 ``pads.txt``                        the pad list in ring order (``scripts/report_pads.tcl``)
 ``bond.png``, ``pad_leads.txt``     the bond diagram and the pad-to-lead list (``make bond``)
 ==================================  ==============================================================

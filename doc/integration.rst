@@ -275,7 +275,10 @@ change while the chip runs.
 
 In ``shift`` both pins are high, every flop is clocked by ``clk`` at 25 MHz (40 ns), ``rst_n``
 reaches every flop directly and the SPI logic ignores ``spi_cs_n``.
-The two chains hold 4,087 and 4,088 flops.
+The two chains hold 4,089 flops each in ``cahaba`` and 5,237 in ``cahaba4``.
+The constraints bound only the delay of ``rst_n`` to the flops in this mode (16 ns at most) and
+check neither recovery nor removal against ``clk``, so a tester must release ``rst_n`` with ``clk``
+stopped or at a falling edge of ``clk``.
 The test inputs change at most 16 ns after the rising edge of ``clk``, and the host samples the
 outputs with at most 16 ns of setup time.
 The sign-off meets these at every corner, and the smallest margin is 0.13 ns of hold on

@@ -1,6 +1,86 @@
 Cahaba-LKD releases
 ===================
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 48f36de.
+It holds both builds, ``cahaba`` and ``cahaba4``, from the RTL, netlists, outlines, pad rings,
+pinout and package of release 1.3, and lowers their standard-cell area by building a layout with
+fewer, better chosen cells.
+It replaces release 1.3 of both builds, with the same function at every port, cycle for cycle, and
+the same limits.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's routed layouts held 982,322 um2 (``cahaba``) and 1,290,077 um2 (``cahaba4``) of
+standard cells, of which 69,880 and 99,788 um2 were repair buffers and 8,178 and 10,474 were scan
+flops with both outputs, though 5,736 and 6,634 of them never had ``Q_N`` read.
+The targets of release 1.4 are at most 942,700 and 1,238,000 um2 routed (4% less), utilization at
+most 60% after routing, and power within release 1.3's targets.
+The RTL did not change.
+
+- Scan (commit 88500c4): the scan swap maps each plain flop whose ``Q_N`` nothing reads to the
+  Q-only ``sg13g2_sdfrbpq_1`` (63.5 um2 against 68.9 um2), 5,738 flops in ``cahaba`` and 6,635 in
+  ``cahaba4``.
+  Every script that finds scan flops by their cell takes the list of scan masters, and the
+  floorplan check and the chain trace count every flop in the chains with no scan input undriven,
+  each with a fault case that leaves one Q-only flop out.
+- Planned trees (commits 256e61d and 81a28dd): the datapath reset, the core reset and ``scan_en``
+  get buffer trees planned from the places of their loads, at most eight loads a buffer, sized for
+  their clusters, before placement repair sees them, and kept dont_touch once it has cured them.
+  Release 1.3's repair had built the resets and ``scan_en`` of ``sg13g2_buf_2`` at five or six loads
+  a buffer, and the core reset's chain of 16 repair buffers set a trial's worst setup path.
+- Ties (commit 256e61d): once the last repair has run, the tied pins of one macro or unit share a
+  tie cell again, at most eight within 50 um, 1,237 ties down to 163 (``cahaba``) and 1,685 to 221.
+- Long wires (commit 8eb8f1a): the long-wire rule is derived from the buffers' drive and the
+  wire's delay at the slow corner (``doc/wire_rule.txt``) and set at 800 um, where it was 400 um at
+  placement (``cahaba4``) and 500 um at global route.
+- Routed-wire repair (commits 81a28dd and e2bc15f): the ECO stage repairs slew and load once more
+  on the open extractor's reading of the routed DEF, since the router took one net 1.9 mm round
+  the SRAM column past its driver's load limit in a trial.
+- The utilization check's budget is back at 60%.
+- Release check (commits e2bc15f and 0b085a6): ``make check-release`` also rebuilds release 1.3 of
+  both builds from e79a16a to its recorded hashes.
+- Sign-off record (commit 48f36de, run ``record-1.4``): renewed, since area, power and slack moved
+  by more than the record's 2%.
+
+Run ``area-1`` (``runs/area-1.rst``) gives the area of each measure by class.
+
+Sign-off
+~~~~~~~~
+
+Run ``release-1.4`` (``runs/release-1.4.rst``) built both builds from a clean checkout of the
+release commit 6c778fd: ``make signoff`` and ``make signoff DESIGN=cahaba4`` and ``make handoff``
+for each; ``make check-release`` rebuilt releases 1.0, 1.2 and 1.3 to their recorded hashes.
+The sign-off with the release bars was not run for this release.
+
+=============  ==============================  ====================
+Build          Whole sign-off                  Source
+=============  ==============================  ====================
+``cahaba``     ``SIGNOFF OPEN``: 29 pass,      ``release-1.4``,
+               mutants caught: 24 of 30        6c778fd
+``cahaba4``    SIGNOFF FAIL: DRC; 25 pass      ``release-1.4``,
+               when written, mutants running   6c778fd
+=============  ==============================  ====================
+
+Neither build is signed off: the mutant count stays open in both (``signoff/pending``).
+CI (``.ci/run``) passed on 6c778fd, 15 of 15 steps.
+
+================================  ==================  ==================  ==================  ==================
+Figure                            ``cahaba`` 1.3      ``cahaba`` 1.4      ``cahaba4`` 1.3     ``cahaba4`` 1.4
+================================  ==================  ==================  ==================  ==================
+Cell area, routed (um2)           982,322             924,912             1,290,077           1,223,562
+Utilization after routing         57.3%               55.1%               60.3%               58.3%
+Power, full load, typical         72.79 mW            69.16 mW            92.81 mW            89.09 mW
+Setup / hold, both modes          +0.631 / +0.084 ns  +0.583 / +0.053 ns  +0.224 / +0.067 ns  +0.456 / +0.038 ns
+Hold cells, of cell area          1.68%               1.93%               1.81%               1.92%
+================================  ==================  ==================  ==================  ==================
+
+Power is the sign-off's, from a simulation without cell delays, so glitch power is not counted.
+The weaker figures are listed in ``runs/release-1.4.rst``.
+
 Release 1.3
 -----------
 

@@ -956,8 +956,10 @@ The banked lanes' netlists (40,435 and 53,163 cells after synthesis, 734,573 and
 cells) fill them to 53.0% and 54.4% at the floorplan, against the 52% that sized them.
 The derivative's lane bands are sized at 70% of their cells' area (``lane_band_density``), so that
 the middle band of its western strip keeps 404 um for capture and the gap's units.
-The routed layouts are held to 62% utilization: the start and the 8 points that the clock tree and
-the repairs add.
+The routed layouts are held to 60% utilization, the 52% that sized the outlines and the 8 points
+that the clock tree and the repairs add.
+With Q-only scan flops (release 1.4) the floorplan starts at 51.9% (``cahaba``) and 53.3%
+(``cahaba4``), and the routed layouts of release 1.4 read 55.1% and 58.3%.
 
 RTL freeze
 ----------

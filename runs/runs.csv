@@ -44,3 +44,5 @@ lane-equal-1,a5aa298,formal,,,,,,,,"make check-formal: the banked lane equal to 
 record-1.3,773f802,sign-off,0.224,,0.067,0,0,53137,6794315,"signoff --record with --only size, sdc, constrained, exceptions, power, slack, routing, placement, macros, grid, frozen and levels on both builds from a clean clone: power 72.79 and 92.81 mW, setup +0.631 and +0.224 ns, hold +0.084 and +0.067 ns; committed as e79a16a"
 release-1.3,e79a16a,release,0.224,,0.067,0,0,53137,6794315,"from one clean checkout: make signoff and make signoff DESIGN=cahaba4 exit 0 with SIGNOFF OPEN (28 passed, mutants 24 and 25 of 30 open, lock not applicable there), SIGNOFF FAIL with the release bars on the mutants alone; power 72.79 and 92.81 mW; three-lane setup +0.631 / hold +0.084 ns; own checks clean; make handoff status 0 for both, bond 40.6 deg, pinouts as released; make check-release rebuilt 1.0 and 1.2 to their hashes; final DEFs 64520ece and 8d461e41"
 area-1,8615044,placement and routing,,,,,,,,"trial layouts of both builds with the area by class (scripts/area_classes.tcl): routed cell area 924,932 (cahaba) and 1,226,030 um2 (cahaba4) against 982,322 and 1,290,077 in release 1.3; Q-only flops -31,233 and -36,116, shared ties -7,795 and -10,625, long-wire rule at 800 um -14,198 and -28,114 um2 routed (a1 to a2); sign-off slack +0.621/+0.051 and +0.704/+0.076 ns"
+record-1.4,7544b1d,sign-off,0.456,,0.038,0,0,53137,6794315,"signoff --record with --only size, sdc, constrained, exceptions, power, slack, routing, placement, macros, grid, frozen, levels, electrical and clocks on both builds from a clean clone: cell area 924,912 and 1,223,562 um2, power 69.16 and 89.09 mW, setup +0.583 and +0.456 ns, hold +0.053 and +0.038 ns; committed as 6c778fd"
+release-1.4,6c778fd,release,0.456,,0.038,0,,53137,6794315,"from one clean checkout: make signoff exits 0 for cahaba with SIGNOFF OPEN (29 passed, mutants 24 of 30 open); cahaba4 fails DRC rule M2Fil.h (Metal2 density under 25% in one 800 um window) with 25 checks passed and gatesim and mutants still running when recorded; cell area 924,912 and 1,223,562 um2 (targets 942,700 and 1,238,000); power 69.16 and 89.09 mW; make handoff status 0 for both, bond 40.6 deg; make check-release rebuilt 1.0, 1.2 and 1.3 to their hashes; CI 15 of 15 on 6c778fd; release bars not run"
