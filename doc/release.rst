@@ -43,30 +43,34 @@ The RTL did not change.
 - The utilization check's budget is back at 60%.
 - Release check (commits e2bc15f and 0b085a6): ``make check-release`` also rebuilds release 1.3 of
   both builds from e79a16a to its recorded hashes.
-- Sign-off record (commit 48f36de, run ``record-1.4``): renewed, since area, power and slack moved
+- Sign-off record (commit 6c778fd, run ``record-1.4``): renewed, since area, power and slack moved
   by more than the record's 2%.
+- Metal fill (commit 8353182): the first release pass on 6c778fd found ``cahaba4``'s Metal2 and its
+  fill at 24.72% of one 800 um window against the kit's 25% (M2Fil.h), once the area recovery had
+  taken cells and wires out; the Metal2 fill shapes now stand at the kit's least filler spacing.
 
 Run ``area-1`` (``runs/area-1.rst``) gives the area of each measure by class.
 
 Sign-off
 ~~~~~~~~
 
-Run ``release-1.4`` (``runs/release-1.4.rst``) built both builds from a clean checkout of the
-release commit 6c778fd: ``make signoff`` and ``make signoff DESIGN=cahaba4`` and ``make handoff``
-for each; ``make check-release`` rebuilt releases 1.0, 1.2 and 1.3 to their recorded hashes.
+Run ``release-1.4`` (``runs/release-1.4.rst``) built both builds from a clean checkout: ``make
+signoff`` for each on 6c778fd and again on the release commit 8353182, ``make handoff`` for each on
+6c778fd; ``make check-release`` rebuilt releases 1.0, 1.2 and 1.3 to their recorded hashes.
 The sign-off with the release bars was not run for this release.
 
 =============  ==============================  ====================
 Build          Whole sign-off                  Source
 =============  ==============================  ====================
 ``cahaba``     ``SIGNOFF OPEN``: 29 pass,      ``release-1.4``,
-               mutants caught: 24 of 30        6c778fd
-``cahaba4``    SIGNOFF FAIL: DRC; 25 pass      ``release-1.4``,
-               when written, mutants running   6c778fd
+               mutants caught: 24 of 30        8353182
+``cahaba4``    not finished when written: 24   ``release-1.4``,
+               pass, none failed               8353182
 =============  ==============================  ====================
 
-Neither build is signed off: the mutant count stays open in both (``signoff/pending``).
-CI (``.ci/run``) passed on 6c778fd, 15 of 15 steps.
+Neither build is signed off: the mutant count stays open in ``cahaba`` (``signoff/pending``), and
+``cahaba4``'s run had not ended when this was written.
+CI (``.ci/run``) passed on 8353182 and on 6c778fd, 15 of 15 steps.
 
 ================================  ==================  ==================  ==================  ==================
 Figure                            ``cahaba`` 1.3      ``cahaba`` 1.4      ``cahaba4`` 1.3     ``cahaba4`` 1.4

@@ -1,10 +1,15 @@
 Release 1.4, area recovery of both builds
 =========================================
 
-Run ``release-1.4`` built both builds from one clean checkout of the release commit 6c778fd and
-ran ``make signoff`` and ``make signoff DESIGN=cahaba4`` side by side (synthesis, the layout to a
-sealed, filled GDS, the whole sign-off, the own checks) and ``make handoff`` for each;
-``make check-release`` ran in the working checkout at the same commit.
+Run ``release-1.4`` built both builds from one clean checkout of commit 6c778fd and ran ``make
+signoff`` and ``make signoff DESIGN=cahaba4`` side by side (synthesis, the layout to a sealed,
+filled GDS, the whole sign-off, the own checks) and ``make handoff`` for each; ``make
+check-release`` ran in the working checkout at the same commit.
+That pass found ``cahaba4`` failing one density rule (below).
+The release commit 8353182 packs the Metal2 fill closer, and the same checkout, updated to it,
+ran ``make signoff`` for both builds again, from the final stage on.
+The figures below are those of that second pass unless they name 6c778fd; the layouts of the two
+passes differ only in their Metal2 fill, and ``cahaba``'s sign-off figures came out equal.
 The sign-off with the release bars (``--release``) was not run this time.
 Release 1.4 keeps release 1.3's RTL and netlists and lowers the standard-cell area of both layouts
 (``doc/release.rst``; run ``area-1`` for the measures one by one).
@@ -13,27 +18,32 @@ Verdicts
 --------
 
 =============  ==============================  ================
-Build          Whole sign-off                  ``make handoff``
+Build          Whole sign-off, 8353182         ``make handoff``,
+                                               6c778fd
 =============  ==============================  ================
 ``cahaba``     SIGNOFF OPEN, 29 passed         status 0
-``cahaba4``    FAIL on DRC; unfinished         status 0
+``cahaba4``    24 passed, none failed, LVS,    status 0
+               gatesim and mutants running
+               when written
 =============  ==============================  ================
 
 The sign-off's last lines::
 
    SIGNOFF OPEN cahaba (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
-   (cahaba4's run had not ended when this was written: 25 checks passed, drc failed, gatesim, mutants, goals and record running)
+   (cahaba4's run on 8353182 had not ended when this was written)
 
 The lock check passed, since the checkout stood beside the locked files.
-``cahaba4`` fails the sign-off's DRC on one rule::
+On 6c778fd ``cahaba4`` failed the sign-off's DRC on one rule::
 
    fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (800.00, 2000.00) in cahaba4
 
 Release 1.4 takes out about 66,000 um2 of cells of ``cahaba4`` and the wires between them, and in
 that window, in the north of the core, the core's fill (``flow/fill.json``, shapes down to 1 um
 at 0.6 um spacing) no longer brings Metal2 to 25%.
+The window from (400, 1600) to (1200, 2400) um held 24.72% (1,809 um2 short).
 Release 1.3's layout passed the same rule, and the trials of run ``area-1`` did not run DRC.
-``cahaba``'s DRC passed.
+Commit 8353182 sets the Metal2 fill shapes 0.42 um apart (the kit's least filler spacing,
+M2Fil.b) in place of 0.6 um, and on it DRC passed in both builds (3 of 3).
 The only open item of ``cahaba`` is the mutant count (``signoff/pending``): 24 of 30 caught, 20 of
 20 in control logic, with the same survivors as run ``mutants-4`` (0, 5, 14, 21, 25 and 27), each of
 which stands on an own proof in ``make check-formal``.
