@@ -64,12 +64,11 @@ Build          Whole sign-off                  Source
 =============  ==============================  ====================
 ``cahaba``     ``SIGNOFF OPEN``: 29 pass,      ``release-1.4``,
                mutants caught: 24 of 30        8353182
-``cahaba4``    not finished when written: 24   ``release-1.4``,
-               pass, none failed               8353182
+``cahaba4``    ``SIGNOFF OPEN``: 29 pass,      ``release-1.4``,
+               mutants caught: 25 of 30        8353182
 =============  ==============================  ====================
 
-Neither build is signed off: the mutant count stays open in ``cahaba`` (``signoff/pending``), and
-``cahaba4``'s run had not ended when this was written.
+Neither build is signed off: the mutant count stays open in both (``signoff/pending``).
 CI (``.ci/run``) passed on 8353182 and on 6c778fd, 15 of 15 steps.
 
 ================================  ==================  ==================  ==================  ==================

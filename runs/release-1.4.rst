@@ -22,15 +22,13 @@ Build          Whole sign-off, 8353182         ``make handoff``,
                                                6c778fd
 =============  ==============================  ================
 ``cahaba``     SIGNOFF OPEN, 29 passed         status 0
-``cahaba4``    24 passed, none failed, LVS,    status 0
-               gatesim and mutants running
-               when written
+``cahaba4``    SIGNOFF OPEN, 29 passed         status 0
 =============  ==============================  ================
 
 The sign-off's last lines::
 
    SIGNOFF OPEN cahaba (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
-   (cahaba4's run on 8353182 had not ended when this was written)
+   SIGNOFF OPEN cahaba4 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
 
 The lock check passed, since the checkout stood beside the locked files.
 On 6c778fd ``cahaba4`` failed the sign-off's DRC on one rule::
@@ -44,12 +42,13 @@ The window from (400, 1600) to (1200, 2400) um held 24.72% (1,809 um2 short).
 Release 1.3's layout passed the same rule, and the trials of run ``area-1`` did not run DRC.
 Commit 8353182 sets the Metal2 fill shapes 0.42 um apart (the kit's least filler spacing,
 M2Fil.b) in place of 0.6 um, and on it DRC passed in both builds (3 of 3).
-The only open item of ``cahaba`` is the mutant count (``signoff/pending``): 24 of 30 caught, 20 of
+The only open item of both builds is the mutant count (``signoff/pending``): 24 of 30 caught, 20 of
 20 in control logic, with the same survivors as run ``mutants-4`` (0, 5, 14, 21, 25 and 27), each of
 which stands on an own proof in ``make check-formal``.
 The sign-off's own proof of each survivor still stops at its 20 s CPU limit, which ``patience = 5``
 does not raise (a ``tool:`` item).
-The draw of ``cahaba4`` had not finished when this was written.
+``cahaba4`` caught 25 of 30 (survivors 4, 13, 21, 23 and 29, as in run ``mutants-4``), 20 of 20 in
+control logic.
 ``make check-release`` exited 0::
 
    check-release: release 1.0 (cahaba at 518dcc8) PASS, netlist and final DEF as recorded
@@ -109,10 +108,10 @@ Spread, SRAM clock note (ns)          0.334             0.422             0.455 
 Clock skew, as the sign-off reads it  0.418             0.484             0.477             0.305
 Hold cells, share of cell area        1.68%             1.93%             1.81%             1.92%
 Static IR drop, worst rail            0.42%             0.41%             0.50%             0.47%
-Strap and via current, worst          34.7%             35.1%             41.3%             not read
+Strap and via current, worst          34.7%             35.1%             41.3%             43.2%
 Idle power, share of full load        10.0%             10.4%             7.7%              8.0%
 Scan chains, routed                   4,089 / 4,089     4,089 / 4,089     5,237 / 5,237     5,237 / 5,237
-Mutants, all / control                24 / 20           24 / 20           25 / 20           not finished
+Mutants, all / control                24 / 20           24 / 20           25 / 20           25 / 20
 Smallest bond angle                   40.6 deg          40.6 deg          40.6 deg          40.6 deg
 ====================================  ================  ================  ================  ================
 
@@ -124,7 +123,7 @@ Weaker than release 1.3, each within its limit: the hold slack of both builds an
 of ``cahaba``, the hold cells' share, the spread of ``cahaba`` (``clk`` in shift at the slow
 corner) and of ``cahaba4``'s SRAM clock note, ``cahaba``'s clock skew, the insertion of
 ``adc_clk`` in both and of ``spi_sclk`` in ``cahaba4`` (by 0.01 ns), ``spi_mosi`` setup, the idle
-share of full load and ``cahaba``'s strap current.
+share of full load and the strap current of both builds.
 The trees, ties and long wires change the placement around every flop, and the trial layouts of
 run ``area-1`` showed hold slack between +0.038 and +0.079 ns from one flow change to the next, so
 these figures were not traced to one measure each.

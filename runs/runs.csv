@@ -46,4 +46,4 @@ release-1.3,e79a16a,release,0.224,,0.067,0,0,53137,6794315,"from one clean check
 area-1,8615044,placement and routing,,,,,,,,"trial layouts of both builds with the area by class (scripts/area_classes.tcl): routed cell area 924,932 (cahaba) and 1,226,030 um2 (cahaba4) against 982,322 and 1,290,077 in release 1.3; Q-only flops -31,233 and -36,116, shared ties -7,795 and -10,625, long-wire rule at 800 um -14,198 and -28,114 um2 routed (a1 to a2); sign-off slack +0.621/+0.051 and +0.704/+0.076 ns"
 record-1.4,7544b1d,sign-off,0.456,,0.038,0,0,53137,6794315,"signoff --record with --only size, sdc, constrained, exceptions, power, slack, routing, placement, macros, grid, frozen, levels, electrical and clocks on both builds from a clean clone: cell area 924,912 and 1,223,562 um2, power 69.16 and 89.09 mW, setup +0.583 and +0.456 ns, hold +0.053 and +0.038 ns; committed as 6c778fd"
 release-1.4,6c778fd,release,0.456,,0.038,0,,53137,6794315,"from one clean checkout: make signoff exits 0 for cahaba with SIGNOFF OPEN (29 passed, mutants 24 of 30 open); cahaba4 fails DRC rule M2Fil.h (Metal2 density under 25% in one 800 um window) with 25 checks passed and gatesim and mutants still running when recorded; cell area 924,912 and 1,223,562 um2 (targets 942,700 and 1,238,000); power 69.16 and 89.09 mW; make handoff status 0 for both, bond 40.6 deg; make check-release rebuilt 1.0, 1.2 and 1.3 to their hashes; CI 15 of 15 on 6c778fd; release bars not run"
-release-1.4b,8353182,release,,,,0,0,,,"the release commit, whose Metal2 fill shapes stand 0.42 um apart: make signoff on the clean checkout of release-1.4 updated to it, from the final stage on; cahaba SIGNOFF OPEN, 29 passed (setup +0.583, hold +0.053 ns, 69.16 mW, as on 6c778fd), own checks clean, exit 0; cahaba4 DRC 3 of 3 and 24 checks passed, LVS, gatesim and mutants still running when recorded; CI 15 of 15 on 8353182"
+release-1.4b,8353182,release,,,,0,0,,,"the release commit, whose Metal2 fill shapes stand 0.42 um apart: make signoff on the clean checkout of release-1.4 updated to it, from the final stage on; cahaba SIGNOFF OPEN, 29 passed (setup +0.583, hold +0.053 ns, 69.16 mW, as on 6c778fd), own checks clean, exit 0; cahaba4 SIGNOFF OPEN, 29 passed (DRC 3 of 3, LVS 24 of 24, mutants 25 of 30 open), own checks clean, exit 0; CI 15 of 15 on 8353182"
