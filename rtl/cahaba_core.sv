@@ -385,11 +385,12 @@ module cahaba_core #(
     .busy(stats_busy)
   );
 
-  // a held capture reset is a stream break as long as it lasts
+  // A lane counts as parked from the write of its park until its unpark has taken effect, and a held capture reset
+  // is a stream break as long as it lasts.
   wire park_any;
   wire stream_break;
 
-  assign park_any = lane_park != '0;
+  assign park_any = lane_park != '0 || lane_active != '1;
   assign stream_break = capture_break || capture_reset;
 
   cahaba_lock_fsm u_lock_fsm (
@@ -408,6 +409,7 @@ module cahaba_core #(
     .park_any(park_any),
     .loop_freeze(loop_freeze),
     .stream_break(stream_break),
+    .stats_clear(stats_clear),
     .error_valid(error_valid),
     .tracked_raw_i(tracked_raw_i),
     .bit_log2(bit_log2),

@@ -121,6 +121,21 @@ module cahaba_energy #(
     end
   end
 
+  // Each dump is scaled with one shift: the setting as it stands when slot 0 is scaled, held for slots 1 to 4 and
+  // the free cycle.
+  logic [3:0] dump_shift;
+  logic [3:0] shift_used;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_shift <= 4'd6;
+    end else if (slot_first) begin
+      dump_shift <= shift_setting;
+    end
+  end
+
+  assign shift_used = slot_first ? shift_setting : dump_shift;
+
   // scaling stage, lanes 0 and 1 take early and late in the free cycle
   logic [LANES-1:0][23:0] scale_in_i;
   logic [LANES-1:0][23:0] scale_in_q;
@@ -152,8 +167,8 @@ module cahaba_energy #(
       scaled_free <= 1'b0;
     end else begin
       for (int k = 0; k < LANES; k++) begin
-        scaled_i[k] <= scale(scale_in_i[k], shift_setting);
-        scaled_q[k] <= scale(scale_in_q[k], shift_setting);
+        scaled_i[k] <= scale(scale_in_i[k], shift_used);
+        scaled_q[k] <= scale(scale_in_q[k], shift_used);
       end
       scaled_valid <= dump_any;
       scaled_slot <= dump_slot_now;
@@ -199,11 +214,14 @@ module cahaba_energy #(
   assign power_early = power[0];
   assign power_late = power[1];
 
-  // tracked power and its two thresholds, shift and add over slots 1 to 4
+  // tracked power and its two thresholds, shift and add over slots 1 to 4, with the ratios taken once with slot 0's
+  // power
   logic [23:0] tracked_power;
   logic [27:0] sideband_limit;
   logic [27:0] slip_limit;
   logic [1:0]  ratio_bit;
+  logic [3:0]  dump_sideband_ratio;
+  logic [3:0]  dump_slip_ratio;
 
   assign ratio_bit = 2'(3'd4 - power_slot);
 
@@ -212,14 +230,18 @@ module cahaba_energy #(
       tracked_power <= '0;
       sideband_limit <= '0;
       slip_limit <= '0;
+      dump_sideband_ratio <= 4'h8;
+      dump_slip_ratio <= 4'hC;
     end else if (power_valid) begin
       if (power_slot == 3'd0) begin
         tracked_power <= power[0];
         sideband_limit <= '0;
         slip_limit <= '0;
+        dump_sideband_ratio <= sideband_setting;
+        dump_slip_ratio <= slip_setting;
       end else begin
-        sideband_limit <= {sideband_limit[26:0], 1'b0} + (sideband_setting[ratio_bit] ? 28'(tracked_power) : 28'd0);
-        slip_limit <= {slip_limit[26:0], 1'b0} + (slip_setting[ratio_bit] ? 28'(tracked_power) : 28'd0);
+        sideband_limit <= {sideband_limit[26:0], 1'b0} + (dump_sideband_ratio[ratio_bit] ? 28'(tracked_power) : 28'd0);
+        slip_limit <= {slip_limit[26:0], 1'b0} + (dump_slip_ratio[ratio_bit] ? 28'(tracked_power) : 28'd0);
       end
     end
   end

@@ -14,6 +14,7 @@ module cahaba_lock_fsm (
   input  logic        park_any,
   input  logic        loop_freeze,
   input  logic        stream_break,
+  input  logic        stats_clear,
   input  logic        error_valid,
   input  logic [23:0] tracked_raw_i,
   input  logic [2:0]  bit_log2,
@@ -70,7 +71,10 @@ module cahaba_lock_fsm (
   assign window_drop = locked && update_done && !window_good;
   assign window_false = window_drop && (window_fail_sideband || window_fail_error);
   assign leave = flag_drop || window_drop || (locked && (park_any || loop_freeze || stream_break));
-  assign declare = !locked && update_done && stats_valid && window_good && flag_fresh && !flag_set && !park_any && !loop_freeze && !stream_break;
+  // An update that meets a restart in this cycle (one that the statistics take now, or one registered here in the
+  // cycle before) is void and declares nothing.
+  assign declare = !locked && update_done && stats_valid && window_good && flag_fresh && !flag_set && !park_any && !loop_freeze && !stream_break
+    && !stats_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

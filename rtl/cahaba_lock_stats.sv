@@ -178,15 +178,18 @@ module cahaba_lock_stats #(
   end
 
   // window test, one comparator against a shift-and-add product
+  // The ratios are taken once, as the test begins, and held through its steps.
   logic [53:0] product;
   logic [49:0] compared;
   logic        below;
   logic [3:0]  ratio;
   logic [1:0]  ratio_index;
+  logic [3:0]  test_lock_ratio;
+  logic [3:0]  test_error_ratio;
 
   assign compared = (test_step == 4'd6) ? sums[ENTRIES-1] : sums[0];
   assign below = {compared, 4'd0} < product;
-  assign ratio = (test_step < 4'd6) ? error_ratio : lock_ratio;
+  assign ratio = (test_step < 4'd6) ? test_error_ratio : test_lock_ratio;
   assign ratio_index = (test_step < 4'd6) ? 2'(4'd5 - test_step) : 2'(4'd10 - test_step);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -224,6 +227,8 @@ module cahaba_lock_stats #(
       window_good <= 1'b0;
       window_fail_sideband <= 1'b0;
       window_fail_error <= 1'b0;
+      test_lock_ratio <= 4'h4;
+      test_error_ratio <= 4'h4;
     end else begin
       update_done <= 1'b0;
 
@@ -271,6 +276,8 @@ module cahaba_lock_stats #(
               end
             end
             test_step <= '0;
+            test_lock_ratio <= lock_ratio;
+            test_error_ratio <= error_ratio;
             phase <= TEST;
           end
         end
