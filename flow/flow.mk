@@ -93,7 +93,8 @@ check-floorplan-fault: $(FLOW_BUILD)/place.odb
 	grep -q 'fault: chain [01] ends at' $(FLOW_BUILD)/logs/check_floorplan_fault.log
 	name=$$(sed -n 's/^floorplan_fault: \(.*\) taken out of its chain$$/\1/p' $(FLOW_BUILD)/logs/floorplan_fault.log); \
 	  test -n "$$name" && grep -qF "fault: $$name (sg13g2_sdfrbpq_1) has no driver on SCD" $(FLOW_BUILD)/logs/check_floorplan_fault.log
-	@echo "check_floorplan: all three faults found"
+	grep -q 'fault: core is .* not 1.5 to 1' $(FLOW_BUILD)/logs/check_floorplan_fault.log
+	@echo "check_floorplan: all four faults found"
 
 # back end: clock tree, routing and the final database
 FLOW_BACKEND := $(call sums,flow/backend.tcl) $(FLOW_COMMON)

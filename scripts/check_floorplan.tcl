@@ -2,7 +2,6 @@
 # Usage: openroad -exit scripts/check_floorplan.tcl, with LEF_FILES and DEF set; it ends with status 1 on a fault.
 source flow/settings.tcl
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
-if {![info exists pad_row_shift]} { set pad_row_shift {} }
 
 # targets: 52 % at the floorplan, with room for the buffers that placement adds
 set target_utilization {0.50 0.60}
@@ -46,19 +45,9 @@ set core_x [$core xMin]
 set core_y [$core yMin]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
-# The core is sized at the aspect, and an edge whose pad row sits further in then takes the core's edge in with
-# it, by whole rows or sites.
-set site [[lindex [$block getRows] 0] getSite]
-proc shifted {edge step} {
-  global pad_row_shift
-  if {![dict exists $pad_row_shift $edge]} { return 0.0 }
-  expr {ceil([dict get $pad_row_shift $edge] / $step - 1e-9) * $step}
-}
-set sized_width [expr {$core_width + [shifted west [microns [$site getWidth]]] + [shifted east [microns [$site getWidth]]]}]
-set sized_height [expr {$core_height + [shifted south [microns [$site getHeight]]] + [shifted north [microns [$site getHeight]]]}]
-if {abs($sized_height / $sized_width - $target_aspect) > 0.01} {
-  fault [format "core is %.1f by %.1f um, sized at %.1f by %.1f um before the pad rows' shifts, not %s to 1" \
-    $core_width $core_height $sized_width $sized_height $target_aspect]
+if {abs($core_height / $core_width - $target_aspect) > 0.01} {
+  fault [format "core is %.1f by %.1f um, %.3f to 1, not %s to 1" \
+    $core_width $core_height [expr {$core_height / $core_width}] $target_aspect]
 }
 set area 0.0
 set srams {}

@@ -1,5 +1,6 @@
-# A placed layout with three faults that the floorplan check must find: the upper sram of lane 1 is mirrored
-# like the lower one, a scan chain is cut at the scan input of one flop, and a Q-only flop is taken out of its chain.
+# A placed layout with four faults that the floorplan check must find: the upper sram of lane 1 is mirrored
+# like the lower one, a scan chain is cut at the scan input of one flop, a Q-only flop is taken out of its chain, and
+# the core's north edge is 38 um lower, as where a pad row moves in and takes the edge with it.
 source flow/settings.tcl
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
 foreach lef $::env(LEF_FILES) { read_lef $lef }
@@ -53,5 +54,19 @@ foreach inst [$block getInsts] {
 }
 if {$skipped eq "NULL"} { error "floorplan_fault: no $scan_master_q flop between two scan flops" }
 puts "floorplan_fault: [string map {\\ {}} [$skipped getName]] taken out of its chain"
+
+# core rows within 38 um of the north edge
+set dbu [$block getDbUnitsPerMicron]
+set core_top [[$block getCoreArea] yMax]
+set rows_cut 0
+foreach row [$block getRows] {
+  if {[[$row getSite] getClass] ne "CORE"} continue
+  if {[[$row getBBox] yMax] > $core_top - 38 * $dbu} {
+    odb::dbRow_destroy $row
+    incr rows_cut
+  }
+}
+if {$rows_cut == 0} { error "floorplan_fault: no core row near the north edge" }
+puts "floorplan_fault: $rows_cut core rows cut at the north edge"
 
 write_def $::env(FAULT_DEF)
