@@ -154,7 +154,8 @@ Clock          Pad    Frequency (period)        Requirement
 =============  =====  ========================  =============================================
 
 An oscillator tolerance of 100 ppm shortens the period of ``clk`` by 0.7 ps.
-The testbench's workload ran with ``adc_clk`` 150 ppm fast against ``clk`` and lost no sample.
+The testbench's workload runs with ``adc_clk`` 150 ppm fast against ``clk`` and loses no sample,
+while the workload of the sign-off's power check runs it 150 ppm slow.
 A sample rate above ``clk`` / 5 fills the FIFO, and the samples that it then drops are counted in
 ``DROP_COUNT``, set ``OVERFLOW`` and break the stream.
 
@@ -167,6 +168,12 @@ edge of ``adc_clk``, board skew included.
 The sign-off meets this with 19.42 ns of setup margin at the slow corner (``adc_q[8]``) and 2.40 ns
 of hold margin at the fast corner (``adc_i[9]``).
 Their levels follow IOVDD, like those of every other input.
+
+The code loop expects each sample to average the code over its own sampling interval, as a
+band-limited front end gives.
+With such samples, received codes 300 and 600 ppm off ``CODE_RATE`` were seen to be tracked.
+With rectangular chips at eight samples per chip and a received code 300 ppm off ``CODE_RATE``, the
+specified code loop and slip test were seen to drop a true lock.
 
 SPI host
 --------

@@ -66,7 +66,8 @@ Edges      MOSI                         MISO
 1 to 8     command: bit 7 = 1 for a     low
            read, bits 6 to 0 address
 9 to 16    ignored                      low
-17 to 48   write data, bit 31 first     read data, bit 31 first
+17 to 48   write data, bit 31 first     read data, bit 31 first. In a write frame, the
+                                        word of the last read, which the host ignores
 =========  ===========================  ==============================================
 
 The chip changes ``spi_miso`` after each rising edge, and the host samples it on the next rising
@@ -142,6 +143,10 @@ unmapped address: a write changes nothing and a read returns 0.
 A write of ``WINDOW`` below 4 sets 4, and above 8 sets 8.
 A write of ``BIT_LOG2`` above 4 sets 4.
 A write of ``CODE_LENGTH`` below 15 sets 15.
+The clamps act on the field's own bits (``WINDOW`` 0x14 sets 4).
+``CODE_LENGTH``, ``CODE_TAPS`` and ``CODE_SEED`` must be written only while ``DATAPATH_RESET`` is
+held, because the PN generator uses them as they stand, and a write while samples flow leaves the
+running period with a mix of two codes.
 
 ``CONTROL``
 ~~~~~~~~~~~
@@ -166,12 +171,14 @@ Bits     Field                Reset  Meaning
 Bit    Field                Access  Meaning
 =====  ===================  ======  ============================================================
 0      ``LOCKED``           R       the locked flag
-1      ``FALSE_LOCK``       W1C     a false lock was detected since lock was last declared
+1      ``FALSE_LOCK``       W1C     a false lock was detected since lock was last declared, set
+                                    only when lock is left. A flag while searching leaves it
+                                    alone
 2      ``BIT_SYNC``         R       bit sync is declared
 3      ``STATS_VALID``      R       the window is full
 4      ``OVERFLOW``         W1C     a sample was dropped at a full FIFO
-5      ``STREAM_BREAK``     W1C     a stream break was seen, or ``CAPTURE_RESET`` was
-                                    written to 1
+5      ``STREAM_BREAK``     W1C     a stream break was seen, or ``CAPTURE_RESET`` changed from
+                                    0 to 1
 6      ``SIDEBAND_SEEN``    W1C     a dump's sideband comparison was set
 7      ``SLIP_SEEN``        W1C     a dump's code slip comparison was set
 =====  ===================  ======  ============================================================
@@ -185,10 +192,49 @@ A write of ``HIST_CTRL`` starts a read of one word of one lane's prompt or error
 ``BUSY`` is set and ``DONE`` cleared at once.
 The read is served in the first cycle in which the lane's SRAM port is free, at most 4 cycles
 later, and the word appears in ``HIST_DATA_LO`` and ``HIST_DATA_HI`` with ``DONE`` set.
-A read of a parked lane, of an absent lane (3 to 7 in ``cahaba``, 4 to 7 in ``cahaba4``) or while
-``DATAPATH_RESET`` is held is refused at once with ``DONE`` and ``ERROR`` set and the data registers
-unchanged, so no request waits on a stopped clock.
+A read of a lane whose ``LANE_PARK`` bit is set, or that has not yet taken up its unpark, of an
+absent lane (3 to 7 in ``cahaba``, 4 to 7 in ``cahaba4``) or while ``DATAPATH_RESET`` is held is
+refused at once with ``DONE`` and ``ERROR`` set and the data registers unchanged, so no request
+waits on a stopped clock.
 A later request clears ``ERROR``.
+
+Latency
+-------
+
+The table gives the core cycle in which each register and forwarded output first shows the result
+of a dump.
+Cycles are counted from the core clock edge that takes the period's last sample from the FIFO,
+which is the third to seventh edge after the ``adc_clk`` edge that writes the sample, or one edge
+later when the write pointer's synchronizer takes the step a cycle late.
+A forwarded output loads in the first launch phase after the register that it follows, so it lags
+that register by 1 to 4 cycles.
+
+=======================================  =====================================  ==========  ===========
+Result                                   Register or output                     ``cahaba``  ``cahaba4``
+=======================================  =====================================  ==========  ===========
+Steering word                            ``STEER``                              17          17
+Steering word sent                       ``steer_data``, ``steer_strobe``       19 to 22    19 to 22
+Dump counted                             ``DUMP_COUNT``                         18          18
+Sideband or slip comparison set          ``SIDEBAND_SEEN``, ``SLIP_SEEN``       17          17
+Lock left on the dump's flag             ``LOCKED``, ``FALSE_LOCK``             17          17
+Lock left on the dump's flag, at the     ``stat_lock``, ``cmd_enable``,         18 to 21    18 to 21
+pins                                     ``stat_false_lock``
+Window full                              ``STATS_VALID``                        37          42
+Lock declared or left by the window      ``LOCKED``, ``FALSE_LOCK``             65          75
+test
+Lock declared or left by the window      ``stat_lock``, ``cmd_enable``,         66 to 69    76 to 79
+test, at the pins                        ``stat_false_lock``
+Bit sync found while locked              ``BIT_SYNC``                           32          32
+Bit sync found while locked, at the pin  ``stat_bit_sync``                      33 to 36    33 to 36
+=======================================  =====================================  ==========  ===========
+
+In general ``STATS_VALID`` rises 22 + 5 ``LANES`` cycles after the take, and the window test's
+decision reaches ``LOCKED`` after 35 + 10 ``LANES`` cycles, because the statistics walk every
+hypothesis once to add the dump and once more to test the window.
+When lock is declared on a dump whose bit boundary is already found, ``BIT_SYNC`` rises with
+``LOCKED``.
+An update that finds the statistics still clearing after a restart waits for the clearing to end,
+at most 5 ``LANES`` cycles, and never declares lock, since the statistics are then not valid.
 
 Where requests meet
 -------------------
@@ -212,8 +258,15 @@ drop                                           declares lock again, whatever the
 A frame cut short                              nothing is written
 ``HIST_CTRL`` written while ``BUSY``           the new request replaces the pending one
 W1C of ``STATUS`` and a new event              the bit stays set
-Park or unpark while samples flow              takes effect after the next period's dumps
+Park, unpark or freeze                         takes effect 24 core cycles after the next
+                                               take of a period's last sample, or at the end
+                                               of those 24 cycles when written within them,
+                                               and at once when no sample has been taken in
+                                               the last 12 cycles
 Write of ``WINDOW``                            the statistics restart
+Write of ``ENERGY_SHIFT``, ``RATIOS``,         the dump uses the old value or the new one of
+``MIN_POWER`` or ``LOOP_GAINS`` while a dump   each field throughout
+is judged
 =============================================  ===============================================
 
 Integration notes

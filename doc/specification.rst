@@ -395,11 +395,11 @@ A fill count of added dumps restarts, with every sum cleared, on any of these:
 
 - ``rst_n`` or ``datapath_reset``;
 - a write of ``WINDOW``;
-- the unparking of a lane;
+- a lane's unpark taking effect;
 - the loss of lock, whatever its cause;
 - a stream break, locked or not.
 
-While the loops are frozen the count is held at zero.
+The count is held at zero while ``LOOP_FREEZE`` is set, from its write on.
 Until W dumps have been added nothing is subtracted and the statistics are not valid.
 
 After each update the window test compares, for the running lanes:
@@ -409,6 +409,8 @@ After each update the window test compares, for the running lanes:
   harmonic is comparable);
 - 16 S_E < S_0 ``ERROR_RATIO`` (the code is aligned).
 
+The test takes ``LOCK_RATIO`` and ``ERROR_RATIO`` once as it begins and reads ``MIN_POWER`` in one
+cycle.
 The window is good when the statistics are valid and all three hold.
 
 The false-lock path
@@ -417,6 +419,8 @@ The false-lock path
 At each dump the energy unit takes the prompt I and Q of every lane's current slot, shifts them
 right by ``ENERGY_SHIFT`` (arithmetic) and saturates them to 12 bits signed, and squares them in
 parallel.
+The shift is the value that stands when slot 0 is scaled, and it is held for slots 1 to 4 and the
+free cycle.
 Let P_g be the resulting power of hypothesis g.
 The unit keeps the maximum of P_g over the offset hypotheses of unparked lanes in two registered
 levels: the pair maximum takes the larger of lanes 0 and 1 and of lanes 2 and 3 (lane 2 alone at
@@ -428,7 +432,7 @@ In the free cycle after slot 4 the squarers of lanes 0 and 1 square the tracked 
 and late values, scaled the same way, giving P_E and P_L, and their larger is registered beside the
 running maximum.
 The limits P_0 ``SIDEBAND_RATIO`` and P_0 ``SLIP_RATIO`` are built by shift and add, one ratio bit
-per slot over slots 1 to 4.
+per slot over slots 1 to 4, from the two ratios as they stand when slot 0's power is taken.
 
 Two comparisons follow, and their OR is the dump's false-lock flag:
 
@@ -533,17 +537,25 @@ Lock state machine
 
 The state machine has two states, searching and locked.
 It declares lock, after a statistics update, when the window is good, the same dump's false-lock
-flag is clear, no lane is parked, the loops run and the stream is unbroken.
+flag is clear, no lane is parked, the loops run, the stream is unbroken and the update meets no
+restart of the statistics.
+An update meets a restart when the statistics take one in the same cycle, whether it was ordered in
+the cycle before (a stream break or a loss of lock) or comes with that cycle (a write of
+``WINDOW``, or a lane's unpark taking effect).
+The state machine follows ``LANE_PARK`` and ``LOOP_FREEZE`` as written.
+A lane counts as parked for it from the write of its park until its unpark has taken effect, so
+lock is not declared while an unpark waits to take effect.
 It leaves lock on the first of these:
 
 - a set false-lock flag (``stat_false_lock`` is set);
 - a window that is no longer good after an update (``stat_false_lock`` is set when the sideband or
   code test failed, and not when only the power fell);
-- a parked lane, or frozen loops;
+- a parked lane, or ``LOOP_FREEZE`` set;
 - a stream break;
 - ``datapath_reset``.
 
 Leaving lock restarts the statistics, so lock is declared again only after W new dumps.
+The dump whose flag drops lock is not counted in the restarted window.
 ``cmd_enable`` is the AND of the SPI permission bit ``CMD_PERMIT`` and the locked flag, and only
 the state machine sets the locked flag, so no SPI write can raise the pin behind a drop.
 ``stat_false_lock`` stays set until lock is declared again or the host clears it.
@@ -559,6 +571,8 @@ A stream break is any of these:
 - more than 8 core cycles without a step of the synchronized write pointer, once the first step
   after ``capture_reset`` has been seen.
 
+Write-pointer steps 10 or more core cycles apart are a break, 9 or fewer never.
+
 Samples normally arrive every 5.58 core cycles, and a synchronizer moves a step by one cycle at
 most, so a gap of one missing sample (about 11 cycles) always trips the last test.
 
@@ -572,6 +586,9 @@ When a counter would pass 31 all counters are halved.
 The bit boundary is the lowest phase with the largest count, and bit sync is declared, while
 locked, once that count reaches 16.
 With B = 1 every dump is a bit and bit sync follows the lock.
+The counters are kept when lock is lost.
+A write that changes ``BIT_LOG2`` clears the counters and bit sync, which is decided again at the
+next dump, at B = 1 too.
 
 Each bit is the sign of the sum of the tracked prompt I over the B dumps before the boundary.
 ``cmd_data`` is 1 for a negative sum.
@@ -583,11 +600,15 @@ Loop filters
 ------------
 
 The carrier loop is a decision-directed Costas loop.
-Its error is the scaled tracked prompt Q with the sign of the scaled prompt I.
+Its error is the scaled tracked prompt Q with the sign of the scaled prompt I, and a scaled prompt
+I of 0 counts as positive.
 The 32-bit integrator adds the error shifted left by ``KI`` and saturates, and the steering word is
 ((integrator + (error << ``KP``)) >>> 12) saturated to 16 bits signed.
-One word leaves on ``steer_data`` with a one-period ``steer_strobe`` after each dump.
-The downconverter lowers its NCO frequency by the word times its own step.
+The word is taken from the integrator after this dump's addition.
+One word leaves on ``steer_data`` with a one-period ``steer_strobe`` after each dump in which lane 0
+takes part.
+A dump without lane 0 updates neither loop.
+The downconverter lowers the carrier frequency of its output by the word times its own step.
 
 The code loop is first order.
 At each dump it forms (P_E - P_L) << ``CODE_GAIN``, saturated to plus or minus 2^28, and adds it to
@@ -631,6 +652,8 @@ Reset                    Effect
                          while it is held. It is a stream break.
 ``datapath_reset``       lanes, NCOs, PN generator, energy unit, loops, statistics and the lock
                          state machine, which drops ``cmd_enable``. The FIFO read side drains.
+                         ``STEER`` then reads 0, while ``steer_data`` holds the last word sent
+                         until the next strobe.
 ``spi_cs_n`` high        only the SPI bit counter and the MISO shifter.
 =======================  =========================================================================
 
@@ -655,13 +678,15 @@ dump.
 While ``datapath_reset`` is held the gates pass the clock.
 The registers written over SPI, the FIFO words and the statistics' sums load through clock gates of
 their own in place of enable multiplexers.
-A park, an unpark or a freeze takes effect at once when no sample has been taken in the last 12
-cycles, and otherwise in the window from 24 cycles after a period's last sample is taken until the
-next period's last sample, so never while a dump is in flight.
+A park, an unpark or a freeze takes effect 24 core cycles after the next take of a period's last
+sample, or at the end of those 24 cycles when written within them, and at once when no sample has
+been taken in the last 12 cycles, so never while a dump is in flight.
 Unparking a lane clears its accumulators and offset phases, and its first dump counts after a full
 integration period.
-A lane unparked while samples flow sits out the period that is running and writes an all-zero word
-at that period's dump, so its first accumulated word comes with the next dump.
+An unparked lane sits out the period that is running and writes an all-zero word at that period's
+dump, so its first accumulated word comes with the next dump.
+That all-zero dump counts in the fill when the lane was unparked while samples flowed, and not when
+every lane was parked.
 
 Below its lane gate every lane has ten bank gates, one for each accumulator bank
 (``g_bank[b].u_gate``) and one for each phase bank (``g_phase_bank[b].u_gate``).
