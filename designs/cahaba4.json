@@ -61,7 +61,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +adc_ppm=150",
+      "+test=workload +adc_ppm=-150",
       "+test=resets",
       "+test=fifo",
       "+test=false_locks",

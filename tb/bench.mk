@@ -7,7 +7,7 @@ BENCH_JOBS ?= 4
 BENCH_TOP := cahaba_tb
 BENCH_FILES := tb/cahaba_model.sv tb/cahaba_pins.sv tb/cahaba_bench.sv tb/cahaba_tb.sv
 BENCH_RUNS := workload resets fifo false_locks window wrap bitsync lanes scaling reset_slots park_slots scan_mode
-BENCH_ARGS_workload := +adc_ppm=150
+BENCH_ARGS_workload := +adc_ppm=-150
 BENCH_PERIOD_NS := 7.299
 BENCH_RTL ?= $(RTL_FILES)
 
