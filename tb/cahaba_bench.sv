@@ -60,7 +60,7 @@ package cahaba_bench_pkg;
     real adc_period;
     real adc_cycle;
     int adc_fast_cycles;
-    real adc_ppm;
+    real adc_ppm;  // offset of the adc_clk period in ppm: a negative value runs the ADC fast
     real spi_half;
     bit adc_running;
     bit clk_running;
@@ -116,6 +116,7 @@ package cahaba_bench_pkg;
       capture_ignoring = 0;
       fast_marker = 0;
       stop_after_dump = 0;
+      park_late = 0;
       measuring = 0;
       strobe_learning = 0;
       alignment = -1;
@@ -998,6 +999,9 @@ package cahaba_bench_pkg;
           expected_bits[k].mandatory = 0;
     endfunction
 
+    // set for a write that lands after the point at which the running period takes park changes
+    bit park_late;
+
     // control writes reach the model after the frame's last edge
     function void apply_control(int unsigned previous, int unsigned value);
       bit park_after_dump;
@@ -1009,7 +1013,9 @@ package cahaba_bench_pkg;
       end
       if (value[13:8] != previous[13:8]) begin
         park_after_dump = stream_on && !value[0] && !previous[0] && predictor.model().samples_since_dump() > 8;
-        if (park_after_dump && (previous[13:8] & ~value[13:8] & lane_mask()) != 0)
+        if (park_late)
+          park_after_dump = 1;
+        else if (park_after_dump && (previous[13:8] & ~value[13:8] & lane_mask()) != 0)
           fail("bench", "a lane unparked while samples flow, which the model does not follow");
         predictor.request_park(6'(value[13:8] & lane_mask()), park_after_dump);
       end
@@ -2820,19 +2826,296 @@ package cahaba_bench_pkg;
       history_recent(1, "after rst_n in scan_mode");
     endtask
 
+    // Edges of a dump's sequence are counted from the last accumulation of its last sample (edge 0). A write whose
+    // edge 48 falls 1 ns after edge p is held by the register file from edge p + 3, and a unit that takes the
+    // setting at edge t uses the new value when p + 3 < t. From four lanes on the energy unit takes its settings
+    // one edge earlier, through its own register stage.
+    function int shift_taken_edge();
+      return LANES > 3 ? -3 : -2;
+    endfunction
+
+    function int ratios_taken_edge();
+      return LANES > 3 ? -1 : 0;
+    endfunction
+
+    // The window test takes LOCK_RATIO and ERROR_RATIO as it begins, once the 5 LANES + 1 sums have taken the
+    // dump's words, and the update ends once the ring has turned again.
+    function int test_taken_edge();
+      return 12 + 5 * LANES;
+    endfunction
+
+    function int update_edge();
+      return test_taken_edge() + 12 + 5 * LANES;
+    endfunction
+
+    // the running period takes park changes 24 cycles after its last sample is taken (edge -10)
+    function int park_taken_edge();
+      return 14;
+    endfunction
+
+    // a stream break is registered this many edges after the first clk edge that follows the last FIFO write
+    // before a gap
+    localparam int BREAK_DELAY = 11;
+
+    // +part=NAME runs one part of a sweep alone, to see each part against a faulty build
+    function bit part_on(string name);
+      string chosen;
+      if (!$value$plusargs("part=%s", chosen))
+        return 1;
+      return chosen == name;
+    endfunction
+
+    // the slot alignment, learnt from the steering strobes
+    task learn_alignment(string what);
+      int limit;
+      clear_strobe_latencies();
+      strobe_learning = 1;
+      limit = 80;
+      while (slot_alignment() < 0 && limit > 0) begin
+        wait_dumps(1);
+        limit--;
+      end
+      strobe_learning = 0;
+      alignment = slot_alignment();
+      if (alignment < 0)
+        fail("bench", $sformatf("%s: the steering strobes leave the slot alignment open", what));
+    endtask
+
+    // edge 0 of the next dump, called right after a dump
+    function longint next_edge_zero();
+      longint first;
+      first = first_clk_edge_after(next_dump_write());
+      return first + FIRST_EDGE_CYCLES + (alignment - int'(first % 20) + 20) % 5;
+    endfunction
+
+    // Writes a register with edge 48 just after the given edge of a dump's sequence. The model judges that dump
+    // with `judged` and takes `value` once the frame ends.
+    task write_in_dump(int address, int unsigned value, int unsigned judged, int position, output longint edge_zero);
+      realtime last_edge;
+      forever begin
+        wait_dumps(1);
+        edge_zero = next_edge_zero();
+        last_edge = clk_edge_at(edge_zero + position) + 1.0;
+        if (last_edge - 96.0 * spi_half > $realtime + 200.0)
+          break;
+      end
+      note($sformatf("%s, dump %0d", drop_label, model_dumps));
+      predictor.write_register(address, judged);
+      spi_write_at(address, value, last_edge);
+      predictor.write_register(address, value);
+    endtask
+
+    // ENERGY_SHIFT and RATIOS written in every cycle of a dump's judgement and of its window test, from the lower
+    // to the higher value. Each value holds lock alone, and a dump or a window test that takes a mix of the two
+    // drops it: a shift of 8 on slot 0 and 6 on the rest flags the code slip and the sideband, and the mixed bits of
+    // 0x1777 and 0x8888 give limits of 0 or 4, below the sideband at 5.5/16 and the early or late power at about
+    // 5/16 of the tracked power, and an ERROR_RATIO of 0.
+    task test_settings_in_dump();
+      longint edge_zero;
+      int unsigned judged;
+      int unsigned status;
+
+      setup_defaults();
+      setup.ratios = 32'h1777;
+      setup.energy_shift = 8;
+      source_tracked(200.0, 30.0, 0.0, 1);
+      components[1] = tone(200.0 * $sqrt(5.5 / 16.0), offset_bins[1]);
+      dc_step = 14240;
+      bring_up();
+      wait_lock(80, "settings within a dump");
+      write_control_mid(CONTROL_CMD_PERMIT);
+      learn_alignment("settings within a dump");
+      if (alignment < 0)
+        return;
+      clear_status(STATUS_FALSE_LOCK | STATUS_SIDEBAND_SEEN | STATUS_SLIP_SEEN);
+
+      for (int position = -10; position <= 6 && part_on("shift"); position++) begin
+        drop_label = $sformatf("ENERGY_SHIFT 8 to 6 at edge %0d", position);
+        write_in_dump(ADDRESS_ENERGY_SHIFT, 6, position + 3 < shift_taken_edge() ? 6 : 8, position, edge_zero);
+        write_config(ADDRESS_ENERGY_SHIFT, 8);
+        if (!predictor.model().locked)
+          fail("bench", $sformatf("%s: the model left lock", drop_label));
+      end
+
+      for (int position = -6; position <= update_edge() + 2; position++) begin
+        if (!part_on(position < 8 ? "ratios" : "test"))
+          continue;
+        drop_label = $sformatf("RATIOS 0x1777 to 0x8888 at edge %0d", position);
+        judged = position + 3 < ratios_taken_edge() ? 32'h0088 : 32'h0077;
+        judged |= position + 3 < test_taken_edge() ? 32'h8800 : 32'h1700;
+        write_in_dump(ADDRESS_RATIOS, 32'h8888, judged, position, edge_zero);
+        write_config(ADDRESS_RATIOS, 32'h1777);
+        if (!predictor.model().locked)
+          fail("bench", $sformatf("%s: the model left lock", drop_label));
+      end
+      drop_label = "";
+      expect_status(STATUS_LOCKED | STATUS_FALSE_LOCK | STATUS_SIDEBAND_SEEN | STATUS_SLIP_SEEN, STATUS_LOCKED,
+                    "settings written within dumps");
+    endtask
+
+    // Breaks the stream so that the break is registered at the given edge of the next dump's sequence: the
+    // FIFO writes after that dump's last one are moved by whole core cycles, and one adc_clk period then lasts 12
+    // core cycles, which no sample misses.
+    task break_at_edge(int position, output longint edge_zero);
+      longint last_write;
+      longint target;
+      longint first;
+      int later;
+      int stretches;
+      real nominal;
+      nominal = adc_period;
+      forever begin
+        wait_dumps(1);
+        if (predictor.model().samples_to_period_end() > 40)
+          break;
+      end
+      last_write = adc_edge_count + predictor.model().samples_to_period_end() + 2;
+      edge_zero = next_edge_zero();
+      target = edge_zero + position;
+      later = 0;
+      for (int m = 1; m < 20; m++) begin
+        first = first_clk_edge_after(adc_edge_at(last_write + m));
+        if (first + BREAK_DELAY <= target)
+          later = m;
+      end
+      first = first_clk_edge_after(adc_edge_at(last_write + later));
+      stretches = int'(target - BREAK_DELAY - first);
+      if (later < 2 || stretches < 0 || stretches >= later) begin
+        fail("bench", $sformatf("no FIFO write places a break at edge %0d", position));
+        return;
+      end
+      predictor.break_at_next_update();
+      while (!(adc_edge_count >= last_write - 1))
+        @(negedge pins.adc_clk);
+      if (stretches > 0) begin
+        adc_period = nominal + 2.0 * clk_step;
+        repeat (stretches) @(negedge pins.adc_clk);
+        adc_period = nominal;
+      end
+      while (!(adc_edge_count >= last_write + later - 1))
+        @(negedge pins.adc_clk);
+      adc_period = 24.0 * clk_step;
+      @(negedge pins.adc_clk);
+      adc_period = nominal;
+    endtask
+
+    // A stream break in the cycle before a statistics update ends, and in the cycles around it, locked and on the
+    // update that would declare lock. The break leaves lock and restarts the window, so lock comes only with the
+    // W-th dump after it.
+    task test_break_at_update();
+      longint edge_zero;
+      longint break_dump;
+      setup_defaults();
+      source_tracked(200.0, 30.0, 0.0, 1);
+      data_mode = 3;
+      dc_step = 14240;
+      bring_up();
+      wait_lock(80, "breaks at the update");
+      write_control_mid(CONTROL_CMD_PERMIT);
+      learn_alignment("breaks at the update");
+      if (alignment < 0)
+        return;
+      for (int trial = 0; trial < 4; trial++) begin
+        if (part_on("locked")) begin
+          clear_status(STATUS_STREAM_BREAK);
+          drop_label = $sformatf("break at edge %0d while locked", update_edge() - 1 - trial);
+          note(drop_label);
+          if (!predictor.model().locked)
+            fail("bench", $sformatf("%s: the model is not locked", drop_label));
+          break_at_edge(update_edge() - 1 - trial, edge_zero);
+          wait_dumps(2);
+          expect_status(STATUS_LOCKED | STATUS_STREAM_BREAK, STATUS_STREAM_BREAK, drop_label);
+        end else begin
+          write_control_mid(control | CONTROL_LOOP_FREEZE);
+          write_control_mid(control & ~CONTROL_LOOP_FREEZE);
+        end
+
+        // the update that would declare lock again
+        while (!(predictor.model().fill == predictor.model().window() - 2))
+          wait_dumps(1);
+        clear_status(STATUS_STREAM_BREAK);
+        drop_label = $sformatf("break at edge %0d on the update that would declare lock", update_edge() - 1 - trial);
+        note(drop_label);
+        break_at_edge(update_edge() - 1 - trial, edge_zero);
+        break_dump = model_dumps - 1;
+        wait_dumps(2);
+        expect_status(STATUS_LOCKED | STATUS_STREAM_BREAK, STATUS_STREAM_BREAK, drop_label);
+        wait_lock(40, drop_label);
+        if (model_dumps - 1 - break_dump != predictor.model().window())
+          fail("bench", $sformatf("%s: the model declared lock %0d dumps after the break", drop_label, model_dumps - 1 - break_dump));
+      end
+      drop_label = "";
+    endtask
+
+    // A lane unparked between the point at which the running period takes park changes and the end of its
+    // statistics update, after a full and good window of the running lanes. Lock waits until the lane runs and
+    // W dumps have followed its restart.
+    task test_unpark_at_update();
+      longint edge_zero;
+      longint unpark_dump;
+      realtime last_edge;
+      int unsigned previous;
+      setup_defaults();
+      source_tracked(200.0, 30.0, 0.0, 1);
+      dc_step = 14240;
+      bring_up();
+      wait_lock(80, "unparks at the update");
+      write_control_mid(CONTROL_CMD_PERMIT);
+      learn_alignment("unparks at the update");
+      if (alignment < 0)
+        return;
+      for (int position = park_taken_edge() - 3; position <= update_edge() + 2; position += 6) begin
+        write_control_mid(CONTROL_CMD_PERMIT | (1 << 9));
+        wait_dumps(predictor.model().window() + 3);
+        if (!predictor.model().stats_valid())
+          fail("bench", "the running lanes' window is not full");
+        drop_label = $sformatf("lane 1 unparked at edge %0d", position);
+        note(drop_label);
+        forever begin
+          wait_dumps(1);
+          edge_zero = next_edge_zero();
+          last_edge = clk_edge_at(edge_zero + position) + 1.0;
+          if (last_edge - 96.0 * spi_half > $realtime + 200.0)
+            break;
+        end
+        spi_write_at(ADDRESS_CONTROL, CONTROL_CMD_PERMIT, last_edge);
+        unpark_dump = model_dumps;
+        previous = control;
+        control = CONTROL_CMD_PERMIT;
+        park_late = 1;
+        apply_control(previous, control);
+        park_late = 0;
+        wait_dumps(3);
+        expect_status(STATUS_LOCKED, 0, drop_label);
+      end
+      wait_lock(40, drop_label);
+      if (model_dumps - 1 - unpark_dump != predictor.model().window())
+        fail("bench", $sformatf("%s: the model declared lock %0d dumps after the unpark", drop_label, model_dumps - 1 - unpark_dump));
+      drop_label = "";
+    endtask
+
     task run_test(string name);
       case (name)
         "workload": test_workload();
         "resets": test_resets();
         "fifo": test_fifo();
-        "false_locks": test_false_locks();
-        "window": test_window();
+        "false_locks": begin
+          test_false_locks();
+          test_settings_in_dump();
+        end
+        "window": begin
+          test_window();
+          test_break_at_update();
+        end
         "wrap": test_wrap();
         "bitsync": test_bitsync();
         "lanes": test_lanes();
         "scaling": test_scaling();
         "reset_slots": test_reset_slots();
-        "park_slots": test_park_slots();
+        "park_slots": begin
+          test_park_slots();
+          test_unpark_at_update();
+        end
         "scan_mode": test_scan_mode();
         default: fail("bench", $sformatf("no test named %s", name));
       endcase

@@ -153,6 +153,7 @@ package cahaba_model_pkg;
     bit [5:0] park_request;
     bit park_pending;
     bit in_reset = 1;
+    bit update_void;
 
     // code and carrier
     bit chips[1024];
@@ -219,6 +220,7 @@ package cahaba_model_pkg;
       park = 0;
       park_pending = 0;
       in_reset = 1;
+      update_void = 0;
       locked = 0;
       false_lock = 0;
       sideband_seen = 0;
@@ -314,6 +316,7 @@ package cahaba_model_pkg;
       dumps = 0;
       strobes = 0;
       restart_statistics();
+      update_void = 0;
       added_valid = 0;
       integrator = 0;
       steer_word = 0;
@@ -634,9 +637,13 @@ package cahaba_model_pkg;
           result.lost = 1;
           result.lost_false = !sideband_ok || !error_ok;
         end
-      end else if (good && !flag && park == 0 && park_request == 0 && !freeze) begin
+      end else if (good && !flag && park == 0 && park_request == 0 && !freeze && !update_void) begin
         result.declared = 1;
       end
+
+      // a stream break that meets this dump's update leaves lock, and the update counts for nothing
+      if (update_void && locked && !result.lost)
+        result.lost = 1;
       if (result.declared) begin
         locked = 1;
         false_lock = 0;
@@ -650,6 +657,10 @@ package cahaba_model_pkg;
           false_lock_known = 1;
         end
         restart_statistics();
+      end
+      if (update_void) begin
+        restart_statistics();
+        update_void = 0;
       end
       result.locked = locked;
 
@@ -1098,6 +1109,12 @@ package cahaba_model_pkg;
     function void stream_break_before_words();
       foreach (candidates[i])
         candidates[i].stream_break_before_words();
+    endfunction
+
+    // the next dump's statistics update meets a stream break
+    function void break_at_next_update();
+      foreach (candidates[i])
+        candidates[i].update_void = 1;
     endfunction
 
     function void clear_seen(bit sideband, bit slip);
