@@ -984,7 +984,8 @@ the middle band of its western strip keeps 404 um for capture and the gap's unit
 The routed layouts are held to 60% utilization, the 52% that sized the outlines and the 8 points
 that the clock tree and the repairs add.
 With Q-only scan flops (release 1.4) the floorplan starts at 51.9% (``cahaba``) and 53.3%
-(``cahaba4``), and the routed layouts of release 1.4 read 55.1% and 58.3%.
+(``cahaba4``) of the outlines that ``core_size`` gives.
+On the derivative's built core of release 1.5 the start is 55.4%, and placement reads 58.1%.
 
 RTL freeze
 ----------
@@ -1006,9 +1007,14 @@ growth and 745,444 um2 of SRAM, inside the 76-pad ring, which gives a die of 2,2
 6,794,315 um2.
 From release 1.2 the derivative's north pad row stands 38 um further in from the die edge, so that
 its bond wires meet the package's assumed angle rule, and the core gives up 11 rows on its north
-edge (1,514.4 by 2,230.2 um) inside the same die.
+edge inside the same die.
+From release 1.5 its west and east edges move in by 13.92 um each, so that the core stays a 3:2
+rectangle of 1,486.56 by 2,230.2 um.
 A later RTL change, in either build, needs a reason from a report, a review or a failing test.
-Release 1.3's lane change (commit 9f6f83c, the last commit that changed ``rtl/``) has the power
-report of run ``release-1.2`` for its reason, and changes the three-lane netlist too, so from it on
-release 1.0 and 1.2 are rebuilt from their own commits (``make check-release``) and no longer from
-this tree.
+Release 1.3's lane change (commit 9f6f83c) has the power report of run ``release-1.2`` for its
+reason, and changes the three-lane netlist too, so from it on release 1.0 and 1.2 are rebuilt from
+their own commits (``make check-release``) and no longer from this tree.
+Release 1.5's lock-path change (commit 4d1d6d8, the last commit that changed ``rtl/``) has the
+testbench's runs ``false_locks``, ``window`` and ``park_slots`` for its reason, which fail on the RTL
+before it: settings written within a dump or a window test, a stream break at a statistics update,
+and an unpark before the update.

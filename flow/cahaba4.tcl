@@ -15,7 +15,8 @@ set lane_band_density 0.7
 # than the package's angle rule allows for the edge's end pads (doc/package.rst, "Lead frame fit of the
 # derivative"). The north pad row sits 38 um further in, with its corners and the core's north edge, and the end
 # pads of the north and west edges sit 1 um from their corners: the wires of pads 27, 40 and 26 then leave their
-# pads at 40.6 degrees or more, against the assumed 40.
+# pads at 40.6 degrees or more, against the assumed 40. The core's west and east edges move in 13.92 um each, which
+# keeps it at 3:2.
 set pad_row_shift {north 38}
 set pad_end_gaps {north {1 1} west {1 1}}
 

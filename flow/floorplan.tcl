@@ -101,6 +101,22 @@ set core_x [expr {$core_x + [snap_up [row_shift west] $site_width]}]
 set core_right [expr {$core_right - [snap_up [row_shift east] $site_width]}]
 set core_y [expr {$core_y + [snap_up [row_shift south] $row_height]}]
 set core_top [expr {$core_top - [snap_up [row_shift north] $row_height]}]
+
+# The core keeps its aspect. Where a shifted row shortens the core, the other two edges move in by equal whole
+# sites or rows until the core is back at the aspect.
+set core_height [expr {$core_top - $core_y}]
+set core_width [expr {$core_right - $core_x}]
+if {[dict size $pad_row_shift] > 0 && $core_height / $core_width < $core_aspect} {
+  set trim [snap_up [expr {($core_width - $core_height / $core_aspect) / 2}] $site_width]
+  set core_x [expr {$core_x + $trim}]
+  set core_right [expr {$core_right - $trim}]
+} elseif {[dict size $pad_row_shift] > 0 && $core_height / $core_width > $core_aspect} {
+  set trim [snap_up [expr {($core_height - $core_width * $core_aspect) / 2}] $row_height]
+  set core_y [expr {$core_y + $trim}]
+  set core_top [expr {$core_top - $trim}]
+}
+puts [format "core: %.2f by %.2f um, %.4f to 1" \
+  [expr {$core_right - $core_x}] [expr {$core_top - $core_y}] [expr {($core_top - $core_y) / ($core_right - $core_x)}]]
 initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x $core_y $core_right $core_top]
 
