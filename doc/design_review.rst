@@ -11,6 +11,8 @@ faults that the change brings in normal operation, at limits and mode changes, a
 budgets.
 The plan of release 1.4, which lowers the standard-cell area of both builds from the same netlists,
 was reviewed a fourth time, once, from the requirements, the whole plan and the built release 1.3.
+The rows of release 1.5 are faults of release 1.4's lock path, seen at the ports of both builds
+from legal input.
 Each row gives the failing case, its severity, the fix that the specification now carries, and
 the testbench run (``+test=NAME``), check or flow run that covers it.
 Runs are named as in the run table (``runs/runs.csv``).
@@ -278,4 +280,38 @@ Rows 30 to 33 continue the numbering.
     the pad under a 16 ns maximum delay             states what the shift bound covers   each corner with the
     with no hold check                              and what it does not                 hand-off
                                                                                          (``release-1.4``)
+==  ====================================  ========  ===================================  =======================
+
+Release 1.5
+-----------
+
+Rows 34 to 37 continue the numbering.
+In each the chip either let a command bit out of a dump or window that should have stopped it, or
+dropped a good lock.
+
+==  ====================================  ========  ===================================  =======================
+#   Failing case                          Severity  Fix                                  Test or run
+==  ====================================  ========  ===================================  =======================
+34  ``ENERGY_SHIFT``, ``SIDEBAND_RATIO``  serious   the energy unit holds the shift      ``false_locks``: both
+    or ``SLIP_RATIO`` written while a               from slot 0's scaling through slots  registers written at
+    dump is judged. Slot 0 and the                  1 to 4 and the free cycle, and       every edge across a
+    early and late powers took                      takes both ratios once with slot     dump, in both builds
+    different shifts, and the limits a              0's power                            (``release-1.5``)
+    mix of two ratios' bits
+35  ``LOCK_RATIO`` or ``ERROR_RATIO``     serious   the window test takes both ratios    ``false_locks``:
+    written while a window test runs.               once as it begins                    ``RATIOS`` written at
+    The test read one bit of the live                                                    every edge across the
+    ratio per step, so a mix declared                                                    window test
+    lock on a failing window                                                             (``release-1.5``)
+36  A stream break in the cycle before    serious   no lock is declared from an update   ``window``: breaks 1 to
+    ``update_done``. The update under               that meets a restart of the          4 edges before the
+    way declared lock one cycle after               statistics, ordered in the cycle     update, locked and
+    the break had left it, locked or                before or taken in the same cycle    searching
+    searching                                                                            (``release-1.5``)
+37  An unpark written after the           serious   a lane counts as parked for the      ``park_slots``: unparks
+    period's 24-cycle window and before             lock state machine until its unpark  from edge 11 to past
+    its statistics update. Lock was                 has taken effect                     the update after a
+    declared while the lane stayed                                                       full, good window
+    parked, and dropped again at its                                                     (``release-1.5``)
+    restart
 ==  ====================================  ========  ===================================  =======================
