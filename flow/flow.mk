@@ -422,7 +422,7 @@ check-views-fault: $(HANDOFF_VIEWS)
 # Each release is rebuilt from its own commit at the release runs' thread count, and its synthesized netlist and
 # final DEF must hash as recorded. The rebuild's make gets none of this make's variables, because an exported
 # FLOW_BUILD would send the derivative's build to the three-lane chip's folder.
-RELEASES := 1.0 1.2 1.3 1.3-cahaba4
+RELEASES := 1.0 1.2 1.3 1.3-cahaba4 1.4 1.4-cahaba4
 RELEASE_COMMIT_1.0 := 518dcc8
 RELEASE_DESIGN_1.0 := cahaba
 RELEASE_FILES_1.0 := build/flow/synth.v build/flow/final.def
@@ -435,6 +435,12 @@ RELEASE_FILES_1.3 := build/flow/synth.v build/flow/final.def
 RELEASE_COMMIT_1.3-cahaba4 := e79a16a
 RELEASE_DESIGN_1.3-cahaba4 := cahaba4
 RELEASE_FILES_1.3-cahaba4 := build/cahaba4/flow/synth.v build/cahaba4/flow/final.def
+RELEASE_COMMIT_1.4 := 8353182
+RELEASE_DESIGN_1.4 := cahaba
+RELEASE_FILES_1.4 := build/flow/synth.v build/flow/final.def
+RELEASE_COMMIT_1.4-cahaba4 := 8353182
+RELEASE_DESIGN_1.4-cahaba4 := cahaba4
+RELEASE_FILES_1.4-cahaba4 := build/cahaba4/flow/synth.v build/cahaba4/flow/final.def
 RELEASE_BUILD := build/release
 RELEASE_THREADS := 8
 RELEASE_HASHES := runs/releases.sha256
