@@ -102,8 +102,8 @@ extra_rules = false
 
 # Power is taken over the workload's full-load window, in a run of the workload that leaves out its first part,
 # which saturates the lanes with samples every 33 ns, faster than the ADC clock that the func mode signs off.
-# adc_clk then runs 150 ppm slow throughout.
+# adc_clk then runs 150 ppm slow throughout, from its own plusargs, where the bench's workload run streams it 150 ppm fast.
 [power]
-workload = "test=workload,adc_ppm=150 +saturate=0"
+workload = "+test=workload +adc_ppm=150 +saturate=0"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
