@@ -62,6 +62,29 @@ proc build_tree {driver fanout buffer name} {
     lappend levels $level
     set items [lmap inst $level { concat [term_location [$inst findITerm A]] [list [$inst findITerm A]] }]
   }
+
+  # The driver sees one buffer beside it, inside the core, so that its own output drives none of the tree's long
+  # wires. A pad's input cell had driven the top level over 3 mm at a slew of 1.75 ns.
+  if {[llength $items] > 1} {
+    set index [llength $::tree_buffers]
+    set net [odb::dbNet_create $block "${name}_tree_net_$index"]
+    set inst [odb::dbInst_create $block $master "${name}_tree_$index"]
+    [$inst findITerm X] connect $net
+    foreach item $items {
+      set term [lindex $item 2]
+      $term disconnect
+      $term connect $net
+    }
+    set core [$block getCoreArea]
+    lassign [term_location $driver] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $root
+    lappend ::tree_buffers $inst
+    lappend levels [list $inst]
+  }
   puts "tree $name: $loads loads, $folded inverter pairs folded, [llength $levels] levels of [lmap level $levels { llength $level }] buffers"
   return $levels
 }

@@ -56,8 +56,9 @@ proc net_loads {net} {
   lmap term [$net getITerms] { if {[$term isInputSignal]} { set term } else continue }
 }
 
-# Loads are cut in two along the longer side of their box, in shares of whole clusters, until each share fits
-# one buffer.
+# Loads are cut in two along the longer side of their box, each share holding as many loads for each of its
+# clusters as the other, until each share fits one buffer. Shares of whole clusters had left the last cluster at the
+# far end of the box with as little as one load.
 proc split_loads {items fanout} {
   set count [llength $items]
   if {$count <= $fanout} { return [list $items] }
@@ -67,7 +68,7 @@ proc split_loads {items fanout} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
   set clusters [expr {($count + $fanout - 1) / $fanout}]
-  set first [expr {($clusters / 2) * $fanout}]
+  set first [expr {int(round(double($count) * ($clusters / 2) / $clusters))}]
   concat [split_loads [lrange $sorted 0 [expr {$first - 1}]] $fanout] [split_loads [lrange $sorted $first end] $fanout]
 }
 
