@@ -1,10 +1,93 @@
 Cahaba-LKD releases
 ===================
 
+Release 1.5
+-----------
+
+Release 1.5 is commit e6fe7c2.
+It holds both builds, ``cahaba`` and ``cahaba4``, with a repaired lock path, and replaces release
+1.4 of both.
+The pinout, package, die, pad ring, bond, clocks, modes and limits are those of release 1.4.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Four faults of release 1.4's lock path were seen at the ports of both builds from legal input
+(``doc/design_review.rst``, rows 34 to 37).
+In each the chip either let a command bit out of a dump or window that should have stopped it, or
+dropped a good lock.
+
+- RTL (commit 4d1d6d8, the last change to ``rtl/``):
+
+  - The energy unit holds ``ENERGY_SHIFT`` from slot 0's scaling through slots 1 to 4 and the free
+    cycle, and takes ``SIDEBAND_RATIO`` and ``SLIP_RATIO`` once with slot 0's power.
+  - The window test takes ``LOCK_RATIO`` and ``ERROR_RATIO`` once as it begins.
+  - No lock is declared from a statistics update that meets a restart, whether the restart was
+    registered in the cycle before (a stream break, a loss of lock) or is taken in the same cycle
+    (a write of ``WINDOW``, an unpark taking effect).
+  - A lane counts as parked for the lock state machine until its unpark has taken effect.
+
+  The false-lock path keeps 15 cycles to the pin register, and the lock decision its latency.
+- Testbench (commits ab90829 and a478200): ``false_locks`` writes ``ENERGY_SHIFT`` and ``RATIOS``
+  at every edge across a dump and its window test, ``window`` breaks the stream 1 to 4 edges
+  before a statistics update, locked and searching, and ``park_slots`` unparks a lane from edge 11
+  to past the update after a full, good window.
+  Each fails on release 1.4's RTL and passes on release 1.5's, in both builds.
+  The workload now streams ``adc_clk`` 150 ppm fast, as the integration notes state; the
+  sign-off's power check keeps its own workload at 150 ppm slow (commit 7381d35).
+- Floorplan (commits fd79e04 and fb91294): the floorplan check measures the core as built, which
+  showed ``cahaba4``'s core at 1,514.4 by 2,230.2 um (1.473 to 1) since the north pad row moved in
+  at release 1.2.
+  The derivative's west and east core edges now move in by 13.92 um each, which gives 1,486.56 by
+  2,230.2 um (3:2) inside the same die and pad ring.
+- Trees (commit bd27ec5): the planned trees' clusters are balanced, and each tree ends in one
+  buffer beside its driver.
+  On the new netlist a third-level cluster of one buffer had stood 3.3 mm from the ``scan_en`` pad,
+  whose input cell then drove the root net at 1.754 ns of slew against the limit of 1.2 ns.
+- Documents (commit 600ce35): corrections and gaps in the specification, the interface manual
+  (with a latency table) and the integration notes.
+- Release check (commit ff69733): ``make check-release`` also rebuilds release 1.4 of both builds
+  from 8353182.
+- Sign-off record (commit e6fe7c2, run ``record-1.5``): renewed on the new layouts.
+
+Sign-off
+~~~~~~~~
+
+Run ``release-1.5`` (``runs/release-1.5.rst``) built both builds from a clean checkout of e6fe7c2:
+``make signoff`` and ``make handoff`` for each.
+``make check-release`` rebuilt releases 1.0 to 1.4 to their recorded hashes.
+The sign-off with the release bars was not run for this release.
+
+=============  ==============================  ====================
+Build          Whole sign-off                  Source
+=============  ==============================  ====================
+``cahaba``     ``SIGNOFF OPEN``: 29 pass,      ``release-1.5``,
+               mutants caught: 24 of 30        e6fe7c2
+``cahaba4``    ``SIGNOFF OPEN``: 29 pass,      ``release-1.5``,
+               mutants caught: 25 of 30        e6fe7c2
+=============  ==============================  ====================
+
+Neither build is signed off: the mutant count stays open in both (``signoff/pending``), with the
+survivors of release 1.4.
+
+================================  ==================  ==================  ==================  ==================
+Figure                            ``cahaba`` 1.4      ``cahaba`` 1.5      ``cahaba4`` 1.4     ``cahaba4`` 1.5
+================================  ==================  ==================  ==================  ==================
+Core aspect, height to width      1.503               1.503               1.473               1.500
+Cell area, routed (um2)           924,912             934,454             1,223,562           1,230,180
+Utilization after routing         55.1%               55.5%               58.3%               59.6%
+Power, full load, typical         69.16 mW            70.33 mW            89.09 mW            91.08 mW
+Setup / hold, both modes          +0.583 / +0.053 ns  +0.728 / +0.086 ns  +0.456 / +0.038 ns  +0.228 / +0.054 ns
+Hold cells, of cell area          1.93%               1.61%               1.92%               1.95%
+================================  ==================  ==================  ==================  ==================
+
+Power is the sign-off's, from a simulation without cell delays, so glitch power is not counted.
+The weaker figures are listed in ``runs/release-1.5.rst``.
+
 Release 1.4
 -----------
 
-Release 1.4 is commit 48f36de.
+Release 1.4 is commit 8353182.
 It holds both builds, ``cahaba`` and ``cahaba4``, from the RTL, netlists, outlines, pad rings,
 pinout and package of release 1.3, and lowers their standard-cell area by building a layout with
 fewer, better chosen cells.
