@@ -19,7 +19,7 @@ Build          Whole sign-off, e6fe7c2         ``make handoff``
 ``cahaba4``    SIGNOFF OPEN, 29 passed         status 0
 =============  ==============================  ================
 
-The sign-off's last lines::
+The sign-off's last lines (every check's line is in ``runs/release15-signoff.txt``)::
 
    SIGNOFF OPEN cahaba (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF OPEN cahaba4 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
