@@ -69,6 +69,7 @@ Build          Whole sign-off                  Source
 
 Neither build is signed off: the mutant count stays open in both (``signoff/pending``), with the
 survivors of release 1.4.
+CI (``.ci/run``) passed on e6fe7c2, 15 of 15 steps.
 
 ================================  ==================  ==================  ==================  ==================
 Figure                            ``cahaba`` 1.4      ``cahaba`` 1.5      ``cahaba4`` 1.4     ``cahaba4`` 1.5
