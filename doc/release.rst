@@ -69,6 +69,8 @@ Build          Whole sign-off                  Source
 
 Neither build is signed off: the mutant count stays open in both (``signoff/pending``), with the
 survivors of release 1.4.
+``cahaba4`` starts at 55.4% utilization of its 3:2 core as built, against the required 52%, a miss
+that no check measures; ``cahaba`` starts at 51.9%.
 CI (``.ci/run``) passed on e6fe7c2, 15 of 15 steps.
 
 ================================  ==================  ==================  ==================  ==================

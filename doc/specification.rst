@@ -770,8 +770,11 @@ standard cells, with the growth of every flop into a scan flop, and the SRAMs fr
 synthesis.
 Where the pads of an edge need a longer core edge, the core is widened at the same aspect.
 From release 1.3 each build keeps its released core (``core_size``) instead of one sized from the
-cells, and the lanes' banks and selections raise the starting utilization to 53.0% (``cahaba``)
-and 54.4% (``cahaba4``).
+cells.
+On the cores as built the floorplan starts at 51.9% (``cahaba``) and 55.4% (``cahaba4``) of
+cells with scan growth and SRAMs.
+The derivative's core is narrower than its outline, to stay 3:2 inside its pad ring (RTL freeze),
+and its start misses the required 52%: meeting it takes a larger core and die.
 The pad ring sits 140 um inside the die edge (bond pad and seal ring), and the core ring leaves
 about 50 um inside the pads, so the core lies 370 um inside the die on every side.
 
@@ -977,15 +980,13 @@ Release 1.0's sign-off counts its synthesized cells as 34,795, and its utilizati
 
 From release 1.3 the outlines are kept as released (``core_size`` in the settings) and no longer
 sized from the cells.
-The banked lanes' netlists (40,435 and 53,163 cells after synthesis, 734,573 and 954,073 um2 of
-cells) fill them to 53.0% and 54.4% at the floorplan, against the 52% that sized them.
+Release 1.3's banked lanes (40,435 and 53,163 cells after synthesis, 734,573 and 954,073 um2 of
+cells) filled them to 53.0% and 54.4% at the floorplan; the starts of the present builds are given
+under Floorplan.
 The derivative's lane bands are sized at 70% of their cells' area (``lane_band_density``), so that
 the middle band of its western strip keeps 404 um for capture and the gap's units.
 The routed layouts are held to 60% utilization, the 52% that sized the outlines and the 8 points
 that the clock tree and the repairs add.
-With Q-only scan flops (release 1.4) the floorplan starts at 51.9% (``cahaba``) and 53.3%
-(``cahaba4``) of the outlines that ``core_size`` gives.
-On the derivative's built core of release 1.5 the start is 55.4%, and placement reads 58.1%.
 
 RTL freeze
 ----------

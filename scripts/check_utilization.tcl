@@ -1,7 +1,7 @@
 # Holds a routed layout to the floorplan's area budget: cells and srams over the core at most 60 %, and every row
 # closed by fill cells. The budget is the 52 % that sized the outlines and the 8 points that the tree and repairs
-# add. The outlines are kept as released since release 1.3, and the floorplan starts them at 51.9 % (three lanes)
-# and 53.3 % (four) with the scan flops, where Q-only scan flops and shared ties make the room.
+# add. The outlines are kept as released since release 1.3. On the cores as built the floorplan starts at 51.9 %
+# (three lanes) and 55.4 % (four, whose core is narrower than its outline to stay 3:2: a miss of the 52 %).
 # Usage: openroad -exit scripts/check_utilization.tcl, with LEF_FILES and DEF set; it ends with status 1 on a fault.
 set max_utilization 60.0
 
