@@ -49,3 +49,4 @@ release-1.4,6c778fd,release,0.456,,0.038,0,,53137,6794315,"from one clean checko
 release-1.4b,8353182,release,,,,0,0,,,"the release commit, whose Metal2 fill shapes stand 0.42 um apart: make signoff on the clean checkout of release-1.4 updated to it, from the final stage on; cahaba SIGNOFF OPEN, 29 passed (setup +0.583, hold +0.053 ns, 69.16 mW, as on 6c778fd), own checks clean, exit 0; cahaba4 SIGNOFF OPEN, 29 passed (DRC 3 of 3, LVS 24 of 24, mutants 25 of 30 open), own checks clean, exit 0; CI 15 of 15 on 8353182"
 record-1.5,bd27ec5,sign-off,0.228,,0.054,0,0,53153,6794315,"signoff --record with --only size, sdc, constrained, exceptions, power, slack, routing, placement, macros, grid, frozen, levels, electrical and clocks on both builds from a clean clone: cell area 934,454 and 1,230,180 um2, power 70.33 and 91.08 mW, setup +0.728 and +0.228 ns, hold +0.086 and +0.054 ns; the first record on fb91294 had failed cahaba's electrical (u_pad_scan_en p2c slew 1.754 ns, limit 1.2) and stopped power on its workload's name; committed as e6fe7c2"
 release-1.5,e6fe7c2,release,0.228,,0.054,0,0,53153,6794315,"from one clean checkout: make signoff and make signoff DESIGN=cahaba4 exit 0 with SIGNOFF OPEN (29 passed, mutants 24 and 25 of 30 open, survivors as in release 1.4); lock-path repair, cahaba4 core at 3:2 (1,486.56 x 2,230.2 um); cell area 934,454 and 1,230,180 um2; power 70.33 and 91.08 mW; setup +0.728 / +0.228, hold +0.086 / +0.054 ns; own checks clean; make handoff status 0 for both, bond 40.6 deg; make check-release rebuilt 1.0 to 1.4 to their hashes; release bars not run"
+mutants-5,4ad0a31,mutants,,,,,,,,"tried again on the reinstalled sign-off 1.6d with patience = 5: every proof still at prlimit --cpu=20, survivors' proof logs empty; unchanged 24 of 30 (cahaba) and 25 of 30 (cahaba4), 20 of 20 control, same survivors"
