@@ -54,3 +54,18 @@ bench-four-state: $(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS)
 	  if grep -qx 'BENCH PASS' $(BENCH_BUILD)/four_state_$$run.log && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/four_state_$$run.log; \
 	  then echo "pass $$run"; else echo "FAIL $$run"; failed=1; fi; \
 	done; exit $$failed
+
+# the bench on a copy of the rtl in which the code generator walks its block count down: the walked chip L - 1
+# is then chip 8 + (L - 1) mod 8, which the code of 17 chips in the resets run shows in the error word of dump 0
+BENCH_FAULT := $(BENCH_BUILD)/walk_block_fault
+.PHONY: bench-fault
+bench-fault:
+	rm -rf $(BENCH_FAULT)
+	mkdir -p $(BENCH_FAULT)
+	cp -r rtl $(BENCH_FAULT)/
+	patch -s -p1 -d $(BENCH_FAULT) < tests/cases/walk_block_fault.patch
+	! $(MAKE) --no-print-directory bench BENCH_BUILD=$(BENCH_FAULT) BENCH_RUNS=resets \
+	  BENCH_RTL="$(patsubst rtl/%,$(BENCH_FAULT)/rtl/%,$(BENCH_RTL))" > $(BENCH_FAULT)/bench.log 2>&1
+	grep -x 'FAIL resets .*' $(BENCH_FAULT)/bench.log
+	grep -m 1 'error word of dump 0 with a code of 17 chips: lane 0 memory 1 address 0 reads' $(BENCH_FAULT)/resets.log
+	@echo "bench: the code generator's block count walked down was found"

@@ -1805,6 +1805,23 @@ package cahaba_bench_pkg;
       expect_register(ADDRESS_SAMPLE_COUNT, 32'hFFFF_FFFF, 0, "SAMPLE_COUNT after rst_n in shift mode");
     endtask
 
+    // The late chip of the first samples after a datapath release is chip L - 1, the code's last, which the
+    // code generator finds by walking the code eight chips a cycle. With a code of 17 chips that chip lies in
+    // the third block of eight, and a walk that stops a block short reads chip 8, which differs from chip 16
+    // in this code. The error word of dump 0 holds four samples' late products with that chip.
+    task test_code_end_chip();
+      setup_defaults();
+      setup.code_length = 17;
+      source_tracked(200.0, 30.0, 0.0, 1);
+      bring_up();
+      if (source_chips[16] == source_chips[8])
+        fail("bench", "the code of 17 chips has chip 16 equal to chip 8");
+      wait_dumps(2);
+      history_check(0, 1, 0, "error word of dump 0 with a code of 17 chips");
+      history_check(lanes - 1, 1, 0, "error word of dump 0 with a code of 17 chips");
+      history_check(0, 1, 1, "error word of dump 1 with a code of 17 chips");
+    endtask
+
     // fifo full and empty, stream pauses, and the drain while nothing takes samples
     task test_fifo();
       int unsigned drops;
@@ -3097,7 +3114,10 @@ package cahaba_bench_pkg;
     task run_test(string name);
       case (name)
         "workload": test_workload();
-        "resets": test_resets();
+        "resets": begin
+          test_resets();
+          test_code_end_chip();
+        end
         "fifo": test_fifo();
         "false_locks": begin
           test_false_locks();
