@@ -929,6 +929,8 @@ Power grid
 
 The power grid has a core ring on TopMetal1 and TopMetal2, a mesh of TopMetal2 (horizontal) and
 TopMetal1 (vertical) straps, and Metal1 followpins.
+The ring's VDD and VSS lines are 10 um wide and 5 um apart, the space that the kit's rule TM2.bR
+recommends beside a TopMetal2 line wider than 5 um over a run of more than 50 um.
 The SRAMs block Metal1 to Metal4, so each gets Metal5 straps across its Metal4 supply pins, tied
 up to TopMetal1.
 Signals route on Metal1 to Metal5.

@@ -97,7 +97,9 @@ set scan_chain_end_avoid {*.stage_1*}
 
 # grid
 set core_ring_width 10.0
-set core_ring_spacing 4.0
+# The ring's two 10 um lines run the core's length side by side, and the kit's rule TM2.bR keeps TopMetal2 lines
+# wider than 5 um, over runs longer than 50 um, 5 um apart.
+set core_ring_spacing 5.0
 set core_ring_offset 8.0
 set rail_width 0.44
 set mesh_vertical {TopMetal1 6.0 90.0 20.0}
