@@ -42,7 +42,7 @@ signoff-bench:
 signoff-early: $(FLOW_BUILD)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.def --out $(SIGNOFF_OUT)/early
 
-ci: signoff-bench flow-ci flow-equivalence signoff-early check-floorplan check-floorplan-fault check-split-fault bench-fault check-formal check-model-sdc check-tops
+ci: signoff-bench flow-ci flow-equivalence signoff-early check-floorplan check-floorplan-fault check-split-fault bench-fault check-topmetal2-fault check-formal check-model-sdc check-tops
 
 # the whole sign-off from a clean checkout: the layout to GDS, every check of the command, then the project's own checks
 .PHONY: signoff

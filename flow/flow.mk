@@ -208,8 +208,8 @@ signoff-build: $(NETLIST) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export RCX_RULES
 CHECK := openroad -no_splash -exit
-.PHONY: check-layout check-layout-faults check-hold-area check-utilization
-check-layout: check-clock check-hold-area check-utilization
+.PHONY: check-layout check-layout-faults check-hold-area check-utilization check-topmetal2 check-topmetal2-fault
+check-layout: check-clock check-hold-area check-utilization check-topmetal2
 
 check-hold-area: $(FLOW_BUILD)/final.odb
 	DEF=$(FLOW_BUILD)/final.def $(CHECK) scripts/check_hold_area.tcl
@@ -260,7 +260,21 @@ layout_fault = @mkdir -p $(FLOW_BUILD)/faults; \
   test $$? = 1 || { echo "check_$(2) passed the layout of tests/cases/$(1)_fault.tcl"; exit 1; }
 
 .PHONY: check-clock-fault check-hold-area-fault check-utilization-fault
-check-layout-faults: check-clock-fault check-hold-area-fault check-utilization-fault
+# the kit's rule TM2.bR, which the sign-off's DRC leaves out, on the final GDS
+check-topmetal2: $(FLOW_BUILD)/final.gds
+	$(PYTHON_EXE) scripts/check_topmetal2_space.py $< $(TOP)
+
+# the same check on a small GDS with two TopMetal2 lines 10 um wide and 4 um apart over 100 um
+check-topmetal2-fault:
+	@mkdir -p $(FLOW_BUILD)/faults
+	$(PYTHON_EXE) tests/cases/topmetal2_space_fault.py $(FLOW_BUILD)/faults/topmetal2_space.gds
+	$(PYTHON_EXE) scripts/check_topmetal2_space.py $(FLOW_BUILD)/faults/topmetal2_space.gds topmetal2_space_fault \
+	  > $(FLOW_BUILD)/faults/topmetal2_space.log 2>&1; test $$? = 1 || { cat $(FLOW_BUILD)/faults/topmetal2_space.log; \
+	  echo "check_topmetal2_space passed two wide lines 4 um apart"; exit 1; }
+	grep -x 'TM2.bR: space 4.00 um over 100.00 um, centre (50.00, 12.00)' $(FLOW_BUILD)/faults/topmetal2_space.log
+	@echo "check_topmetal2_space: the two wide lines 4 um apart were found"
+
+check-layout-faults: check-clock-fault check-hold-area-fault check-utilization-fault check-topmetal2-fault
 	@echo "layout checks: every fault found"
 
 # a flop far behind the tree, and an sram clock pin far ahead of it with the registers' spread left as it is
