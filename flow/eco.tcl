@@ -32,6 +32,31 @@ global_route -start_incremental
 set_dont_use $design_dont_use
 repair_design -slew_margin $design_margin -cap_margin $design_margin
 unset_dont_use $design_dont_use
+
+# The srams' data outputs, which the repair leaves as they are: one whose net, read with the slow corner's extra
+# wire capacitance, comes within the margin of its pin's limit gets a buffer beside the pin, which then drives the
+# long wire. Pins are taken in the database's order, so runs repeat.
+set limit [expr {$sram_output_max_cap * (1.0 - $sram_output_margin / 100.0)}]
+set sram_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || ![$term isOutputSignal]} continue
+    with_output_to_variable text { report_net -digits 5 [$net getName] }
+    if {![regexp {Total capacitance: \S+-(\S+)} $text -> cap]} { error "eco: no capacitance read for [$net getName]" }
+    set slow_cap [expr {$cap * $slow_wire_factor}]
+    if {$slow_cap <= $limit} continue
+    set name [string map {. _ \\ {} [ _ ] _} "[plain_name $inst]_[[$term getMTerm] getName]"]
+    set box [$term getBBox]
+    insert_buffer -net [$net getName] -buffer_cell $sram_output_buffer \
+      -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name sram_out_$name -net_name sram_out_$name
+    lappend sram_buffers "[plain_name $inst]/[[$term getMTerm] getName] [format %.1f [expr {$slow_cap * 1000}]] fF"
+  }
+}
+puts "eco: [llength $sram_buffers] sram data outputs over [format %.1f [expr {$limit * 1000}]] fF at the slow corner buffered\
+  beside their pins: [join $sram_buffers {, }]"
+
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {

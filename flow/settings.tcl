@@ -198,6 +198,13 @@ set tie_max_span 50.0
 # Detailed routing goes ahead only while setup misses by less than this at global route, since extracted wires
 # usually read better than the global routes.
 set route_setup_floor -0.2
+# The repair leaves the srams' data outputs as they are, whose pins' limit is the sram Liberty's 64 fF. The ECO
+# stage reads each data output's net from the open extractor's nominal wires, adds the slow corner's 12% of wire
+# capacitance, and puts a buffer beside a pin whose net comes within sram_output_margin percent of that limit.
+set sram_output_max_cap 0.064
+set slow_wire_factor 1.12
+set sram_output_margin 5
+set sram_output_buffer sg13g2_buf_4
 set route_time_limit 5400
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
