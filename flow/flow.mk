@@ -260,7 +260,7 @@ layout_fault = @mkdir -p $(FLOW_BUILD)/faults; \
   test $$? = 1 || { echo "check_$(2) passed the layout of tests/cases/$(1)_fault.tcl"; exit 1; }
 
 .PHONY: check-clock-fault check-hold-area-fault check-utilization-fault
-# the kit's rule TM2.bR, which the sign-off's DRC leaves out, on the final GDS
+# the kit's rule TM2.bR on the final GDS, measured so that two wide lines side by side count, which the kit's deck misses
 check-topmetal2: $(FLOW_BUILD)/final.gds
 	$(PYTHON_EXE) scripts/check_topmetal2_space.py $< $(TOP)
 

@@ -1,11 +1,10 @@
 """The kit's rule TM2.bR on a GDS: beside a TopMetal2 line wider than 5.0 um, over a parallel run of more than
 50.0 um, TopMetal2 keeps 5.0 um of space (not checked inside IND regions).
 
-The sign-off's DRC leaves this recommended rule out. The kit's own deck measures it as a separation between
-TopMetal2 and its wide part, which reports nothing between two wide lines, since each such line is a shape of
-both layers (tests/cases/topmetal2_space_fault.py draws that case). So this measures every space under 5.0 um
-with a projected run of more than 50.0 um between TopMetal2 edges, and keeps those with a wide line on either
-side.
+The kit's deck, which the sign-off's DRC runs, measures this recommended rule as a separation between TopMetal2
+and its wide part, which reports nothing between two wide lines, since each such line is a shape of both layers
+(tests/cases/topmetal2_space_fault.py draws that case). So this measures every space under 5.0 um with a
+projected run of more than 50.0 um between TopMetal2 edges, and keeps those with a wide line on either side.
 
     $PYTHON_EXE scripts/check_topmetal2_space.py GDS TOPCELL
 
