@@ -50,3 +50,4 @@ release-1.4b,8353182,release,,,,0,0,,,"the release commit, whose Metal2 fill sha
 record-1.5,bd27ec5,sign-off,0.228,,0.054,0,0,53153,6794315,"signoff --record with --only size, sdc, constrained, exceptions, power, slack, routing, placement, macros, grid, frozen, levels, electrical and clocks on both builds from a clean clone: cell area 934,454 and 1,230,180 um2, power 70.33 and 91.08 mW, setup +0.728 and +0.228 ns, hold +0.086 and +0.054 ns; the first record on fb91294 had failed cahaba's electrical (u_pad_scan_en p2c slew 1.754 ns, limit 1.2) and stopped power on its workload's name; committed as e6fe7c2"
 release-1.5,e6fe7c2,release,0.228,,0.054,0,0,53153,6794315,"from one clean checkout: make signoff and make signoff DESIGN=cahaba4 exit 0 with SIGNOFF OPEN (29 passed, mutants 24 and 25 of 30 open, survivors as in release 1.4); lock-path repair, cahaba4 core at 3:2 (1,486.56 x 2,230.2 um); cell area 934,454 and 1,230,180 um2; power 70.33 and 91.08 mW; setup +0.728 / +0.228, hold +0.086 / +0.054 ns; own checks clean; make handoff status 0 for both, bond 40.6 deg; make check-release rebuilt 1.0 to 1.4 to their hashes; release bars not run"
 mutants-5,4ad0a31,mutants,,,,,,,,"tried again on the reinstalled sign-off 1.6d with patience = 5: every proof still at prlimit --cpu=20, survivors' proof logs empty; unchanged 24 of 30 (cahaba) and 25 of 30 (cahaba4), 20 of 20 control, same survivors"
+ring-space-1,71f2686,sign-off,0.518,,0.083,0,0,40382,5721408,"core ring lines 5 um apart (TM2.bR: 2 markers a build at 4 um, none now by make check-topmetal2) and SRAM data outputs within 5% of 64 fF buffered in the ECO stage (2 in cahaba, 0 in cahaba4); cahaba make signoff SIGNOFF OPEN (29 passed, mutants 24 of 30 open), cell area 938,200 um2, 71.58 mW; cahaba4 record run only (setup +0.756, hold +0.026 ns), its whole sign-off not ended when recorded; first cahaba sign-off before the ECO change failed electrical (A_DOUT[0] 68.56 fF) and record"
